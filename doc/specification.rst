@@ -1,0 +1,578 @@
+Specification
+=============
+
+rombowline-pae computes and checks IEEE 1588 AUTHENTICATION TLV integrity
+check values for eight switch ports. Each port has a partition, ``pae_port``,
+which tags transmit messages and verifies receive messages with HMAC-SHA256
+truncated to 128 bits. The top level, ``pae_top``, holds the AHB-Lite register
+block, a SHA-256 core that turns new keys into inner and outer midstates, the
+pipeline that distributes keys and table writes to the partitions, and the
+scheduler that switches keys at a programmed PTP time. The kit is ASAP7 and
+the flow is OpenROAD-flow-scripts.
+
+What is seen at the ports and registers, including every outcome code, the
+word layouts of the memories and the order of colliding requests, is given in
+the interface manual. This manual gives the design behind it.
+
+Function
+--------
+
+A transmit frame arrives from the port's timestamping logic with its one-step
+egress timestamp already written. The engine finds the PTP message and its
+AUTHENTICATION TLV, looks up the association named by the TLV's ``SPP``,
+selects the key reference of the current key phase, writes that reference's
+key ID and the association's next sequence number into the TLV, computes the
+HMAC over the message with ``correctionField`` taken as zero, writes the first
+16 bytes as the ICV, updates the UDP checksum and sends the frame on. A
+receive frame is checked the same way against the key reference whose key ID
+it carries, its sequence number is checked against the association's replay
+window once the ICV matches, and it leaves unchanged with a verdict.
+
+``correctionField`` is hashed as zero so that transparent clocks can update
+it. Egress timestamps are covered, which is why the timestamping logic sits
+before the engine.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - contents
+   * - partition
+     - ``pae_port``
+     - 8 (``u_port0`` to ``u_port7``)
+     - parsers, message buffer, dispatcher, block assembler, hash cores,
+       association and replay check, output formatters, configuration and
+       status, memory BIST, five SRAMs
+   * - top
+     - ``pae_top``
+     - 1
+     - register block, clock crossing, key derivation, key distribution, key
+       switch scheduler, reset synchronizers
+
+The partition instances are written out by name. ``HASH_CORES`` (1 to 3) is
+the sizing parameter of ``pae_port``. It is set once, after the first
+synthesis, to bring the partition nearest 26,000 placed instances without
+giving up the throughput target (`Sizing`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - domain
+     - setup and hold uncertainty
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - partitions and most of the top
+     - 35 ps and 8 ps
+   * - ``fabric_clk``
+     - 2.352 ns (425 MHz)
+     - 10 ns
+     - AHB-Lite register block
+     - 70 ps and 8 ps
+
+The clocks are asynchronous. Setup is signed off at SS (0.63 V, 100 C), hold
+at SS and FF, with a 5% on-chip variation derate early and late on cells and
+nets and 10% on the SRAM macros, whose Liberty is typical only. In ``func``
+``scan_en`` and ``test_mode`` are 0, in ``shift`` both are 1.
+
+Flip-flops use synchronous resets, because ASAP7 scan flip-flops have no
+asynchronous reset. Datapath registers that are always written before they
+are read have no reset.
+
+Partition datapath
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+     - function
+   * - stream parser
+     - ``pae_parser``
+     - ``u_txi_parser``, ``u_rxi_parser``
+     - one beat a cycle, writes the buffer, parses headers, queues a
+       descriptor
+   * - message buffer
+     - ``pae_msg_buffer``
+     - ``u_msg_buffer``
+     - 256 x 128 SRAM and its arbiter
+   * - dispatcher
+     - ``pae_dispatch``
+     - ``u_dispatch``
+     - descriptor queues, association lookup, key selection, midstate reads,
+       core allocation
+   * - block assembler
+     - ``pae_assembler``
+     - ``u_assembler``
+     - byte alignment, zeroed ``correctionField``, key ID and sequence number
+       substitution, padding, a staging register for each core
+   * - compression core
+     - ``pae_sha_core``
+     - ``u_core0`` and up
+     - ``HASH_CORES`` copies, one round a cycle
+   * - association and replay check
+     - ``pae_sa_check``
+     - ``u_sa_check``
+     - association table, replay window, arbiter, verdict
+   * - output formatter
+     - ``pae_emit``
+     - ``u_txo_emit``, ``u_rxo_emit``
+     - reads the buffer, writes the TLV fields and checksum, drives the
+       output stream
+   * - configuration and status
+     - ``pae_cfg``
+     - ``u_cfg``
+     - command beats, midstate SRAMs, key phase, counters, read data
+   * - memory BIST
+     - ``pae_mbist``
+     - ``u_mbist``
+     - March C- over the five SRAMs
+
+Messages enter on ``txi`` and ``rxi`` and leave on ``txo`` and ``rxo``. Each
+input stream has its own parser, which writes every beat into its half of the
+message buffer as it arrives (beats 0 to 127 for transmit, 128 to 255 for
+receive, each a circular buffer) and, at most two cycles after the last beat,
+queues a descriptor. The descriptor holds the buffer address, the PTP header
+offset, ``messageLength``, ``SPP``, ``keyID``, ``sequenceNo``, the parse
+outcome and, for transmit, the key phase in the cycle the first beat was
+taken. The parser finds every field at a byte offset known from earlier beats:
+``messageLength`` comes in the PTP header, so the TLV's position is known long
+before the TLV arrives, and the parser keeps up with one beat a cycle.
+
+The AUTHENTICATION TLV is located from ``messageLength`` as the last TLV of
+the message, which IEEE 1588-2019 (clause 16.14) requires, so the TLVs ahead
+of it are hashed and not walked. A TLV chain that is malformed ahead of the
+AUTHENTICATION TLV is therefore not reported. It is covered by the ICV all the
+same.
+
+The dispatcher takes descriptors of both streams, alternating when both wait,
+and prepares the next message while the cores are busy. Frames with a parse
+outcome other than ``PASS`` are not hashed: they pass to their output in order
+with that outcome. For the others the dispatcher reads the association
+through the arbiter, selects the key reference (by phase on transmit, by key
+ID on receive), and for a transmit message takes the association's next
+sequence number. It then reads the inner and the outer midstate of the key
+slot in one cycle into the waiting core's own registers. A core therefore
+moves from one message to the next without a gap, and a later write to that
+key slot cannot reach a message already dispatched.
+
+The block assembler reads the message from the buffer, aligns it to the PTP
+header, takes ``correctionField`` as zero, substitutes the key ID and sequence
+number on transmit, leaves out the ICV field, and adds SHA-256 padding whose
+length counts the 64-byte key block already absorbed in the midstate. Each
+core has its own staging register, which the assembler fills with the next
+512-bit block while the core works on the current one. On receive the
+assembler also captures the received ICV, which directly follows the hashed
+bytes. After the inner blocks the core hashes one outer block from the outer
+midstate over the 32-byte inner digest.
+
+A transmit result goes to the transmit formatter in arrival order. A receive
+result goes to the association and replay check, which compares the ICV,
+reads the sequence word, judges the sequence number and writes the word back,
+and then passes the verdict to the receive formatter. Verdicts are issued in
+the arrival order of the receive stream. The formatters read each frame from
+the buffer again and send it. On transmit with ``PASS`` they write ``keyID``,
+``sequenceNo`` and the ICV from the same registered values that the assembler
+hashed, and update the UDP checksum by the one's complement difference of the
+24 changed bytes, which the parser summed as the frame arrived.
+
+Compression core
+~~~~~~~~~~~~~~~~
+
+The compression round is the one-cycle loop that sets the clock. The round
+state is a to h with W in a 16-word window. The sum h + K + W for the next
+round is computed one cycle ahead, since the next h is this g, and the
+remaining operands of the new a and e are reduced by carry-save adders into
+one carry-propagate adder each. After 35 ps of uncertainty, the 5% derate and
+the overhead of a scan flip-flop at SS, about 1,000 ps remain for the loop's
+logic and wires. A core is placed as one compact group.
+
+A block takes 64 round cycles and one cycle in which the final addition is
+folded into the load of the next block, so blocks follow each other every 65
+cycles. Each core holds a clock gate that is open while the core works and
+while its domain's reset is asserted.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A two-block message hashes three blocks: two inner and one outer. The
+association read and the midstate reads of a core's next message overlap its
+current outer block, so a core is occupied 195 cycles a message, and two
+cores complete a message every 97.5 cycles at full load. That leaves 2.5
+cycles a message for arbitration waits against the target of 100.
+
+The uncontended latency of a message is counted from its last input beat to
+its last output beat. A two-block message hashes up to 119 bytes, which covers
+every PTP message that carries only the AUTHENTICATION TLV. The first block
+cannot start before ``SPP`` and ``keyID`` are parsed, and they come at the end
+of the message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - TLV fields parsed after the last beat
+     - 2
+   * - association read and key selection
+     - 2
+   * - midstate reads into the core
+     - 2
+   * - three compressions
+     - 195
+   * - ICV compare, replay check and write-back (receive) or ICV write
+       (transmit)
+     - 3
+   * - buffer read and ten output beats
+     - 12
+   * - total (limit 230)
+     - 216
+
+A message with more inner blocks takes 65 cycles more for each further block.
+A three-block message (120 to 183 hashed bytes, such as an Announce with a
+path trace) therefore takes 281 cycles. The 230-cycle requirement is met for
+two-block messages, and longer messages exceed it by 65 cycles a block,
+because the key is known only from the TLV at the end of the message.
+
+Sizing
+~~~~~~
+
+With one core a message occupies it 195 cycles, so ``HASH_CORES`` = 1 misses
+the throughput target. ``HASH_CORES`` is 2 or 3, whichever brings the placed
+partition nearer 26,000 instances. The cell counts of the first synthesis and
+the choice are recorded with the runs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - contents
+   * - ``u_cfg/u_mid_inner``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - inner midstate of each of 64 key slots
+   * - ``u_cfg/u_mid_outer``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - outer midstate of each key slot
+   * - ``u_sa_check/u_sa_table``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - association word by ``SPP``
+   * - ``u_sa_check/u_replay``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - sequence word of each association
+   * - ``u_msg_buffer/u_msg_buf``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - message beats of both streams
+
+Every macro is single-port with a one-cycle read and no write mask, behind a
+wrapper (``pae_sram_64x256``, ``pae_sram_128x64``, ``pae_sram_256x128``)
+that also holds the BIST multiplexer and a comparator for BIST reads. The
+kit's Liberty for these macros is typical only, so figures that depend on it
+are estimates. The project's own simulation models of the macros are in
+``rtl/macros``. The word layouts are given in the interface manual.
+
+A midstate word is 256 bits, and the configuration bus carries 64 bits a beat,
+so the partition stages all eight beats of a ``KEY_WRITE`` and writes both
+midstate SRAMs in the same cycle. A dispatch reads both in one cycle. The two
+accesses are arbitrated, so a message always gets both midstates of one key.
+
+Association, replay and key switch rules
+-----------------------------------------
+
+An association is either a transmit or a receive association and holds two
+key references, each with its own valid bit. Key IDs are 16 bits, and a TLV
+key ID of 65,536 or more matches no reference. The global key phase, one bit,
+selects the transmit reference. The key switch flips the phase in all eight
+partitions on the same cycle. A receive message uses whichever valid
+reference carries its TLV key ID, so messages in flight across a switch still
+verify.
+
+Replay protection uses the TLV's own sequence number, not the PTP
+``sequenceId``, because PTP keeps a separate ``sequenceId`` for each message
+type and answers reuse the number of the request. Every transmit association
+has one counter, so a receiver sees increasing numbers whatever the message
+type. A receive association keeps the highest accepted number and a window of
+31 numbers below it in its sequence word, with the serial-number comparison
+of RFC 1982 over 32 bits, and both are updated only when the ICV matches.
+Configuration writes to the association table never touch sequence state,
+which is written only by ``SA_RESET``.
+
+All accesses to the association table and the sequence words go through one
+arbiter: dispatch lookups (with the transmit counter's increment), verdict
+read-modify-writes and configuration writes. A verdict's read, check and
+write-back hold both tables until the write completes, and a lookup or
+configuration write waits. There is no bypass.
+
+``SA_RESET`` is the command for a peer that restarts with a new key and
+numbers from 1. The partition stops receive dispatch, waits until every
+receive message already dispatched has written its verdict, writes the
+association word and the sequence word in one cycle and resumes. Without the
+drain, a message of the old peer dispatched before the reset could match its
+old ICV afterwards and write its high number back over the cleared state, and
+the new peer's numbers would then be rejected as replays.
+
+An unused key reference has its valid bit clear. Without it, a reference of
+all zeros would read as slot 0 with key ID 0, and a sender could have its
+message checked with whatever key slot 0 holds, which after BIST is a zero
+midstate that anyone can compute with.
+
+A transmit message takes the key phase of the cycle in which its first beat is
+accepted, and looks its reference up when it is dispatched, which can be much
+later while ``txo_ready`` is low. Software must therefore not rewrite the
+reference of the retired phase or its key slot until every such message has
+been dispatched. Each partition reports ``sts_tx_old`` while a transmit
+descriptor of the other phase waits for dispatch, and the register block
+shows the OR of all partitions as ``STATUS.tx_old_phase``.
+
+These rules were model-checked in Murphi before the association and replay
+check was written (`Protocol models`_).
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+``make model`` runs two Murphi models. The message model holds one transmit
+association at a sender and its receive association at a receiver, several
+message types on one association, duplicates, reordering, sequence number
+wrap, bad ICVs, a key switch and table rewrites. The pipeline model holds the
+partition's association table and sequence words, the arbiter, receive
+messages in flight between dispatch and verdict, and only the stall stated
+above. What they found and what was decided is recorded here as the models
+are run.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - register block
+     - ``pae_ahb_regs``
+     - ``fabric_clk``
+     - AHB-Lite slave, command and key staging, switch time, status
+   * - clock crossing
+     - ``pae_cdc_handshake``
+     - both
+     - request and acknowledge through synchronizers, held data, both ends
+       cleared by either domain's reset
+   * - key derivation
+     - ``pae_keygen``
+     - ``core_clk``
+     - one ``pae_sha_core`` without staging, K xor ipad and K xor opad
+   * - key distribution
+     - ``pae_distribute``
+     - ``core_clk``
+     - command engine, configuration bus through the spine register, status
+       return by a registered OR tree
+   * - key switch scheduler
+     - ``pae_scheduler``
+     - ``core_clk``
+     - registered time bus, comparison with the armed switch time, switch
+       pulse
+   * - reset synchronizers
+     - ``pae_reset_sync``
+     - each
+     - one per domain
+
+A write to ``CMD`` raises a request to the core domain. The command's data
+stays in registers that cannot be written until the command ends, so the core
+side can take it as it stands. The core side captures the whole command in
+the cycle it accepts the request and executes it alone. For ``KEY_WRITE`` the
+key derivation core computes the inner and the outer midstate, 65 cycles
+each, before either is sent, and the eight beats then go to the selected
+partitions on consecutive cycles. Every beat passes a register at the spine
+centre, the same depth for all eight partitions. Each partition returns
+``sts_busy``, ``sts_rvalid``, ``sts_rdata`` and ``sts_tx_old`` through a
+registered OR tree, and the command ends when no selected partition is busy.
+
+The key switch fires on the first cycle in which the registered time is at
+least the armed switch time. Counting from the cycle in which the time bus
+first carries such a time, the time register is loaded at edge 1, the
+comparison register at edge 2, the spine register at edge 3 and each
+partition's phase flip-flop, which toggles on the spine register's pulse
+directly, at edge 4. A first beat accepted in cycle 4 uses the new key. That
+is four cycles, on the same cycle at every port, one inside the limit of five.
+The configuration bus and the synchronized core reset pass the same spine
+register.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous inputs. Each is
+synchronized in its own domain by two flip-flop stages. In ``test_mode`` the
+synchronizer is bypassed, so that scan patterns control the reset directly.
+The synchronized core reset reaches the partitions through the spine register.
+Clock gates pass the clock while their domain's reset is asserted, so gated
+registers are reset too. The SRAMs are never reset.
+
+While either reset is active, no port on its side accepts a transfer. What
+each reset does alone is given in the interface manual. The clock crossing is
+cleared at both ends by either reset: each side sees the other's reset
+through a synchronizer, and a request is raised only once the acknowledge is
+seen low, so a reset on one side never leaves the other waiting.
+
+The minimum lengths cover the slowest path that a reset must clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it must reach
+     - cycles needed
+     - minimum
+   * - ``core_rst_n``
+     - its own synchronizer (2) and the spine register (1), then the
+       ``fabric_clk`` synchronizer of the crossing, up to 3 ``fabric_clk``
+       cycles or 6 ``core_clk`` cycles, and one request and acknowledge round
+       trip of 4 ``fabric_clk`` cycles or 8 ``core_clk`` cycles
+     - 3 + 6 + 8 = 17 at most when the round trip overlaps the synchronizer,
+       counted in ``core_clk`` cycles from the first sampling edge
+     - 16 ``core_clk`` cycles (18.8 ns), with the round trip covered while
+       the reset is held because both ends are already cleared
+   * - ``fabric_rst_n``
+     - its own synchronizer (2), then the ``core_clk`` synchronizer of the
+       crossing (3 ``core_clk`` cycles, under 2 ``fabric_clk`` cycles) and
+       one round trip
+     - 2 + 2 + 4 = 8
+     - 8 ``fabric_clk`` cycles (18.8 ns)
+
+Floorplan
+---------
+
+The partitions stand in a 2 x 4 array. The north row holds ``u_port0`` to
+``u_port3`` from west to east in R0, the south row ``u_port4`` to ``u_port7``
+mirrored about the x axis (MX), so the stream pins face the block's edge and
+the configuration pins face the spine. A 24 um strip along the west edge holds
+the top's logic, with the scheduler and time bus registers at its south end
+and the register block and key derivation next to the spine. A horizontal
+spine of 16 um between the rows carries the clock trunk, the distribution
+registers and the reset pipeline. Plain channels between partition columns
+are 8 um, within the limit of 12 um. A 6 um band along the north and south
+edges holds the port buffers.
+
+Inside a partition (in R0) the message buffer, association table and replay
+window stand on the west edge, pins facing east, and the two midstate SRAMs
+are stacked on the east edge, pins facing west. Macros sit flush with the core
+edge, unrotated (R0 or MY), with a halo for about five hold buffers on each
+input. Stream registers, parsers and formatters run along the north edge,
+transmit in the west half and receive in the east half. The hash cores sit in
+the middle, between the midstates and the buffer. Configuration, BIST and the
+clock pin are on the south edge centre.
+
+The macros of a partition cover 5,239 um2 (two 33.25 x 46.8 um, two
+16.72 x 21.6 um and one 16.72 x 84 um). The partition's core area is
+(macro area + 1.15 x synthesized cell area) / 0.53, where 1.15 allows for the
+tree, timing repair and hold buffers. The first synthesis sets the cell area
+and so the partition's size and the block's outline, recorded with the runs.
+With the planned 4,000 um2 of cells after scan, a partition is about 136 um
+square, and the block (4 partitions, 3 channels and the west strip across, 2
+partitions, the spine and the two port bands up) about 576 x 290 um.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's stream budgets of 470 ps are counted at the block's pins. Between a
+block pin and the partition pin lie the port buffer in the 6 um band and a
+short wire, about 30 ps at SS with the derate, so each stream pin of the
+partition gets 500 ps of input delay and 500 ps of output delay, and every
+stream pin is registered at the partition edge. The configuration pins are
+driven by the spine register over up to 300 um of buffered wire, about
+250 ps at SS, so they get an input delay of 400 ps, and the status pins feed
+the first OR tree register in the spine with an output delay of 400 ps.
+``core_rst_n`` is a configuration pin. In ``shift`` every port has 3 ns.
+
+Clock plan
+----------
+
+``core_clk`` enters at the southwest corner. A designed trunk with
+double-width, double-spaced wires runs north on M7 along the west strip to
+the spine, then east on M6 to the spine centre, where an H-tree splits to the
+quarter points and to the eight partition clock pins at the centre of each
+inner edge. Every partition then sees the same trunk length, about 650 um. The
+top's own registers are balanced to the partitions' registers by delay on
+their branches. Inside a partition the SRAM clock pins are tapped about 50 ps
+ahead of the registers that feed them, because the kit's SRAMs need about
+50 ps of hold on every input and a partition has 812 SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget at SS
+   * - ``core_clk`` port to partition clock pin
+     - 300 ps
+   * - partition clock pin to register
+     - 220 ps
+   * - sum with the 5% late derate
+     - 546 ps
+   * - margin
+     - 49 ps
+   * - insertion delay limit
+     - 595 ps
+
+Skew is at most 100 ps over all core registers: 40 ps inside a partition,
+30 ps between partition clock pins, and 30 ps between the top's registers and
+the partitions' mean. Clock gates are ICG cells behind ``pae_clock_gate``, one
+for each hash core, for the assembler's staging and for the key derivation
+core, with the test enable on ``scan_en``.
+
+Power plan
+----------
+
+Power comes from a bump array at 50 um pitch over the whole block, VDD and
+VSS alternating as a checkerboard, so each rail's bumps are 100 um apart along
+a row or column. Each bump lands on a 16 um pad, and sign-off feeds each rail
+at points on its straps under the pad. M8 and M9 carry no signals and are
+covered with VDD and VSS strap pairs, a pair under every pad row (M8) and
+column (M9) and further pairs between them. M7 straps are sized for drop, and
+the top's grid reaches each partition's M6 pins through a macro grid.
+Partitions use M1 and M2 rails with M5 and M6 straps, and M5 straps over the
+macros reach their M4 pins.
+
+The limit is 3% per rail at 1.25 times peak-load power. Static drop scales
+with current, so that is 2.4% at peak-load power, which sign-off measures. The
+top's grid carries the current sideways from the bumps and takes 2.0%, and
+each partition's own grid 0.4%. Peak-load power is that of the testbench's
+workload run, with 4 mW added for each 64 x 256 and 256 x 128 macro and 2 mW
+for each 128 x 64, on top of the macros' own Liberty power. The early estimate
+is about 45 mW a partition and 15 mW at the top, 375 mW over 0.167 mm2 or
+2.2 W/mm2. The hash cores sit in the partition's middle, away from the trunk
+in the spine, and the grid is denser over the spine, where the trunk buffers
+draw their current.
+
+Test
+----
+
+Every flip-flop except the synchronizers' is a scan flip-flop (``SDFH``, with
+only a QN output, so chains invert). Each partition has eight chains, the top
+two in ``core_clk`` and one in ``fabric_clk``, and no chain mixes clocks. Every
+chain reaches its own top-level ports on the west edge. The scan ports stand
+in the RTL with outputs tied low until the chains are stitched in the layout.
+
+The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
+w0, up r0) over all five SRAMs of a partition in parallel, started by the
+``BIST`` command while the partition is stopped and holds no message. It
+reports each SRAM's result in status word 8 and leaves every word zero, so
+every association is invalid afterwards.
