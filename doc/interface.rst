@@ -43,8 +43,11 @@ Clocks, resets and test
 
 Each reset must be held low for at least its minimum length, 16 ``core_clk``
 cycles for ``core_rst_n`` and 8 ``fabric_clk`` cycles for ``fabric_rst_n``.
-Either reset may be asserted at any time, alone or with the other. What each
-reset clears is given under `Resets`_.
+Either reset may be asserted at any time, alone or with the other. Each is
+synchronized by two stages in its own domain, so the top's logic enters and
+leaves reset two edges of its clock after the pin changes, and the partitions
+three ``core_clk`` edges after ``core_rst_n`` changes, since their reset also
+passes the spine register. What each reset clears is given under `Resets`_.
 
 Message streams
 ---------------
@@ -108,7 +111,7 @@ taken and discarded. A beat with ``sop`` inside a frame ends the earlier
 frame, which is dropped, and starts a new one. Each dropped frame counts in
 ``frames_dropped``.
 
-The inputs take no beat while the core domain is in reset and from the end of
+The inputs take no beat while the partition is in reset and from the end of
 a core reset until the ``START`` command (`Commands`_). They stop taking new
 frames at a frame boundary after ``STOP``. The outputs raise no ``valid`` while
 the core domain is in reset.
@@ -307,10 +310,16 @@ A transfer ends with ERROR and has no effect in these cases:
 * Any access to ``CMD``, ``RDATA_LO`` or ``RDATA_HI`` while the core domain is
   in reset, as the register block sees it (``STATUS.core_reset``).
 
-While ``fabric_rst_n`` is low the slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low, takes no address phase and returns zero read data, so a
-transfer in that time has no effect. A transfer whose address phase is in the
-first cycle after the fabric reset ends is served normally.
+Writes to ``ID``, ``STATUS`` and ``RDATA_*`` end OKAY and change nothing, and
+``CMD`` reads as zero.
+
+The register block sees ``fabric_rst_n`` through two synchronizer stages, so
+its reset begins and ends two ``fabric_clk`` edges after the pin changes.
+While it is in reset the slave drives ``ahb_hreadyout`` high and ``ahb_hresp``
+low, takes no address phase and returns zero read data, so a transfer in that
+time has no effect. The first address phase that is served is the one in the
+first cycle after the block leaves reset, which is the third ``fabric_clk``
+cycle after the pin rises.
 
 Register map
 ~~~~~~~~~~~~
@@ -406,7 +415,11 @@ Commands
 A write to ``CMD`` sets ``STATUS.cmd_busy`` in the same cycle, and it stays set
 until the command has taken effect in every selected partition (for a read,
 until ``RDATA`` holds the result). Commands run one at a time. Software polls
-``STATUS`` before the next command.
+``STATUS`` before the next command. ``STATUS.cmd_error`` is cleared by the
+next write to ``CMD`` and by a fabric reset. ``RDATA`` changes only when a read
+command ends. A second ``ARM`` replaces the armed time, and an ``ARM`` or
+``DISARM`` that reaches the scheduler in the cycle in which the switch would
+fire cancels that switch.
 
 .. list-table::
    :header-rows: 1

@@ -199,8 +199,9 @@ logic and wires. A core is placed as one compact group.
 
 A block takes 64 round cycles and one cycle in which the final addition is
 folded into the load of the next block, so blocks follow each other every 65
-cycles. Each core holds a clock gate that is open while the core works and
-while its domain's reset is asserted.
+cycles. Each core holds a clock gate that is open while the core works, while a
+block is offered, in the cycle its digest is presented and while its domain's
+reset is asserted.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -400,8 +401,8 @@ A write to ``CMD`` raises a request to the core domain. The command's data
 stays in registers that cannot be written until the command ends, so the core
 side can take it as it stands. The core side captures the whole command in
 the cycle it accepts the request and executes it alone. For ``KEY_WRITE`` the
-key derivation core computes the inner and the outer midstate, 65 cycles
-each, before either is sent, and the eight beats then go to the selected
+key derivation core computes the inner and the outer midstate, 130 cycles
+for both, before either is sent, and the eight beats then go to the selected
 partitions on consecutive cycles. Every beat passes a register at the spine
 centre, the same depth for all eight partitions. Each partition returns
 ``sts_busy``, ``sts_rvalid``, ``sts_rdata`` and ``sts_tx_old`` through a
@@ -433,29 +434,26 @@ cleared at both ends by either reset: each side sees the other's reset
 through a synchronizer, and a request is raised only once the acknowledge is
 seen low, so a reset on one side never leaves the other waiting.
 
-The minimum lengths cover the slowest path that a reset must clear:
+The minimum lengths cover the slowest path that a reset must clear. A core
+reset must be seen by the ``fabric_clk`` side of the crossing, which drops its
+request, before the core side leaves reset: two core stages, up to three
+``fabric_clk`` cycles of synchronizer (about six ``core_clk`` cycles) and the
+spine register, about 10 ``core_clk`` cycles in all. A fabric reset must reach
+the ``core_clk`` side of the crossing through its synchronizer, about four
+``fabric_clk`` cycles in all. The minimum lengths below keep a margin of more
+than 50% over both.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - what it must reach
-     - cycles needed
+     - needed
      - minimum
    * - ``core_rst_n``
-     - its own synchronizer (2) and the spine register (1), then the
-       ``fabric_clk`` synchronizer of the crossing, up to 3 ``fabric_clk``
-       cycles or 6 ``core_clk`` cycles, and one request and acknowledge round
-       trip of 4 ``fabric_clk`` cycles or 8 ``core_clk`` cycles
-     - 3 + 6 + 8 = 17 at most when the round trip overlaps the synchronizer,
-       counted in ``core_clk`` cycles from the first sampling edge
-     - 16 ``core_clk`` cycles (18.8 ns), with the round trip covered while
-       the reset is held because both ends are already cleared
+     - 10 ``core_clk`` cycles
+     - 16 ``core_clk`` cycles (18.8 ns)
    * - ``fabric_rst_n``
-     - its own synchronizer (2), then the ``core_clk`` synchronizer of the
-       crossing (3 ``core_clk`` cycles, under 2 ``fabric_clk`` cycles) and
-       one round trip
-     - 2 + 2 + 4 = 8
+     - 4 ``fabric_clk`` cycles
      - 8 ``fabric_clk`` cycles (18.8 ns)
 
 Floorplan
