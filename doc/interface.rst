@@ -200,7 +200,8 @@ receive frame is never changed.
        headers that identify it
    * - 2
      - ``MALFORMED``
-     - ``versionPTP`` is not 2, or ``messageLength`` exceeds the frame
+     - the frame ends before byte 4 of the PTP header, or ``versionPTP`` is
+       not 2, or ``messageLength`` exceeds the frame
    * - 3
      - ``NO_AUTH``
      - ``messageLength`` is under 64, or ``tlvType`` at ``messageLength`` - 30

@@ -1,0 +1,358 @@
+module pae_emit #(
+  parameter bit RECEIVE = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         info_valid,
+  output logic         info_ready,
+  input  logic [7:0]   info_addr,
+  input  logic [4:0]   info_last,
+  input  logic [3:0]   info_empty,
+  input  logic         info_csum_update,
+  input  logic [6:0]   info_csum_off,
+  input  logic [15:0]  info_csum_old,
+  input  logic [19:0]  info_old_sum,
+  input  logic [9:0]   info_tlv_off,
+
+  input  logic         res_valid,
+  output logic         res_ready,
+  input  logic [3:0]   res_status,
+  input  logic [15:0]  res_key_id,
+  input  logic [31:0]  res_seq,
+  input  logic [127:0] res_icv,
+
+  output logic         rd_valid,
+  input  logic         rd_ready,
+  output logic [7:0]   rd_addr,
+  input  logic         rd_rvalid,
+  input  logic [127:0] rd_data,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic         out_sop,
+  output logic         out_eop,
+  output logic [3:0]   out_empty,
+  output logic [3:0]   out_status,
+
+  output logic [7:0]   free_ptr,
+  output logic         frame_sent,
+  output logic [3:0]   frame_status,
+  output logic         idle
+);
+
+  localparam int SKID_DEPTH = 3;
+
+  // frame start and buffer reads
+  // The result is held by its sender until the frame's last beat has been
+  // read back, so its fields are used in place and not copied.
+  logic       active;
+  logic       start;
+  logic [5:0] issue_left;
+  logic [6:0] issue_addr;
+  logic [4:0] land_index;
+  logic [4:0] last_index;
+  logic [3:0] last_empty;
+  logic       granted;
+  logic       granted_1;
+  logic       granted_2;
+  logic [2:0] held;
+  logic       credit;
+  logic       landing;
+  logic       land_last;
+
+  assign start = ~active & info_valid & res_valid;
+  assign info_ready = start;
+  assign credit = ({1'b0, held} + {3'd0, granted_1} + {3'd0, granted_2}) <= 4'(SKID_DEPTH);
+  assign rd_valid = credit & (start | (active & (issue_left != 6'd0)));
+  assign rd_addr = {RECEIVE, start ? info_addr[6:0] : issue_addr};
+  assign granted = rd_valid & rd_ready;
+  assign landing = rd_rvalid;
+  assign land_last = land_index == last_index;
+  assign res_ready = landing & land_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      issue_left <= 6'd0;
+      land_index <= 5'd0;
+      granted_1 <= 1'b0;
+      granted_2 <= 1'b0;
+    end else begin
+      granted_1 <= granted;
+      granted_2 <= granted_1;
+      if (start) begin
+        active <= 1'b1;
+        issue_left <= {1'b0, info_last} + 6'd1 - {5'd0, granted};
+        land_index <= 5'd0;
+      end else begin
+        if (granted) begin
+          issue_left <= issue_left - 6'd1;
+        end
+        if (landing) begin
+          land_index <= land_index + 5'd1;
+        end
+        if (landing && land_last) begin
+          active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      issue_addr <= info_addr[6:0] + {6'd0, granted};
+      last_index <= info_last;
+      last_empty <= info_empty;
+    end else if (granted) begin
+      issue_addr <= issue_addr + 7'd1;
+    end
+  end
+
+  // field positions of this frame
+  logic [9:0]  field_calc;
+  logic [5:0]  field_beat;
+  logic [3:0]  field_shift;
+  logic [0:15] field_ge;
+  logic [2:0]  csum_beat;
+  logic [2:0]  csum_word;
+  logic        csum_update;
+
+  assign field_calc = info_tlv_off + 10'd6;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      field_beat <= field_calc[9:4];
+      field_shift <= field_calc[3:0];
+      csum_beat <= info_csum_off[6:4];
+      csum_word <= info_csum_off[3:1];
+      csum_update <= info_csum_update;
+      for (int j = 0; j < 16; j++) begin
+        field_ge[j] <= 4'(j) >= field_calc[3:0];
+      end
+    end
+  end
+
+  // checksum update over keyID, sequenceNo and ICV
+  // The old sum arrives unfolded in 20 bits, so its complement is taken in
+  // 20 bits and 0xFFF0 is added, which is the same modulo 0xFFFF. The 15
+  // terms are reduced to two in the start cycle, then added and folded in
+  // three more stages. The checksum word is in beat 2 or later, which lands
+  // four cycles after the start at the earliest.
+  logic [191:0]      new_words;
+  logic [191:0]      new_swapped;
+  logic [0:11][15:0] new_aligned;
+  logic [20:0]       term [15];
+  logic [41:0]       level_1 [5];
+  logic [41:0]       level_2 [3];
+  logic [41:0]       level_3 [2];
+  logic [41:0]       level_4;
+  logic [41:0]       level_5;
+  logic [41:0]       level_6;
+  logic [20:0]       term_sum;
+  logic [20:0]       term_carry;
+  logic [20:0]       total;
+  logic [16:0]       fold_1;
+  logic [15:0]       fold_2;
+  logic [15:0]       csum_calc;
+  logic [15:0]       csum_new;
+
+  function automatic logic [41:0] carry_save(input logic [20:0] x, input logic [20:0] y, input logic [20:0] z);
+    carry_save = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  assign new_words = {16'h0000, res_key_id, res_seq, res_icv};
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      new_swapped[16 * k +: 16] = {new_words[16 * k +: 8], new_words[16 * k + 8 +: 8]};
+    end
+  end
+
+  assign new_aligned = field_calc[0] ? new_swapped : new_words;
+
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      term[k] = {5'd0, new_aligned[k]};
+    end
+    term[12] = {5'd0, ~info_csum_old};
+    term[13] = {1'b0, ~info_old_sum};
+    term[14] = 21'h00FFF0;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      level_1[k] = carry_save(term[3 * k], term[3 * k + 1], term[3 * k + 2]);
+    end
+    level_2[0] = carry_save(level_1[0][20:0], level_1[0][41:21], level_1[1][20:0]);
+    level_2[1] = carry_save(level_1[1][41:21], level_1[2][20:0], level_1[2][41:21]);
+    level_2[2] = carry_save(level_1[3][20:0], level_1[3][41:21], level_1[4][20:0]);
+    level_3[0] = carry_save(level_2[0][20:0], level_2[0][41:21], level_2[1][20:0]);
+    level_3[1] = carry_save(level_2[1][41:21], level_2[2][20:0], level_2[2][41:21]);
+    level_4 = carry_save(level_3[0][20:0], level_3[0][41:21], level_3[1][20:0]);
+    level_5 = carry_save(level_4[20:0], level_4[41:21], level_3[1][41:21]);
+    level_6 = carry_save(level_5[20:0], level_5[41:21], level_1[4][41:21]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      term_sum <= level_6[20:0];
+      term_carry <= level_6[41:21];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total <= term_sum + term_carry;
+    fold_1 <= {1'b0, total[15:0]} + {12'd0, total[20:16]};
+    csum_new <= (csum_calc == 16'd0) ? 16'hFFFF : csum_calc;
+  end
+
+  assign fold_2 = fold_1[15:0] + {15'd0, fold_1[16]};
+  assign csum_calc = ~fold_2;
+
+  // field insertion on the landing beat
+  // The 24 new bytes are split into a first and a second group of 16,
+  // each rotated to the byte offset of the first new byte. The rotation is
+  // registered, which is in time because the first new byte lies in beat 3
+  // or later.
+  logic              pass;
+  logic [5:0]        land_beat;
+  logic              at_first;
+  logic              at_second;
+  logic              at_third;
+  logic [127:0]      group_a;
+  logic [127:0]      group_b;
+  logic [255:0]      rotate_a;
+  logic [255:0]      rotate_b;
+  logic [127:0]      rotated_a;
+  logic [127:0]      rotated_b;
+  logic [0:15][7:0]  bytes_a;
+  logic [0:15][7:0]  bytes_b;
+  logic [0:15][7:0]  bytes_in;
+  logic [0:15][7:0]  bytes_out;
+  logic [0:7][15:0]  words_out;
+  logic [127:0]      land_data;
+
+  assign pass = !RECEIVE && (res_status == 4'd0);
+  assign land_beat = {1'b0, land_index};
+  assign at_first = land_beat == field_beat;
+  assign at_second = land_beat == field_beat + 6'd1;
+  assign at_third = land_beat == field_beat + 6'd2;
+  assign group_a = {16'h0000, res_key_id, res_seq, res_icv[127:64]};
+  assign group_b = {res_icv[63:0], 64'd0};
+  assign rotate_a = {group_a, group_a} >> {field_shift, 3'b000};
+  assign rotate_b = {group_b, group_b} >> {field_shift, 3'b000};
+  always_ff @(posedge clk) begin
+    rotated_a <= rotate_a[127:0];
+    rotated_b <= rotate_b[127:0];
+  end
+
+  assign bytes_a = rotated_a;
+  assign bytes_b = rotated_b;
+  assign bytes_in = rd_data;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic use_a;
+      logic use_b;
+      logic below_b;
+      logic above_b;
+      below_b = (j >= 8) ? field_ge[j - 8] : 1'b0;
+      above_b = (j < 8) ? ~field_ge[j + 8] : 1'b0;
+      use_a = (at_first & field_ge[j]) | (at_second & ~field_ge[j]);
+      use_b = (at_second & field_ge[j] & ~below_b) | (at_third & above_b);
+      if (pass && use_a) begin
+        bytes_out[j] = bytes_a[j];
+      end else if (pass && use_b) begin
+        bytes_out[j] = bytes_b[j];
+      end else begin
+        bytes_out[j] = bytes_in[j];
+      end
+    end
+  end
+
+  always_comb begin
+    words_out = bytes_out;
+    if (pass && csum_update && land_index[4:3] == 2'd0 && land_index[2:0] == csum_beat) begin
+      words_out[csum_word] = csum_new;
+    end
+  end
+
+  assign land_data = words_out;
+
+  // output register and skid entries
+  // Reads are issued only while the output register and the skid entries
+  // have room for every beat still in flight, so ready from the sink
+  // reaches nothing but the load enables.
+  localparam int BEAT_BITS = 138;
+
+  logic [BEAT_BITS-1:0] land_beat_word;
+  logic [BEAT_BITS-1:0] skid [SKID_DEPTH];
+  logic [1:0]           skid_head;
+  logic [1:0]           skid_tail;
+  logic [1:0]           skid_used;
+  logic                 out_load;
+  logic                 skid_pop;
+  logic                 skid_push;
+  logic [BEAT_BITS-1:0] next_out;
+
+  assign land_beat_word = {land_data, land_index == 5'd0, land_last, land_last ? last_empty : 4'd0, res_status};
+  assign out_load = ~out_valid | out_ready;
+  assign skid_pop = out_load & (skid_used != 2'd0);
+  assign skid_push = landing & ~(out_load & (skid_used == 2'd0));
+  assign next_out = (skid_used != 2'd0) ? skid[skid_head] : land_beat_word;
+  assign held = {2'd0, out_valid} + {1'b0, skid_used};
+
+  always_ff @(posedge clk) begin
+    if (skid_push) begin
+      skid[skid_tail] <= land_beat_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_head <= 2'd0;
+      skid_tail <= 2'd0;
+      skid_used <= 2'd0;
+      out_valid <= 1'b0;
+    end else begin
+      if (skid_push) begin
+        skid_tail <= (skid_tail == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_tail + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_head <= (skid_head == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_head + 2'd1;
+      end
+      skid_used <= skid_used + {1'b0, skid_push} - {1'b0, skid_pop};
+      if (out_load) begin
+        out_valid <= (skid_used != 2'd0) | landing;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      {out_data, out_sop, out_eop, out_empty, out_status} <= next_out;
+    end
+  end
+
+  // sent frames and freed beats
+  logic sent;
+
+  assign sent = out_valid & out_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_ptr <= 8'd0;
+      frame_sent <= 1'b0;
+      frame_status <= 4'd0;
+    end else begin
+      free_ptr <= free_ptr + {7'd0, sent};
+      frame_sent <= sent & out_eop;
+      frame_status <= out_status;
+    end
+  end
+
+  assign idle = ~active & ~out_valid & (skid_used == 2'd0) & ~granted_1 & ~granted_2;
+
+endmodule
