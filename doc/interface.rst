@@ -107,9 +107,9 @@ overtake a transmit frame that arrived earlier. Frames of at most 512 bytes
 (32 beats) are accepted whole. A frame that reaches a 33rd beat without
 ``eop`` is dropped: its beats are taken and discarded up to its ``eop``, and
 it never appears at the output. A beat without ``sop`` outside a frame is
-taken and discarded. A beat with ``sop`` inside a frame ends the earlier
-frame, which is dropped, and starts a new one. Each dropped frame counts in
-``frames_dropped``.
+taken and discarded, and is not counted. A beat with ``sop`` inside a frame
+ends the earlier frame, which is dropped, and starts a new one. Each dropped
+frame counts in ``frames_dropped``.
 
 The inputs take no beat while the partition is in reset and from the end of
 a core reset until the ``START`` command (`Commands`_). They stop taking new
@@ -707,8 +707,12 @@ A command is sent as consecutive beats with ``cfg_index`` counting from 0:
 eight for ``KEY_WRITE`` (inner midstate words 0 to 3, then outer 0 to 3, most
 significant word first), two for ``SA_RESET`` (association word, then sequence
 word) and one for the others. A beat with index 0 starts a new command. The
-partition takes a beat in every cycle and never stalls the bus. It raises
-``sts_busy`` in the cycle after the last beat and holds it until the command
-has taken effect. A read ends with ``sts_rvalid`` in the cycle before
-``sts_busy`` falls or in the same cycle. The top sends a partition no new
-command while its ``sts_busy`` is set.
+partition registers the configuration pins and takes a beat in every cycle,
+so it never stalls the bus, and a beat acts one cycle after it reaches the
+pins. It raises ``sts_busy`` in the cycle after the last beat and holds it
+until the command has taken effect, for at least two cycles and until BIST
+ends. A read's ``sts_rvalid`` comes in the last cycle of ``sts_busy`` or in the
+cycle after it. The top sends a partition no new command while its
+``sts_busy`` is set, and waits for ``sts_rvalid`` before it ends a read. A
+refused ``BIST`` sets status word 8 bit 1 with bit 0 clear, and every ``BIST``
+command clears status word 8 first.

@@ -350,14 +350,52 @@ check was written (`Protocol models`_).
 Protocol models
 ~~~~~~~~~~~~~~~
 
-``make model`` runs two Murphi models. The message model holds one transmit
-association at a sender and its receive association at a receiver, several
-message types on one association, duplicates, reordering, sequence number
-wrap, bad ICVs, a key switch and table rewrites. The pipeline model holds the
-partition's association table and sequence words, the arbiter, receive
-messages in flight between dispatch and verdict, and only the stall stated
-above. What they found and what was decided is recorded here as the models
-are run.
+``make model`` runs two Murphi models (rumur), each in about a minute, and
+``make -f model/model.mk model-faults`` puts each known fault back and
+requires each to be caught.
+
+The message model holds one transmit association at a sender and its receive
+association at a receiver over two lives of the peer, with several message
+types on one association, duplicates, reordering, loss, a forgery, a key
+switch, an unused key reference and table rewrites. The sequence space is cut
+to 8 numbers with the same serial comparison (half range 4, window 2), and
+the first life crosses the wrap. It checks that each genuine message is
+accepted at most once, that no forgery is accepted, that every verdict equals
+an ideal receiver's, and that nothing is checked under an invalid reference.
+It leaves out the ``SPP`` and direction checks, transmit frames without a key
+and the switch timing. It caught each of these faults when put back: an
+``SA_WRITE`` that clears sequence state, an ``SA_RESET`` without the drain,
+replay keyed on the PTP ``sequenceId``, a key match that ignores the valid
+bit, and a restarted peer that keeps its key ID.
+
+The pipeline model holds the partition's two tables for two associations,
+two cores, three transmit and three receive messages and two commands
+(``SA_WRITE`` or ``SA_RESET``), with sequence words reduced to a version count.
+It checks one access per table a cycle, that every write-back is based on the
+value it read, that no verdict from before an ``SA_RESET`` writes the cleared
+word, that verdicts leave in arrival order, and that all work can always
+finish. It leaves out the reads, ``KEY_WRITE``, the message buffer and real
+window values. It caught a transmit increment that does not hold the tables,
+a missing drain, an ``SA_RESET`` that holds the arbiter during its own drain
+(a deadlock) and verdicts in completion order.
+
+What the models decided:
+
+* A transmit lookup holds both tables until its increment is written back,
+  as a verdict does, or a second dispatch reads a stale number.
+* The arbiter's grant order is free. The checks pass with verdicts,
+  configuration or dispatch first.
+* ``SA_RESET`` takes the arbiter only after its drain ends.
+* A restarted peer must get a new key ID, and the old one must stay in
+  neither reference. With ``started`` clear, a stale copy under a still-valid
+  key would be accepted and then refuse the peer's new low numbers.
+* A number 2^31 or more ahead of the highest is judged old, so a copy could
+  be accepted again after 2^31 later numbers. An association must be re-keyed
+  before then, roughly every four minutes at full load on one association.
+
+The counterexamples are bench cases: the vector cases ``model_verdict_order``,
+``model_back_to_back``, ``model_rewrite`` and ``model_restart``, and the
+``review`` run's ``SA_RESET`` with a receive message in flight.
 
 Top level
 ---------
@@ -532,9 +570,14 @@ ahead of the registers that feed them, because the kit's SRAMs need about
 
 Skew is at most 100 ps over all core registers: 40 ps inside a partition,
 30 ps between partition clock pins, and 30 ps between the top's registers and
-the partitions' mean. Clock gates are ICG cells behind ``pae_clock_gate``, one
-for each hash core, for the assembler's staging and for the key derivation
-core, with the test enable on ``scan_en``.
+the partitions' mean. Clock gates are ICG cells behind ``pae_clock_gate`` with
+the test enable on ``scan_en``. There is one in each hash core and the key
+derivation core, and one on each wide register that is only loaded: each
+staging word and context register of a core in the assembler, each core's
+midstate, message and result registers in the dispatcher, the assembler's
+previous-beat register and the configuration staging register, 22 in a
+partition with two cores. Every gate passes the clock while its domain's reset
+is asserted, so every flip-flop sees a clock edge in reset.
 
 Power plan
 ----------
