@@ -46,7 +46,9 @@ module pae_emit #(
 
   // frame start and buffer reads
   // The result is held by its sender until the frame's last beat has been
-  // read back, so its fields are used in place and not copied.
+  // read back, so its fields are used in place and not copied. The parser
+  // writes accepted frames back to back in the region, so the next frame
+  // starts where the read pointer stands after the last one.
   logic       active;
   logic       start;
   logic [5:0] issue_left;
@@ -56,17 +58,18 @@ module pae_emit #(
   logic [3:0] last_empty;
   logic       granted;
   logic       granted_1;
-  logic       granted_2;
   logic [2:0] held;
+  logic [2:0] in_flight;
   logic       credit;
   logic       landing;
   logic       land_last;
 
   assign start = ~active & info_valid & res_valid;
   assign info_ready = start;
-  assign credit = ({1'b0, held} + {3'd0, granted_1} + {3'd0, granted_2}) <= 4'(SKID_DEPTH);
+  assign in_flight = {2'd0, granted_1} + {2'd0, landing};
+  assign credit = ({1'b0, held} + {1'b0, in_flight}) <= 4'(SKID_DEPTH);
   assign rd_valid = credit & (start | (active & (issue_left != 6'd0)));
-  assign rd_addr = {RECEIVE, start ? info_addr[6:0] : issue_addr};
+  assign rd_addr = {RECEIVE, issue_addr};
   assign granted = rd_valid & rd_ready;
   assign landing = rd_rvalid;
   assign land_last = land_index == last_index;
@@ -76,12 +79,14 @@ module pae_emit #(
     if (!rst_n) begin
       active <= 1'b0;
       issue_left <= 6'd0;
+      issue_addr <= 7'd0;
       land_index <= 5'd0;
       granted_1 <= 1'b0;
-      granted_2 <= 1'b0;
     end else begin
       granted_1 <= granted;
-      granted_2 <= granted_1;
+      if (granted) begin
+        issue_addr <= issue_addr + 7'd1;
+      end
       if (start) begin
         active <= 1'b1;
         issue_left <= {1'b0, info_last} + 6'd1 - {5'd0, granted};
@@ -102,11 +107,8 @@ module pae_emit #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      issue_addr <= info_addr[6:0] + {6'd0, granted};
       last_index <= info_last;
       last_empty <= info_empty;
-    end else if (granted) begin
-      issue_addr <= issue_addr + 7'd1;
     end
   end
 
@@ -135,21 +137,22 @@ module pae_emit #(
   end
 
   // checksum update over keyID, sequenceNo and ICV
-  // The old sum arrives unfolded in 20 bits, so its complement is taken in
-  // 20 bits and 0xFFF0 is added, which is the same modulo 0xFFFF. The 15
-  // terms are reduced to two in the start cycle, then added and folded in
-  // three more stages. The checksum word is in beat 2 or later, which lands
-  // four cycles after the start at the earliest.
+  // A byte swap is a multiplication by 256 modulo 0xFFFF, so at an odd
+  // field offset the old sum is swapped on the way in and the result on the
+  // way out, and the new words are summed as they are. The old sum arrives
+  // folded and already holds the old checksum. The terms are reduced to two
+  // in the start cycle, then added and folded in three more stages. The
+  // checksum word is in beat 2 or later, which lands four cycles after the
+  // start at the earliest.
   logic [191:0]      new_words;
-  logic [191:0]      new_swapped;
-  logic [0:11][15:0] new_aligned;
-  logic [20:0]       term [15];
-  logic [41:0]       level_1 [5];
+  logic [0:11][15:0] new_split;
+  logic [15:0]       old_inverse;
+  logic [20:0]       term [13];
+  logic [41:0]       level_1 [4];
   logic [41:0]       level_2 [3];
   logic [41:0]       level_3 [2];
   logic [41:0]       level_4;
   logic [41:0]       level_5;
-  logic [41:0]       level_6;
   logic [20:0]       term_sum;
   logic [20:0]       term_carry;
   logic [20:0]       total;
@@ -163,72 +166,66 @@ module pae_emit #(
   endfunction
 
   assign new_words = {16'h0000, res_key_id, res_seq, res_icv};
+  assign new_split = new_words;
+  assign old_inverse = ~info_old_sum[15:0];
 
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      new_swapped[16 * k +: 16] = {new_words[16 * k +: 8], new_words[16 * k + 8 +: 8]};
+      term[k] = {5'd0, new_split[k]};
     end
-  end
-
-  assign new_aligned = field_calc[0] ? new_swapped : new_words;
-
-  always_comb begin
-    for (int k = 0; k < 12; k++) begin
-      term[k] = {5'd0, new_aligned[k]};
-    end
-    term[12] = {5'd0, ~info_csum_old};
-    term[13] = {1'b0, ~info_old_sum};
-    term[14] = 21'h00FFF0;
+    term[12] = field_calc[0] ? {5'd0, old_inverse[7:0], old_inverse[15:8]} : {5'd0, old_inverse};
   end
 
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 4; k++) begin
       level_1[k] = carry_save(term[3 * k], term[3 * k + 1], term[3 * k + 2]);
     end
     level_2[0] = carry_save(level_1[0][20:0], level_1[0][41:21], level_1[1][20:0]);
     level_2[1] = carry_save(level_1[1][41:21], level_1[2][20:0], level_1[2][41:21]);
-    level_2[2] = carry_save(level_1[3][20:0], level_1[3][41:21], level_1[4][20:0]);
+    level_2[2] = carry_save(level_1[3][20:0], level_1[3][41:21], term[12]);
     level_3[0] = carry_save(level_2[0][20:0], level_2[0][41:21], level_2[1][20:0]);
     level_3[1] = carry_save(level_2[1][41:21], level_2[2][20:0], level_2[2][41:21]);
     level_4 = carry_save(level_3[0][20:0], level_3[0][41:21], level_3[1][20:0]);
     level_5 = carry_save(level_4[20:0], level_4[41:21], level_3[1][41:21]);
-    level_6 = carry_save(level_5[20:0], level_5[41:21], level_1[4][41:21]);
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      term_sum <= level_6[20:0];
-      term_carry <= level_6[41:21];
+      term_sum <= level_5[20:0];
+      term_carry <= level_5[41:21];
     end
   end
 
   always_ff @(posedge clk) begin
     total <= term_sum + term_carry;
     fold_1 <= {1'b0, total[15:0]} + {12'd0, total[20:16]};
-    csum_new <= (csum_calc == 16'd0) ? 16'hFFFF : csum_calc;
+    if (csum_calc == 16'd0) begin
+      csum_new <= 16'hFFFF;
+    end else if (field_shift[0]) begin
+      csum_new <= {csum_calc[7:0], csum_calc[15:8]};
+    end else begin
+      csum_new <= csum_calc;
+    end
   end
 
   assign fold_2 = fold_1[15:0] + {15'd0, fold_1[16]};
   assign csum_calc = ~fold_2;
 
   // field insertion on the landing beat
-  // The 24 new bytes are split into a first and a second group of 16,
-  // each rotated to the byte offset of the first new byte. The rotation is
-  // registered, which is in time because the first new byte lies in beat 3
-  // or later.
+  // The 24 new bytes are a first group of 16 and a second of 8. A single
+  // rotator moves them to the byte offset of the first new byte, and its
+  // input takes each byte from the group that lands in this beat. The
+  // result is held for the whole frame, so the rotation needs no register.
   logic              pass;
   logic [5:0]        land_beat;
   logic              at_first;
   logic              at_second;
   logic              at_third;
-  logic [127:0]      group_a;
-  logic [127:0]      group_b;
-  logic [255:0]      rotate_a;
-  logic [255:0]      rotate_b;
-  logic [127:0]      rotated_a;
-  logic [127:0]      rotated_b;
-  logic [0:15][7:0]  bytes_a;
-  logic [0:15][7:0]  bytes_b;
+  logic [0:15][7:0]  group_a;
+  logic [0:15][7:0]  group_b;
+  logic [0:15][7:0]  rotate_in;
+  logic [255:0]      rotate_out;
+  logic [0:15][7:0]  bytes_new;
   logic [0:15][7:0]  bytes_in;
   logic [0:15][7:0]  bytes_out;
   logic [0:7][15:0]  words_out;
@@ -241,34 +238,24 @@ module pae_emit #(
   assign at_third = land_beat == field_beat + 6'd2;
   assign group_a = {16'h0000, res_key_id, res_seq, res_icv[127:64]};
   assign group_b = {res_icv[63:0], 64'd0};
-  assign rotate_a = {group_a, group_a} >> {field_shift, 3'b000};
-  assign rotate_b = {group_b, group_b} >> {field_shift, 3'b000};
-  always_ff @(posedge clk) begin
-    rotated_a <= rotate_a[127:0];
-    rotated_b <= rotate_b[127:0];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      rotate_in[j] = (at_first | (at_second & ~field_ge[15 - j])) ? group_a[j] : group_b[j];
+    end
   end
 
-  assign bytes_a = rotated_a;
-  assign bytes_b = rotated_b;
+  assign rotate_out = {rotate_in, rotate_in} >> {field_shift, 3'b000};
+  assign bytes_new = rotate_out[127:0];
   assign bytes_in = rd_data;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      logic use_a;
-      logic use_b;
-      logic below_b;
-      logic above_b;
-      below_b = (j >= 8) ? field_ge[j - 8] : 1'b0;
-      above_b = (j < 8) ? ~field_ge[j + 8] : 1'b0;
-      use_a = (at_first & field_ge[j]) | (at_second & ~field_ge[j]);
-      use_b = (at_second & field_ge[j] & ~below_b) | (at_third & above_b);
-      if (pass && use_a) begin
-        bytes_out[j] = bytes_a[j];
-      end else if (pass && use_b) begin
-        bytes_out[j] = bytes_b[j];
-      end else begin
-        bytes_out[j] = bytes_in[j];
-      end
+      logic use_new;
+      use_new = (at_first & field_ge[j])
+                | (at_second & ((j < 8) ? 1'b1 : ~field_ge[(j + 8) % 16]))
+                | (at_third & ((j < 8) ? ~field_ge[(j + 8) % 16] : 1'b0));
+      bytes_out[j] = (pass && use_new) ? bytes_new[j] : bytes_in[j];
     end
   end
 
@@ -283,8 +270,9 @@ module pae_emit #(
 
   // output register and skid entries
   // Reads are issued only while the output register and the skid entries
-  // have room for every beat still in flight, so ready from the sink
-  // reaches nothing but the load enables.
+  // have room for every beat still in flight, including the one landing
+  // now. A read lands two cycles after its grant, so full rate needs four
+  // places, and ready from the sink reaches nothing but the load enables.
   localparam int BEAT_BITS = 138;
 
   logic [BEAT_BITS-1:0] land_beat_word;
@@ -353,6 +341,6 @@ module pae_emit #(
     end
   end
 
-  assign idle = ~active & ~out_valid & (skid_used == 2'd0) & ~granted_1 & ~granted_2;
+  assign idle = ~active & ~out_valid & (skid_used == 2'd0) & ~granted_1 & ~landing;
 
 endmodule

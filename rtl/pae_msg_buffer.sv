@@ -117,35 +117,42 @@ module pae_msg_buffer (
     .bist_mismatch (bist_mismatch)
   );
 
-  // read return, two cycles after the grant edge
-  logic [2:0]   read_issued;
-  logic [2:0]   read_pending;
-  logic [2:0]   read_done;
+  // read return
+  // The assembler gets its data from a register two cycles after the grant
+  // edge. The formatters take the memory output one cycle earlier, which
+  // saves them a place for a beat in flight.
+  logic         asm_issued;
+  logic         asm_pending;
+  logic         asm_done;
+  logic [1:0]   out_issued;
+  logic [1:0]   out_pending;
   logic [127:0] read_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_issued <= 3'd0;
-      read_pending <= 3'd0;
-      read_done <= 3'd0;
+      asm_issued <= 1'b0;
+      asm_pending <= 1'b0;
+      asm_done <= 1'b0;
+      out_issued <= 2'd0;
+      out_pending <= 2'd0;
     end else begin
-      read_issued <= grant[4:2];
-      read_pending <= read_issued;
-      read_done <= read_pending;
+      asm_issued <= grant[2];
+      asm_pending <= asm_issued;
+      asm_done <= asm_pending;
+      out_issued <= grant[4:3];
+      out_pending <= out_issued;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending != 3'd0) begin
-      read_data <= ram_rdata;
-    end
+    read_data <= ram_rdata;
   end
 
-  assign asm_rd_rvalid = read_done[0];
-  assign txo_rd_rvalid = read_done[1];
-  assign rxo_rd_rvalid = read_done[2];
+  assign asm_rd_rvalid = asm_done;
   assign asm_rd_data = read_data;
-  assign txo_rd_data = read_data;
-  assign rxo_rd_data = read_data;
+  assign txo_rd_rvalid = out_pending[0];
+  assign rxo_rd_rvalid = out_pending[1];
+  assign txo_rd_data = ram_rdata;
+  assign rxo_rd_data = ram_rdata;
 
 endmodule

@@ -43,6 +43,7 @@ module pae_parser #(
 
   input  logic [7:0]   free_ptr,
   output logic         frame_dropped,
+  output logic         held_old_phase,
   output logic         idle
 );
 
@@ -52,8 +53,7 @@ module pae_parser #(
   localparam logic [3:0] NO_SEQ = 4'd4;
   localparam logic [3:0] BAD_TLV = 4'd5;
 
-  localparam int WRITE_DEPTH = 3;
-  localparam int DESC_DEPTH = 4;
+  localparam int DESC_DEPTH = 3;
   localparam int INFO_DEPTH = 8;
 
   function automatic logic is_vlan(input logic [15:0] ethertype);
@@ -177,55 +177,69 @@ module pae_parser #(
     end
   end
 
-  // write queue towards the message buffer
-  logic [127:0] write_data [WRITE_DEPTH];
-  logic [6:0]   write_addr [WRITE_DEPTH];
-  logic         write_last [WRITE_DEPTH];
-  logic [1:0]   write_head;
-  logic [1:0]   write_tail;
-  logic [2:0]   write_used;
-  logic         write_pop;
+  // beats towards the message buffer
+  // The last beat written stays in prev_data as the window for the field
+  // extraction and also waits there for its buffer write. A beat that is
+  // still waiting when the next one is written moves to the spill entry.
+  // A beat goes from the capture register straight to the buffer when
+  // nothing older waits and the buffer grants it.
+  logic [127:0] prev_data;
+  logic [6:0]   prev_addr;
+  logic         prev_last;
+  logic         prev_waiting;
+  logic [127:0] spill_data;
+  logic [6:0]   spill_addr;
+  logic         spill_last;
+  logic         spill_waiting;
+  logic         take_spill;
+  logic         take_prev;
+  logic         take_cap;
+  logic         prev_left;
+  logic         prev_next;
+  logic         spill_next;
+  logic         wr_last;
 
-  assign wr_valid = write_used != 3'd0;
-  assign wr_addr = {RECEIVE, write_addr[write_head]};
-  assign wr_data = write_data[write_head];
-  assign write_pop = wr_valid & wr_ready;
+  assign wr_valid = spill_waiting | prev_waiting | write;
+  assign wr_data = spill_waiting ? spill_data : (prev_waiting ? prev_data : cap_data);
+  assign wr_addr = {RECEIVE, spill_waiting ? spill_addr : (prev_waiting ? prev_addr : write_count[6:0])};
+  assign wr_last = spill_waiting ? spill_last : (prev_waiting ? prev_last : cap_eop);
+  assign take_spill = spill_waiting & wr_ready;
+  assign take_prev = ~spill_waiting & prev_waiting & wr_ready;
+  assign take_cap = ~spill_waiting & ~prev_waiting & wr_ready;
+  assign prev_left = prev_waiting & ~take_prev;
+  assign prev_next = write ? ~take_cap : prev_left;
+  assign spill_next = (spill_waiting & ~take_spill) | (write & prev_left);
 
   always_ff @(posedge clk) begin
     if (write) begin
-      write_data[write_tail] <= cap_data;
-      write_addr[write_tail] <= write_count[6:0];
-      write_last[write_tail] <= cap_eop;
+      prev_data <= cap_data;
+      prev_addr <= write_count[6:0];
+      prev_last <= cap_eop;
+    end
+    if (write && prev_left) begin
+      spill_data <= prev_data;
+      spill_addr <= prev_addr;
+      spill_last <= prev_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_head <= 2'd0;
-      write_tail <= 2'd0;
-      write_used <= 3'd0;
+      prev_waiting <= 1'b0;
+      spill_waiting <= 1'b0;
     end else begin
-      if (write) begin
-        write_tail <= (write_tail == 2'(WRITE_DEPTH - 1)) ? 2'd0 : write_tail + 2'd1;
-      end
-      if (write_pop) begin
-        write_head <= (write_head == 2'(WRITE_DEPTH - 1)) ? 2'd0 : write_head + 2'd1;
-      end
-      write_used <= write_used + {2'd0, write} - {2'd0, write_pop};
+      prev_waiting <= prev_next;
+      spill_waiting <= spill_next;
     end
   end
 
   // header fields of beats 0 and 1
-  logic [127:0] prev_data;
   logic [15:0]  type0;
   logic         vlan0;
   logic [7:0]   byte14;
   logic [7:0]   byte15;
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      prev_data <= cap_data;
-    end
     if (start) begin
       type0 <= cap_words[6];
       vlan0 <= is_vlan(cap_words[6]);
@@ -317,33 +331,47 @@ module pae_parser #(
   end
 
   // udp and ptp header fields of beats 2 to 5
+  // The port and the old checksum are compared in every word of the beat,
+  // so only the result at the field's word is kept.
   logic        later;
   logic [15:0] ptp_word;
-  logic [15:0] udp_port;
-  logic [15:0] csum_old;
-  logic [3:0]  ptp_version;
-  logic [15:0] msg_len;
+  logic [0:7]  port_match;
+  logic [0:7]  word_zero;
+  logic        port_ok;
+  logic        csum_zero;
+  logic        version_ok;
+  logic [9:0]  msg_len;
+  logic        msg_len_high;
   logic        msg_len_seen;
 
   assign ptp_word = cap_words[ptp_off[3:1]];
   assign later = write & ~cap_sop & ~is_l2 & (index[4:3] == 2'd0) & (index[2:1] != 2'd0);
 
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      port_match[k] = (cap_words[k] == 16'd319) || (cap_words[k] == 16'd320);
+      word_zero[k] = cap_words[k] == 16'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (later && index[2:0] == port_pos[6:4]) begin
-      udp_port <= cap_words[port_pos[3:1]];
+      port_ok <= port_match[port_pos[3:1]];
     end
     if (later && index[2:0] == csum_pos[6:4]) begin
-      csum_old <= cap_words[csum_pos[3:1]];
+      csum_zero <= word_zero[csum_pos[3:1]];
     end
     if (second) begin
-      ptp_version <= l2_ptp_byte1[3:0];
-      msg_len <= l2_msg_len;
+      version_ok <= l2_ptp_byte1[3:0] == 4'd2;
+      msg_len <= l2_msg_len[9:0];
+      msg_len_high <= l2_msg_len[15:10] != 6'd0;
     end else begin
       if (later && index[2:0] == ptp_off[6:4]) begin
-        ptp_version <= ptp_word[3:0];
+        version_ok <= ptp_word[3:0] == 4'd2;
       end
       if (later && index[2:0] == len_pos[6:4]) begin
-        msg_len <= cap_words[len_pos[3:1]];
+        msg_len <= cap_words[len_pos[3:1]][9:0];
+        msg_len_high <= cap_words[len_pos[3:1]][15:10] != 6'd0;
       end
     end
   end
@@ -376,10 +404,10 @@ module pae_parser #(
   logic [0:15] sum_last_le;
   logic        tlv_known;
 
-  assign tlv_calc = {3'd0, ptp_off} + msg_len[9:0] - 10'd30;
-  assign tlv_end_calc = {3'd0, ptp_off} + msg_len[9:0] - 10'd17;
-  assign sum_first_calc = {3'd0, ptp_off} + msg_len[9:0] - 10'd24;
-  assign sum_last_calc = {3'd0, ptp_off} + msg_len[9:0] - 10'd1;
+  assign tlv_calc = {3'd0, ptp_off} + msg_len - 10'd30;
+  assign tlv_end_calc = {3'd0, ptp_off} + msg_len - 10'd17;
+  assign sum_first_calc = {3'd0, ptp_off} + msg_len - 10'd24;
+  assign sum_last_calc = {3'd0, ptp_off} + msg_len - 10'd1;
 
   always_ff @(posedge clk) begin
     tlv_off <= tlv_calc;
@@ -406,18 +434,11 @@ module pae_parser #(
   logic [231:0]     tlv_window;
   logic [231:0]     tlv_shifted;
   logic [0:13][7:0] tlv_bytes;
-  logic [0:13][7:0] tlv_field;
 
   assign tlv_here = write & ~cap_sop & tlv_known & ({1'b0, index} == tlv_beat);
   assign tlv_window = {prev_data[103:0], cap_data};
   assign tlv_shifted = tlv_window << {tlv_shift, 3'b000};
   assign tlv_bytes = tlv_shifted[231 -: 112];
-
-  always_ff @(posedge clk) begin
-    if (tlv_here) begin
-      tlv_field <= tlv_bytes;
-    end
-  end
 
   logic        tlv_auth;
   logic        tlv_len_ok;
@@ -428,26 +449,33 @@ module pae_parser #(
   logic [31:0] tlv_key_id;
   logic [31:0] tlv_seq;
 
-  assign tlv_auth = {tlv_field[0], tlv_field[1]} == 16'h8009;
-  assign tlv_len_ok = {tlv_field[2], tlv_field[3]} == 16'd26;
-  assign tlv_flags_ok = tlv_field[5][1] & ~tlv_field[5][0] & ~tlv_field[5][2];
-  assign alt_auth = {tlv_field[4], tlv_field[5]} == 16'h8009;
-  assign alt_len_ok = {tlv_field[6], tlv_field[7]} == 16'd22;
-  assign tlv_spp = tlv_field[4];
-  assign tlv_key_id = {tlv_field[6], tlv_field[7], tlv_field[8], tlv_field[9]};
-  assign tlv_seq = {tlv_field[10], tlv_field[11], tlv_field[12], tlv_field[13]};
+  always_ff @(posedge clk) begin
+    if (tlv_here) begin
+      tlv_auth <= {tlv_bytes[0], tlv_bytes[1]} == 16'h8009;
+      tlv_len_ok <= {tlv_bytes[2], tlv_bytes[3]} == 16'd26;
+      tlv_flags_ok <= tlv_bytes[5][1] & ~tlv_bytes[5][0] & ~tlv_bytes[5][2];
+      alt_auth <= {tlv_bytes[4], tlv_bytes[5]} == 16'h8009;
+      alt_len_ok <= {tlv_bytes[6], tlv_bytes[7]} == 16'd22;
+      tlv_spp <= tlv_bytes[4];
+      tlv_key_id <= {tlv_bytes[6], tlv_bytes[7], tlv_bytes[8], tlv_bytes[9]};
+      tlv_seq <= {tlv_bytes[10], tlv_bytes[11], tlv_bytes[12], tlv_bytes[13]};
+    end
+  end
 
-  // byte mask of keyID, sequenceNo and ICV in this beat
+  // byte mask of the old checksum, keyID, sequenceNo and ICV in this beat
   logic [0:15] sum_mask_next;
   logic [5:0]  beat_index;
+  logic        csum_here;
 
   assign beat_index = {1'b0, index};
+  assign csum_here = !RECEIVE && later && (index[2:0] == csum_pos[6:4]);
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      sum_mask_next[j] = write & ~cap_sop & tlv_known
+      sum_mask_next[j] = !RECEIVE & write & ~cap_sop & tlv_known
                          & ((beat_index > sum_first_beat) | ((beat_index == sum_first_beat) & sum_first_ge[j]))
                          & ((beat_index < sum_last_beat) | ((beat_index == sum_last_beat) & sum_last_le[j]));
+      sum_mask_next[j] = sum_mask_next[j] | (csum_here & (3'(j / 2) == csum_pos[3:1]));
     end
   end
 
@@ -482,7 +510,8 @@ module pae_parser #(
   // one's complement sum of the old bytes at their udp word parity
   // UDP always starts at an even frame offset, so the frame's own byte
   // parity is the UDP word parity. The eight words of a beat are reduced to
-  // two in the second stage and added to the sum in the third.
+  // two in the second stage and added to the sum in the third. The old
+  // checksum word is summed with them, so the emitter gets one term.
   logic [0:7][15:0] prev_words;
   logic [19:0]      masked [8];
   logic [39:0]      row_1;
@@ -496,6 +525,8 @@ module pae_parser #(
   logic             sum_first;
   logic             sum_end;
   logic [19:0]      old_sum_next;
+  logic [16:0]      sum_fold_1;
+  logic [15:0]      sum_folded;
   logic [19:0]      old_sum;
 
   assign prev_words = prev_data;
@@ -529,6 +560,8 @@ module pae_parser #(
   end
 
   assign old_sum_next = (sum_first ? 20'd0 : old_sum) + pair_sum + pair_carry;
+  assign sum_fold_1 = {1'b0, old_sum_next[15:0]} + {13'd0, old_sum_next[19:16]};
+  assign sum_folded = sum_fold_1[15:0] + {15'd0, sum_fold_1[16]};
 
   always_ff @(posedge clk) begin
     old_sum <= old_sum_next;
@@ -540,9 +573,9 @@ module pae_parser #(
   logic        identified;
   logic        malformed;
 
-  assign msg_end = {4'd0, ptp_off} + {1'b0, msg_len[9:0]};
-  assign identified = header_ok & ({3'd0, need_len} <= frame_len) & (is_l2 | (udp_port == 16'd319) | (udp_port == 16'd320));
-  assign malformed = (frame_len < {3'd0, ptp_off} + 10'd4) | (ptp_version != 4'd2) | (msg_len[15:10] != 6'd0) | (msg_end > {1'b0, frame_len});
+  assign msg_end = {4'd0, ptp_off} + {1'b0, msg_len};
+  assign identified = header_ok & ({3'd0, need_len} <= frame_len) & (is_l2 | port_ok);
+  assign malformed = (frame_len < {3'd0, ptp_off} + 10'd4) | ~version_ok | msg_len_high | (msg_end > {1'b0, frame_len});
 
   always_comb begin
     if (end_index == 5'd0) begin
@@ -551,7 +584,7 @@ module pae_parser #(
       status = NOT_PTP;
     end else if (malformed) begin
       status = MALFORMED;
-    end else if (msg_len[9:0] < 10'd64) begin
+    end else if (msg_len < 10'd64) begin
       status = NO_AUTH;
     end else if (tlv_auth) begin
       status = (tlv_len_ok && tlv_flags_ok) ? 4'd0 : BAD_TLV;
@@ -595,10 +628,10 @@ module pae_parser #(
       desc_q_status[desc_tail] <= status;
       desc_q_addr[desc_tail] <= frame_start[6:0];
       desc_q_ptp_off[desc_tail] <= ptp_off;
-      desc_q_msg_len[desc_tail] <= msg_len[9:0];
+      desc_q_msg_len[desc_tail] <= msg_len;
       desc_q_spp[desc_tail] <= tlv_spp;
-      desc_q_key_id[desc_tail] <= tlv_key_id;
-      desc_q_seq[desc_tail] <= tlv_seq;
+      desc_q_key_id[desc_tail] <= RECEIVE ? tlv_key_id : 32'd0;
+      desc_q_seq[desc_tail] <= RECEIVE ? tlv_seq : 32'd0;
       desc_q_phase[desc_tail] <= frame_phase;
     end
   end
@@ -611,13 +644,13 @@ module pae_parser #(
       written <= 3'd0;
     end else begin
       if (late_end) begin
-        desc_tail <= desc_tail + 2'd1;
+        desc_tail <= (desc_tail == 2'(DESC_DEPTH - 1)) ? 2'd0 : desc_tail + 2'd1;
       end
       if (desc_pop) begin
-        desc_head <= desc_head + 2'd1;
+        desc_head <= (desc_head == 2'(DESC_DEPTH - 1)) ? 2'd0 : desc_head + 2'd1;
       end
       desc_used <= desc_used + {2'd0, late_end} - {2'd0, desc_pop};
-      written <= written + {2'd0, write_pop & write_last[write_head]} - {2'd0, desc_pop};
+      written <= written + {2'd0, wr_valid & wr_ready & wr_last} - {2'd0, desc_pop};
     end
   end
 
@@ -625,13 +658,13 @@ module pae_parser #(
   // An entry is written when the descriptor is queued and becomes visible a
   // cycle later, when its sum is complete. The receive emitter changes
   // nothing, so its checksum fields stay zero and synthesis drops them.
-  logic [6:0]  info_q_addr [INFO_DEPTH];
+  // Accepted frames follow each other in the region, so the emitter keeps
+  // its own read pointer and no address is queued.
   logic [4:0]  info_q_last [INFO_DEPTH];
   logic [3:0]  info_q_empty [INFO_DEPTH];
   logic        info_q_csum_update [INFO_DEPTH];
   logic [6:0]  info_q_csum_off [INFO_DEPTH];
-  logic [15:0] info_q_csum_old [INFO_DEPTH];
-  logic [19:0] info_q_old_sum [INFO_DEPTH];
+  logic [15:0] info_q_old_sum [INFO_DEPTH];
   logic [9:0]  info_q_tlv_off [INFO_DEPTH];
   logic [2:0]  info_head;
   logic [2:0]  info_tail;
@@ -641,27 +674,25 @@ module pae_parser #(
 
   assign info_valid = info_used != 4'd0;
   assign info_pop = info_valid & info_ready;
-  assign info_addr = {RECEIVE, info_q_addr[info_head]};
+  assign info_addr = {RECEIVE, 7'd0};
   assign info_last = info_q_last[info_head];
   assign info_empty = info_q_empty[info_head];
   assign info_csum_update = info_q_csum_update[info_head];
   assign info_csum_off = info_q_csum_off[info_head];
-  assign info_csum_old = info_q_csum_old[info_head];
-  assign info_old_sum = info_q_old_sum[info_head];
+  assign info_csum_old = 16'd0;
+  assign info_old_sum = {4'd0, info_q_old_sum[info_head]};
   assign info_tlv_off = info_q_tlv_off[info_head];
 
   always_ff @(posedge clk) begin
     if (late_end) begin
-      info_q_addr[info_tail] <= frame_start[6:0];
       info_q_last[info_tail] <= end_index;
       info_q_empty[info_tail] <= end_empty;
-      info_q_csum_update[info_tail] <= !RECEIVE && !is_l2 && (!is_v4 || csum_old != 16'd0);
-      info_q_csum_off[info_tail] <= RECEIVE ? 7'd0 : csum_pos;
-      info_q_csum_old[info_tail] <= RECEIVE ? 16'd0 : csum_old;
+      info_q_csum_update[info_tail] <= !RECEIVE && !is_l2 && (!is_v4 || !csum_zero);
+      info_q_csum_off[info_tail] <= RECEIVE ? 7'd0 : {csum_pos[6:1], 1'b0};
       info_q_tlv_off[info_tail] <= RECEIVE ? 10'd0 : tlv_off;
     end
     if (sum_end) begin
-      info_q_old_sum[info_sum_slot] <= RECEIVE ? 20'd0 : old_sum_next;
+      info_q_old_sum[info_sum_slot] <= RECEIVE ? 16'd0 : sum_folded;
     end
     if (late_end) begin
       info_sum_slot <= info_tail;
@@ -686,11 +717,11 @@ module pae_parser #(
 
   // ready for the next cycle
   // Ready is a register, so up to two more beats can arrive before a low
-  // ready is seen. Every count below reserves room for them. The write queue
-  // also counts this cycle's grant, which comes from the buffer's own
-  // arbiter, so three entries keep the full beat rate. While stopped,
-  // ready is high only every other cycle, so the end of the open frame is
-  // seen before another first beat can be taken.
+  // ready is seen. Every count below reserves room for them. The write
+  // entries and the descriptor queue also count this cycle's grant and pop,
+  // which keeps the full beat rate with two write entries and three
+  // descriptors. While stopped, ready is high only every other cycle, so the
+  // end of the open frame is seen before another first beat can be taken.
   logic [8:0] buffer_used;
   logic       write_room;
   logic       buffer_room;
@@ -698,12 +729,31 @@ module pae_parser #(
   logic       info_room;
 
   assign buffer_used = {1'b0, alloc - free_ptr};
-  assign write_room = ({1'b0, write_used} - {3'd0, write_pop} + {3'd0, write} + {3'd0, ready_q}) <= 4'(WRITE_DEPTH - 1);
+  assign write_room = ({1'b0, spill_next} + {1'b0, prev_next} + {1'b0, ready_q}) <= 2'd1;
   assign buffer_room = (buffer_used + {8'd0, write} + {8'd0, ready_q}) <= 9'd127;
-  assign desc_room = ({1'b0, desc_used} + {3'd0, late_end} + {3'd0, frame_end} + {3'd0, ready_q}) <= 4'(DESC_DEPTH - 1);
+  assign desc_room = ({1'b0, desc_used} - {3'd0, desc_pop} + {3'd0, late_end} + {3'd0, frame_end} + {3'd0, ready_q}) <= 4'(DESC_DEPTH - 1);
   assign info_room = ({1'b0, info_used} + {4'd0, sum_end} + {4'd0, late_end} + {4'd0, frame_end} + {4'd0, ready_q}) <= 5'(INFO_DEPTH - 1);
   assign ready_next = write_room & buffer_room & desc_room & info_room & (running | ((in_frame_next | discard_next) & ~ready_q));
 
-  assign idle = ~ready_q & ~cap_taken & ~in_frame & ~discard & ~late_end & ~sum_end & (write_used == 3'd0) & (desc_used == 3'd0) & (info_used == 4'd0);
+  // frames per key phase, from the first beat until the descriptor is taken
+  logic [3:0] held_count [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_count[0] <= 4'd0;
+      held_count[1] <= 4'd0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        held_count[p] <= held_count[p]
+                         + 4'(start & (cap_phase == 1'(p)))
+                         - 4'((drop_open | overflow) & (frame_phase == 1'(p)))
+                         - 4'(desc_pop & (desc_phase == 1'(p)));
+      end
+    end
+  end
+
+  assign held_old_phase = (held_count[~phase] != 4'd0);
+
+  assign idle = ~ready_q & ~cap_taken & ~in_frame & ~discard & ~late_end & ~sum_end & ~spill_waiting & ~prev_waiting & (desc_used == 3'd0) & (info_used == 4'd0);
 
 endmodule

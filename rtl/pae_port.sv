@@ -57,8 +57,14 @@ module pae_port #(
   assign rst_n = core_rst_n;
 
   // the chains are stitched in the layout, so the RTL holds the scan outputs low and leaves
-  // scan_in and test_mode unread.
+  // scan_in unread.
   assign scan_out = 8'd0;
+
+  // old-phase transmit messages, open in the parser or waiting for dispatch
+  logic tx_held_old;
+  logic dispatch_tx_old;
+
+  assign sts_tx_old = tx_held_old | dispatch_tx_old;
 
   // key phase and run state
   logic phase;
@@ -279,6 +285,7 @@ module pae_port #(
     .info_tlv_off     (tx_info_tlv_off),
     .free_ptr         (tx_free_ptr),
     .frame_dropped    (tx_dropped),
+    .held_old_phase   (tx_held_old),
     .idle             (tx_parser_idle)
   );
 
@@ -321,6 +328,7 @@ module pae_port #(
     .info_tlv_off     (rx_info_tlv_off),
     .free_ptr         (rx_free_ptr),
     .frame_dropped    (rx_dropped),
+    .held_old_phase   (),
     .idle             (rx_parser_idle)
   );
 
@@ -440,7 +448,7 @@ module pae_port #(
     .mid_inner        (mid_inner),
     .mid_outer        (mid_outer),
     .digest           (digest),
-    .sts_tx_old       (sts_tx_old),
+    .sts_tx_old       (dispatch_tx_old),
     .idle             (hash_idle)
   );
 
@@ -589,6 +597,14 @@ module pae_port #(
     .bist_mismatch  (bist_mismatch[1:0])
   );
 
+  // Test mode hands the macros to the BIST port with chip enable low, so scan
+  // capture never writes them. BIST covers the macros instead.
+  logic mbist_en;
+  logic mbist_ce;
+
+  assign bist_en = mbist_en | test_mode;
+  assign bist_ce = mbist_ce & ~test_mode;
+
   pae_mbist u_mbist (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -596,8 +612,8 @@ module pae_port #(
     .busy        (bist_busy),
     .done        (bist_done),
     .fail        (bist_fail),
-    .bist_en     (bist_en),
-    .bist_ce     (bist_ce),
+    .bist_en     (mbist_en),
+    .bist_ce     (mbist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
     .bist_wbit   (bist_wbit),
