@@ -345,8 +345,8 @@ Register map
      - [0] ``core_reset``: the core domain is in reset. [1] ``cmd_busy``: a
        command is in progress. [2] ``cmd_error``: the last command was
        aborted by a core reset. [3] ``key_phase``. [4] ``tx_old_phase``:
-       some partition holds a transmit message accepted under the other key
-       phase and not yet dispatched. [5] ``armed``: a key switch is armed.
+       some partition holds a transmit frame whose first beat was taken under
+       the other key phase and which is not yet dispatched. [5] ``armed``: a key switch is armed.
        [6] ``running``: the streams take frames (after ``START``, before
        ``STOP`` or a core reset)
    * - 0x008
@@ -701,7 +701,7 @@ Partition interface
      - read data, zero when ``sts_rvalid`` is low
    * - ``sts_tx_old``
      - out
-     - a transmit message of the other key phase awaits dispatch
+     - a transmit frame of the other key phase is arriving or awaits dispatch
 
 A command is sent as consecutive beats with ``cfg_index`` counting from 0:
 eight for ``KEY_WRITE`` (inner midstate words 0 to 3, then outer 0 to 3, most

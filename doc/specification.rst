@@ -341,8 +341,10 @@ accepted, and looks its reference up when it is dispatched, which can be much
 later while ``txo_ready`` is low. Software must therefore not rewrite the
 reference of the retired phase or its key slot until every such message has
 been dispatched. Each partition reports ``sts_tx_old`` while a transmit
-descriptor of the other phase waits for dispatch, and the register block
-shows the OR of all partitions as ``STATUS.tx_old_phase``.
+frame of the other phase is still arriving or waits for dispatch, and the
+register block shows the OR of all partitions as ``STATUS.tx_old_phase``. The
+transmit parser counts frames of each phase from the first beat until the
+dispatcher takes the descriptor, and the dispatcher covers the rest.
 
 These rules were model-checked in Murphi before the association and replay
 check was written (`Protocol models`_).
@@ -611,6 +613,9 @@ only a QN output, so chains invert). Each partition has eight chains, the top
 two in ``core_clk`` and one in ``fabric_clk``, and no chain mixes clocks. Every
 chain reaches its own top-level ports on the west edge. The scan ports stand
 in the RTL with outputs tied low until the chains are stitched in the layout.
+In ``test_mode`` each partition hands its SRAMs to the BIST port with chip
+enable low, so that scan capture never writes them. The memories are tested by
+BIST, not by scan.
 
 The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
 w0, up r0) over all five SRAMs of a partition in parallel, started by the
