@@ -539,7 +539,12 @@ stream pin is registered at the partition edge. The configuration pins are
 driven by the spine register over up to 300 um of buffered wire, about
 250 ps at SS, so they get an input delay of 400 ps, and the status pins feed
 the first OR tree register in the spine with an output delay of 400 ps.
-``core_rst_n`` is a configuration pin. In ``shift`` every port has 3 ns.
+``core_rst_n`` is a configuration pin. The scan pins are routed across the
+top from its west edge, and in ``func`` they get 600 ps in and out, which
+leaves about 500 ps for that route. In ``shift`` every port has 3 ns. The
+output budget of 500 ps holds with a port buffer of ``BUFx3`` or larger at
+the top, since a ``BUFx2`` into the 5 fF board load takes 35 ps at SS with the
+derate.
 
 Clock plan
 ----------

@@ -6,6 +6,45 @@ synth = "build/flow/pae_port/results/asap7/pae_port/base/1_2_yosys.v"
 odb = "build/flow/pae_port/results/asap7/pae_port/base/6_final.odb"
 gds = "build/flow/pae_port/results/asap7/pae_port/base/6_final.gds"
 
+# partition budgets, derived in the specification from the top's wires and buffers
+[[timing.port]]
+name = ["txi_*", "txo_*", "rxi_*", "rxo_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cfg_*", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["sts_*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/pae_port/func.sdc"]

@@ -1,0 +1,94 @@
+FLOW_HOME ?= /opt/orfs/flow
+PAE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD := $(PAE_ROOT)/build/flow
+
+# Runs use a fixed thread count, so that they repeat exactly.
+FLOW_THREADS := 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := nice make -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+OPENROAD := nice openroad -no_init -threads $(FLOW_THREADS)
+
+PORT_WORK := $(FLOW_BUILD)/pae_port
+PORT_RESULTS := $(PORT_WORK)/results/asap7/pae_port/base
+PORT_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)
+
+.PHONY: port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-constraints-fails
+
+# partition
+port-synth:
+	$(PORT_ORFS) synth
+
+$(PORT_WORK)/floorplan/size.mk: $(PORT_RESULTS)/1_synth.odb $(PAE_ROOT)/flow/floorplan.py
+	$(OPENROAD) -python -exit $(PAE_ROOT)/flow/floorplan.py $< $(PORT_WORK)/floorplan
+
+port-floorplan: port-synth
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_WORK)/floorplan/size.mk
+	$(PORT_ORFS) floorplan
+
+port-place: port-floorplan
+	$(PORT_ORFS) place
+
+PORT_LIBS = $(shell $(PORT_ORFS) -s print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')
+CONSTRAINT_FAULTS := not found|Warning: There (is|are)
+
+PORT_PLACED ?= 3_place.odb
+PORT_GRID_CHECK ?=
+
+port-check:
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_GRID="$(PORT_GRID_CHECK)" CHECK_LIBS="$(PORT_LIBS)" SDC=$(PAE_ROOT)/flow/pae_port/$$mode.sdc ODB=$(PORT_RESULTS)/$(PORT_PLACED) \
+	    $(OPENROAD) -exit -log $(PORT_WORK)/check_$$mode.log $(PAE_ROOT)/flow/tcl/check_constraints.tcl || exit 1; \
+	  if grep -v STA-1212 $(PORT_WORK)/check_$$mode.log | grep -i -E "$(CONSTRAINT_FAULTS)"; then \
+	    echo "check: $$mode constraints are incomplete"; exit 1; \
+	  fi; \
+	done
+	$(OPENROAD) -python -exit $(PAE_ROOT)/scripts/check_floorplan.py pae_port $(PORT_RESULTS)/$(PORT_PLACED) $(PAE_ROOT)/flow/pae_port/config.mk
+
+# restart from a stage without checking what it depends on
+port-redo-floorplan:
+	$(PORT_ORFS) do-floorplan
+
+port-redo-place:
+	$(PORT_ORFS) do-place
+
+# CI stops after global placement, which it runs without the timing and
+# routability passes and without reports, to stay within its time.
+ci-port-place: port-floorplan
+	$(PORT_ORFS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 $(PORT_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk port-check PORT_PLACED=3_3_place_gp.odb PORT_GRID_CHECK=-floorplanning
+
+# picture of the placed partition for the run records
+PYTHON_EXE ?= /opt/eda/bin/python
+
+port-picture:
+	ODB=$(PORT_RESULTS)/3_place.odb DEF=$(PORT_WORK)/3_place.def $(OPENROAD) -exit $(PAE_ROOT)/flow/tcl/write_def.tcl
+	$(PYTHON_EXE) $(PAE_ROOT)/flow/picture.py $(PORT_WORK)/3_place.def $(PAE_ROOT)/runs/pae_port_place.png
+
+# continuous integration
+ci-port-early:
+	signoff run signoff/pae_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/pae_port.early
+
+ci-flow: ci-port-place
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk ci-port-early
+
+# cells per unit at each HASH_CORES, synthesis only
+port-cores:
+	for cores in 1 2 3; do \
+	  $(PORT_ORFS) FLOW_VARIANT=cores$$cores VERILOG_TOP_PARAMS="HASH_CORES $$cores" synth || exit 1; \
+	done
+
+# the floorplan check on a placed database with one macro turned, which must fail
+check-floorplan-fails:
+	mkdir -p $(PORT_WORK)/bad
+	ODB=$(PORT_RESULTS)/$(PORT_PLACED) OUT=$(PORT_WORK)/bad/3_place.odb \
+	  $(OPENROAD) -exit $(PAE_ROOT)/tests/cases/floorplan_turned_macro.tcl
+	! $(OPENROAD) -python -exit $(PAE_ROOT)/scripts/check_floorplan.py pae_port $(PORT_WORK)/bad/3_place.odb $(PAE_ROOT)/flow/pae_port/config.mk
+
+# the constraint check on an SDC that names a missing port, which must fail
+check-constraints-fails:
+	CHECK_MODE=func CHECK_GRID=-floorplanning CHECK_LIBS="$(PORT_LIBS)" SDC=$(PAE_ROOT)/tests/cases/constraints_unmatched.sdc \
+	  ODB=$(PORT_RESULTS)/$(PORT_PLACED) $(OPENROAD) -exit -log $(PORT_WORK)/check_bad.log $(PAE_ROOT)/flow/tcl/check_constraints.tcl
+	grep -v STA-1212 $(PORT_WORK)/check_bad.log | grep -i -E "$(CONSTRAINT_FAULTS)"
+
+# top, built on the partition above
+-include $(PAE_ROOT)/flow/pae_top/top.mk

@@ -1,0 +1,2 @@
+# buffers from repair and legalization come without supply connections
+global_connect

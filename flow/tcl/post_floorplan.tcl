@@ -1,0 +1,1 @@
+source $::env(SCAN_SWAP_TCL)

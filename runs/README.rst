@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at SS with the
+5% derate and the setup uncertainty, in the functional mode, and before the
+clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
+typical-only Liberty are estimates. Area is the standard-cell area in um2
+without the 5,239 um2 of macros. The runs used 8 threads. The picture is
+drawn from the placed database by ``make -f flow/flow.mk port-picture``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ``pae_port``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 9,888
+     - pae_port, first synthesis
+   * - 2
+     - ``pae_port``
+     - placement
+     - 0 (+28.6)
+     - 0
+     - +10.3
+     - 0.47% of tiles
+     - not run
+     - 10,474
+     - pae_port, first placement
+   * - 3
+     - ``pae_port``
+     - placement
+     - 0 (+26.5)
+     - 0
+     - +10.3
+     - 0.34% of tiles
+     - not run
+     - 9,405
+     - pae_port, placement of the smaller parsers
+
+.. image:: pae_port_place.png
+   :width: 400
+   :alt: pae_port after the third run's placement
