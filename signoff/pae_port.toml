@@ -38,6 +38,11 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["core_clk"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
