@@ -80,8 +80,8 @@ module pae_keygen (
     end
   end
 
-  // The outer midstate is the core's own digest register, which holds until the next
-  // key's inner block completes.
+  // The outer midstate is the core's own chaining register, which holds until the edge after
+  // the next key's first block is taken.
   assign done = busy & inner_seen & digest_valid;
   assign outer_mid = digest;
 

@@ -112,6 +112,8 @@ module pae_sha_core (
 
   logic         busy;
   logic         finishing;
+  logic         loading;
+  logic         first_round;
   logic [5:0]   round;
   logic         accept;
   logic         gated_clk;
@@ -125,12 +127,14 @@ module pae_sha_core (
   logic [31:0]  g;
   logic [31:0]  h;
   logic [31:0]  window [16];
-  logic [31:0]  hkw;
+  logic [31:0]  hkw_sum;
+  logic [31:0]  hkw_carry;
   logic [31:0]  next_constant;
   logic [255:0] chain_value;
 
   // handshake
-  assign block_ready = rst_n & (~busy | finishing);
+  assign loading = ~busy | finishing;
+  assign block_ready = rst_n & loading;
   assign accept = block_valid & block_ready;
 
   // The clock also runs while rst_n is low, so the synchronous reset reaches every flop, and
@@ -143,6 +147,8 @@ module pae_sha_core (
   );
 
   // block control
+  assign first_round = busy & ~finishing & (round == 6'd0);
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -150,18 +156,10 @@ module pae_sha_core (
       round <= '0;
       digest_valid <= 1'b0;
     end else begin
+      busy <= accept | (busy & ~finishing);
+      finishing <= busy & ~finishing & (round == 6'd63);
       digest_valid <= finishing;
-      if (accept) begin
-        busy <= 1'b1;
-        finishing <= 1'b0;
-        round <= '0;
-      end else if (finishing) begin
-        busy <= 1'b0;
-        finishing <= 1'b0;
-      end else if (busy) begin
-        round <= round + 6'd1;
-        finishing <= (round == 6'd63);
-      end
+      round <= loading ? 6'd0 : round + 6'd1;
     end
   end
 
@@ -182,31 +180,31 @@ module pae_sha_core (
   logic [255:0] next_chain;
   logic [511:0] load_block;
 
-  assign running = finishing ? block_sum : digest;
+  assign running = finishing ? block_sum : chain_value;
   assign next_chain = block_first ? init_state : running;
   // The outer block is the inner digest with its padding. Its length field counts the
   // 64-byte key block as well, so it holds 96 bytes (0x300 bits).
   assign load_block = block_outer ? {running, 32'h80000000, 192'd0, 32'h00000300} : block_data;
 
-  // h + K0 + W0 of the first round, taken from the operands of the feed-forward sum to keep
-  // its carry-propagate adder out of the path
-  logic [31:0] first_h_base;
+  // h + K0 + W0 of the first round
+  // This sum is loaded in carry-save form. block_first, block_outer and init_state arrive late
+  // from the assembler, so they pass only a few full adders and no carry-propagate adder. The
+  // running state enters as the operands of the feed-forward sum for the same reason.
+  logic [31:0] first_h;
   logic [31:0] first_h_state;
-  logic [31:0] first_w_base;
+  logic [31:0] first_w;
   logic [31:0] first_w_state;
   logic [63:0] first_level1;
   logic [63:0] first_level2;
-  logic [63:0] first_level3;
-  logic [31:0] first_hkw;
+  logic [63:0] first_hkw;
 
-  assign first_h_base = block_first ? init_state[31:0] : (finishing ? chain_value[31:0] : digest[31:0]);
+  assign first_h = block_first ? init_state[31:0] : chain_value[31:0];
   assign first_h_state = (~block_first & finishing) ? h : 32'd0;
-  assign first_w_base = block_outer ? (finishing ? chain_value[255:224] : digest[255:224]) : block_data[511:480];
+  assign first_w = block_outer ? chain_value[255:224] : block_data[511:480];
   assign first_w_state = (block_outer & finishing) ? a : 32'd0;
-  assign first_level1 = carry_save(first_h_base, first_h_state, first_w_base);
-  assign first_level2 = carry_save(first_level1[31:0], first_level1[63:32], first_w_state);
-  assign first_level3 = carry_save(first_level2[31:0], first_level2[63:32], round_constant(6'd0));
-  assign first_hkw = first_level3[31:0] + first_level3[63:32];
+  assign first_level1 = carry_save(first_h_state, first_w_state, round_constant(6'd0));
+  assign first_level2 = carry_save(first_level1[31:0], first_level1[63:32], first_w);
+  assign first_hkw = carry_save(first_level2[31:0], first_level2[63:32], first_h);
 
   // round
   logic [31:0] choose;
@@ -215,9 +213,11 @@ module pae_sha_core (
   logic [31:0] sigma_e;
   logic [63:0] e_level1;
   logic [63:0] e_level2;
+  logic [63:0] e_level3;
   logic [63:0] a_level1;
   logic [63:0] a_level2;
   logic [63:0] a_level3;
+  logic [63:0] a_level4;
   logic [31:0] new_a;
   logic [31:0] new_e;
 
@@ -226,21 +226,22 @@ module pae_sha_core (
   assign sigma_a = big_sigma0(a);
   assign sigma_e = big_sigma1(e);
 
-  assign e_level1 = carry_save(d, hkw, choose);
-  assign e_level2 = carry_save(e_level1[31:0], e_level1[63:32], sigma_e);
-  assign new_e = e_level2[31:0] + e_level2[63:32];
+  // sigmas enter last
+  assign e_level1 = carry_save(d, hkw_sum, choose);
+  assign e_level2 = carry_save(e_level1[31:0], hkw_carry, sigma_e);
+  assign e_level3 = carry_save(e_level2[31:0], e_level2[63:32], e_level1[63:32]);
+  assign new_e = e_level3[31:0] + e_level3[63:32];
 
-  assign a_level1 = carry_save(hkw, choose, majority);
-  assign a_level2 = carry_save(a_level1[31:0], sigma_a, sigma_e);
-  assign a_level3 = carry_save(a_level2[31:0], a_level2[63:32], a_level1[63:32]);
-  assign new_a = a_level3[31:0] + a_level3[63:32];
+  assign a_level1 = carry_save(hkw_sum, hkw_carry, choose);
+  assign a_level2 = carry_save(majority, sigma_a, sigma_e);
+  assign a_level3 = carry_save(a_level1[63:32], a_level1[31:0], a_level2[63:32]);
+  assign a_level4 = carry_save(a_level3[31:0], a_level3[63:32], a_level2[31:0]);
+  assign new_a = a_level4[31:0] + a_level4[63:32];
 
   // g + K + W of the following round
-  logic [63:0] hkw_level;
-  logic [31:0] next_hkw;
+  logic [63:0] next_hkw;
 
-  assign hkw_level = carry_save(g, next_constant, window[1]);
-  assign next_hkw = hkw_level[31:0] + hkw_level[63:32];
+  assign next_hkw = carry_save(g, next_constant, window[1]);
 
   // message schedule
   logic [63:0] schedule_level1;
@@ -252,8 +253,11 @@ module pae_sha_core (
   assign schedule_word = schedule_level2[31:0] + schedule_level2[63:32];
 
   // datapath
+  // The working registers load whenever a block can be taken, whether or not one is, so
+  // block_valid reaches only busy and the clock gate. A load that is not an acceptance leaves
+  // the core idle, and its values are never used.
   always_ff @(posedge gated_clk) begin
-    if (accept) begin
+    if (loading) begin
       a <= next_chain[255:224];
       b <= next_chain[223:192];
       c <= next_chain[191:160];
@@ -262,11 +266,11 @@ module pae_sha_core (
       f <= next_chain[95:64];
       g <= next_chain[63:32];
       h <= next_chain[31:0];
-      chain_value <= next_chain;
       for (int i = 0; i < 16; i++) begin
         window[i] <= load_block[511 - 32 * i -: 32];
       end
-      hkw <= first_hkw;
+      hkw_sum <= first_hkw[31:0];
+      hkw_carry <= first_hkw[63:32];
       next_constant <= round_constant(6'd1);
     end else begin
       a <= new_a;
@@ -281,13 +285,24 @@ module pae_sha_core (
         window[i] <= window[i + 1];
       end
       window[15] <= schedule_word;
-      hkw <= next_hkw;
+      hkw_sum <= next_hkw[31:0];
+      hkw_carry <= next_hkw[63:32];
       next_constant <= round_constant(round + 6'd2);
     end
+  end
 
+  // chaining value and digest
+  // The chaining register holds the digest through the cycle after the next acceptance and
+  // takes that block's initial state from a..h only then, so a block taken back to back still
+  // leaves the digest in place while digest_valid is high.
+  always_ff @(posedge gated_clk) begin
     if (finishing) begin
-      digest <= block_sum;
+      chain_value <= block_sum;
+    end else if (first_round) begin
+      chain_value <= {a, b, c, d, e, f, g, h};
     end
   end
+
+  assign digest = chain_value;
 
 endmodule
