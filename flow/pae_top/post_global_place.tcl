@@ -1,0 +1,2 @@
+# buffers from timing-driven placement come without supply connections
+global_connect
