@@ -80,7 +80,8 @@
  "macros": [
   "fakeram7_64x256",
   "fakeram7_128x64",
-  "fakeram_256x128"
+  "fakeram_256x128",
+  "pae_port"
  ],
  "platform": "asap7",
  "flow": {
