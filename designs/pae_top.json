@@ -69,9 +69,9 @@
    "+test=keys",
    "+test=review",
    "+test=bist",
-   "+test=reset_core",
-   "+test=reset_fabric",
-   "+test=reset_both +seed=3"
+   "+test=reset_core +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+   "+test=reset_fabric +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+   "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
   ],
   "timescale": "1ns/1ps"
  },

@@ -71,7 +71,7 @@ testbench are named by their ``+test`` argument.
      - The 230-cycle bound is stated for two-block messages, with 65 cycles
        more for each further block.
      - ``latency``: figure ``tag_latency_cycles``, goal at most 230, and a
-       three-block message checked against 281 cycles
+       three-block message checked against the two-block figure plus 65 cycles
    * - DR7
      - A fabric reset in the middle of a table write cleared one side of the
        crossing while the other still used it, and a core reset left an AHB

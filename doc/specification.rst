@@ -222,28 +222,45 @@ of the message.
    :header-rows: 1
 
    * - step
-     - cycles
+     - planned cycles
+     - as built
    * - TLV fields parsed after the last beat
      - 2
+     - 3
    * - association read and key selection
      - 2
-   * - midstate reads into the core
      - 2
+   * - midstate reads into the core, first block staged
+     - 2
+     - 9
    * - three compressions
+     - 195
      - 195
    * - ICV compare, replay check and write-back (receive) or ICV write
        (transmit)
      - 3
+     - 0 (transmit), 2 (receive)
    * - buffer read and ten output beats
+     - 12
      - 12
    * - total (limit 230)
      - 216
+     - 221 (transmit), 223 (receive)
 
-A message with more inner blocks takes 65 cycles more for each further block.
-A three-block message (120 to 183 hashed bytes, such as an Announce with a
-path trace) therefore takes 281 cycles. The 230-cycle requirement is met for
-two-block messages, and longer messages exceed it by 65 cycles a block,
-because the key is known only from the TLV at the end of the message.
+The totals as built are those of the testbench's ``latency`` run, and the
+steps are split by the cycle counts of the units. The first block is staged
+only after the association read, because the
+assembler substitutes the key ID and sequence number that the lookup returns.
+Reading the five beats of an unaligned first block takes the seven extra
+cycles. The totals are for an uncontended ten-beat frame. Over every framing
+in the testbench's ``latency`` run the worst is 225 cycles.
+
+A message with more inner blocks takes exactly 65 cycles more for each
+further block. A three-block message (120 to 183 hashed bytes, such as an
+Announce with a path trace) therefore takes the two-block figure plus 65
+cycles, 290 at most. The 230-cycle requirement is met for two-block messages,
+and longer messages exceed it by 65 cycles a block, because the key is known
+only from the TLV at the end of the message.
 
 Sizing
 ~~~~~~

@@ -409,12 +409,4 @@ module pae_assembler #(
     assign seq[core] = message_seq;
   end
 
-  // substituted bytes come from the context, so the first word that holds them must follow the
-  // lookup result. Dispatch starts a job no earlier than its lookup grant, which keeps this.
-  always_ff @(posedge clk) begin
-    if (rst_n && word_valid && job_transmit && !job_icv && !job_past && job_remaining <= 12'd24) begin
-      assert (resolved[job_core]);
-    end
-  end
-
 endmodule

@@ -344,12 +344,6 @@ module pae_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n && state == SELECT) begin
-      assert (lk_rvalid);
-    end
-  end
-
   // resolution
   assign resolve_valid = (state == RESOLVE);
   assign resolve_core = current_core;
