@@ -461,7 +461,9 @@ fire cancels that switch.
    * - 9
      - ``BIST``
      - run the memory BIST in the selected partitions if they are stopped
-       and hold no message, else refuse it (status word 8)
+       and hold no message, else refuse it (status word 8). BIST takes
+       2,561 ``core_clk`` cycles, and the command ends when every selected
+       partition has finished
    * - 10
      - ``ARM``
      - arm a key switch at the time in ``SWITCH_*``

@@ -51,7 +51,27 @@ drawn from the placed database by ``make -f flow/flow.mk port-picture``.
      - not run
      - 9,405
      - pae_port, placement of the smaller parsers
+   * - 4
+     - ``pae_top``
+     - placement
+     - 0 (+9.2)
+     - 0
+     - -0.3
+     - not read
+     - not run
+     - 4,095
+     - pae_top, first placement
+   * - 5
+     - ``pae_port``
+     - placement
+     - 0 (+65.8)
+     - 0
+     - -4.9 (160 endpoints)
+     - 0.23% of tiles
+     - not run
+     - 9,419
+     - pae_port, placement of the new load path
 
 .. image:: pae_port_place.png
    :width: 400
-   :alt: pae_port after the third run's placement
+   :alt: pae_port after the fifth run's placement

@@ -1738,12 +1738,23 @@ module pae_tb;
     if (switch_new_first == NEVER) begin
       fail("workload: no transmit frame near the switch left with the new key");
     end else begin
-      $display("FIGURE key_switch_cycles %0d", switch_new_first);
       if (switch_old_last != switch_new_first - 1)
-        note($sformatf("key switch bracket is loose: last old first beat at offset %0d", switch_old_last));
+        note($sformatf("key switch under load: last old first beat at offset %0d, first new at %0d", switch_old_last,
+                       switch_new_first));
       if (switch_new_first > 5) fail($sformatf("workload: the key switch took %0d cycles, limit 5", switch_new_first));
     end
     check_status(ST_KEY_PHASE, !old_phase, "key_phase");
+
+    // Under full load the outputs stall the inputs, so first beats cannot be
+    // placed on both sides of the switch. One more switch, with every port
+    // idle and first beats at offsets 3 and 4, gives the exact figure.
+    setup_standard(model_phase);
+    for (int p = 0; p < port_count; p++) offset[p] = (p % 2 == 0) ? 3 : 4;
+    aligned_switch(time_advance(time_now, 200000), offset, model_phase ? ID_B : ID_A, model_phase ? ID_A : ID_B);
+    if (switch_new_first != 4 || switch_old_last != 3)
+      fail($sformatf("workload: first beats at offsets 3 and 4 did not bracket the switch (%0d, %0d)", switch_old_last,
+                     switch_new_first));
+    $display("FIGURE key_switch_cycles %0d", switch_new_first);
     check_counters(8'hFF);
   endtask
 
@@ -1934,6 +1945,14 @@ module pae_tb;
     m = ptp_message(0, 10, SA_TX, 0, 0, 1);
     f = l2_frame(m);
     put16(f, 12, 16'h0806);
+    queue_item(make_item(p++ % 8, 0, f));
+    // one bit short of 0x88F7, on both streams
+    f = l2_frame(m);
+    put16(f, 12, 16'h88F6);
+    queue_item(make_item(p % 8, 0, f));
+    queue_item(make_item(p++ % 8, 1, f));
+    f = l2_frame(m);
+    put16(f, 12, 16'h88E7);
     queue_item(make_item(p++ % 8, 0, f));
     f = ipv4_frame(m);
     f[14 + 9] = 8'd6;
@@ -2692,8 +2711,13 @@ module pae_tb;
     fail($sformatf("port %0d: BIST not done", port));
   endtask
 
+  // March C- over 256 addresses: ten operations an address, one cycle each, and the start
+  localparam longint BIST_CYCLES = 2561;
+
   task automatic run_bist();
     logic [63:0] value;
+    longint bist_issued;
+    longint bist_done;
     frame_item held [$];
     rx_number = '{default: 0};
 
@@ -2725,7 +2749,9 @@ module pae_tb;
     drain();
 
     // port 0 alone, then the rest
-    simple_command(OP_BIST, 8'h01, 0);
+    command(OP_BIST, 8'h01, 0, bist_issued, bist_done);
+    if (bist_done - bist_issued < BIST_CYCLES || bist_done - bist_issued > BIST_CYCLES + 120)
+      fail($sformatf("port 0: BIST command took %0d cycles, March C- takes %0d", bist_done - bist_issued, BIST_CYCLES));
     bist_wait(0, value);
     if (value[31:0] != 32'h1) fail($sformatf("port 0: status word 8 reads 0x%08x after BIST", value[31:0]));
     simple_command(OP_BIST, 8'hFE, 0);
