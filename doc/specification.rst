@@ -266,9 +266,18 @@ Sizing
 ~~~~~~
 
 With one core a message occupies it 195 cycles, so ``HASH_CORES`` = 1 misses
-the throughput target. ``HASH_CORES`` is 2 or 3, whichever brings the placed
-partition nearer 26,000 instances. The cell counts of the first synthesis and
-the choice are recorded with the runs.
+the throughput target. The first synthesis of the partition counted 53,737
+cells with one core, 68,680 with two and 84,226 with three, each core adding
+about 15,000 cells with its staging and dispatch registers. ``HASH_CORES`` is
+therefore 2, the nearest to 26,000 placed instances that keeps the target.
+
+Every unit came out well above its planned count, and the partition is about
+2.6 times the planned 26,000 instances (67,145 placed in run 5 of the run
+table). The largest units are the compression cores (about 11,000 cells
+each), the parsers (about 7,000 each), the assembler (7,300) and the transmit
+formatter (6,000). Flip-flops are a sixth of the cells, and each stored bit
+with its enable and select costs five to six ASAP7 cells. The outline below
+is derived from the synthesized area, not from the plan's estimate.
 
 Memories
 --------
@@ -539,11 +548,14 @@ clock pin are on the south edge centre.
 The macros of a partition cover 5,239 um2 (two 33.25 x 46.8 um, two
 16.72 x 21.6 um and one 16.72 x 84 um). The partition's core area is
 (macro area + 1.15 x synthesized cell area) / 0.53, where 1.15 allows for the
-tree, timing repair and hold buffers. The first synthesis sets the cell area
-and so the partition's size and the block's outline, recorded with the runs.
-With the planned 4,000 um2 of cells after scan, a partition is about 136 um
-square, and the block (4 partitions, 3 channels and the west strip across, 2
-partitions, the spine and the two port bands up) about 576 x 290 um.
+tree, timing repair and hold buffers. The floorplan generator computes it
+from each synthesis. With the 8,784 um2 of cells of run 5, the core is
+170.208 x 170.640 um and the partition, with a 1.08 um ring, 172.368 x
+172.800 um, against the plan's 131 um. The block is 4 partitions, 3 channels
+of 8.016 um and the 24 um strip across, and 2 partitions, the 16.2 um spine
+and two 6.21 um port bands up, about 738 x 374 um. Channels and strip widths
+are kept on the 0.048 um M5 track pitch, because the partitions' origins are
+placed on it.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
