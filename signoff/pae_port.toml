@@ -69,3 +69,10 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+
+# scan and test control are used only by the layout's scan chains and the SRAM hold in test mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"

@@ -48,3 +48,10 @@ name = "pae_port"
 lef = "$views/pae_port.lef"
 lib = { slow = "$views/pae_port_slow.lib", typical = "$views/pae_port_typ.lib", fast = "$views/pae_port_fast.lib" }
 gds = "build/flow/pae_port/results/asap7/pae_port/base/6_final.gds"
+
+# scan and test control are used only by the layout's scan chains and the reset bypass
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"

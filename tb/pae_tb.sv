@@ -1946,6 +1946,9 @@ module pae_tb;
     f = l2_frame(m);
     put16(f, 12, 16'h0806);
     queue_item(make_item(p++ % 8, 0, f));
+    // an SPP of 128 or more names no association, whatever its low bits name
+    queue_item(tx_frame(1, 128 + SA_TX, 0, 10));
+    queue_item(rx_frame(2, 128 + SA_RX, ID_A, 32'd77, key_a));
     // one bit short of 0x88F7, on both streams
     f = l2_frame(m);
     put16(f, 12, 16'h88F6);
@@ -2184,6 +2187,18 @@ module pae_tb;
     time_clamp = 0;
     check_status(ST_ARMED, 0, "armed past the switch time");
     check_status(ST_KEY_PHASE, 1, "key_phase after a switch on the seconds");
+
+    // a time whose upper seconds bits are clear, armed two seconds ahead, must not fire
+    time_jump_value = {48'h0000_0000_0010, 30'd5};
+    time_jump_cycle = cycle + 2;
+    wait_cycles(20);
+    arm({48'h0000_0000_0012, 30'd0});
+    wait_cycles(20);
+    check_status(ST_ARMED, 1, "armed two seconds ahead of a small time");
+    check_status(ST_KEY_PHASE, 1, "key_phase below a small switch time");
+    simple_command(OP_DISARM, 8'hFF, 0);
+    model_armed = 0;
+    time_clamp = 0;
 
     // rollover in phase 1: the retired reference 0 takes the next key
     check_status(ST_TX_OLD, 0, "tx_old_phase");
