@@ -71,6 +71,16 @@ drawn from the placed database by ``make -f flow/flow.mk port-picture``.
      - not run
      - 9,419
      - pae_port, placement of the new load path
+   * - 6
+     - ``pae_top``
+     - global placement (failed)
+     - 
+     - 
+     - 
+     - 0.78 density overflow
+     - not run
+     - 4,144
+     - pae_top, placement on the views of run 5
 
 .. image:: pae_port_place.png
    :width: 400
