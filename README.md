@@ -49,8 +49,9 @@ Open items, at the commit of this table:
   done. Placement holds 160 hold misses into the SRAM inputs (worst -4.9 ps),
   left to the clock tree and hold repair.
 - The top's placed figures (run 4) come from the partition views of an
-  earlier partition run; the top is placed again from run 5's views by
-  `make -f flow/flow.mk top-place`.
+  earlier partition run and from the top RTL before the compression core's
+  load path changed. Placing it on run 5's views (run 6) diverged in global
+  placement and is not diagnosed yet.
 
 ## Tools
 
@@ -66,13 +67,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` for both levels, synthesizes,
+It runs `signoff run --only lock,design,bench,mutants` for both levels, synthesizes,
 floorplans and globally places `pae_port`, holds the placed partition to the
 floorplan and scan targets, and runs `signoff run --early` on both levels.
 
 | target | what it does |
 |---|---|
-| `make test` | sign-off's lock, design and bench checks at both levels |
+| `make test` | sign-off's lock, design, bench and mutant checks at both levels |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f flow/flow.mk port-place` | `pae_port` through detailed placement |
 | `make -f flow/flow.mk top-place` | `pae_top` through detailed placement |
