@@ -1947,8 +1947,20 @@ module pae_tb;
     put16(f, 12, 16'h0806);
     queue_item(make_item(p++ % 8, 0, f));
     // an SPP of 128 or more names no association, whatever its low bits name
-    queue_item(tx_frame(1, 128 + SA_TX, 0, 10));
-    queue_item(rx_frame(2, 128 + SA_RX, ID_A, 32'd77, key_a));
+    for (int q = 0; q < port_count; q++) begin
+      queue_item(tx_frame(q, 128 + SA_TX, 0, 10));
+      queue_item(rx_frame(q, 128 + SA_RX, ID_A, 32'd77, key_a));
+    end
+
+    // nonzero padding right behind the PTP message stays out of the checksum update
+    for (int q = 0; q < port_count; q++) begin
+      f = ipv4_frame(ptp_message(0, 10, SA_TX, 32'h0, 32'h0, 90 + q));
+      for (int k = 0; k < 5; k++) f.push_back(8'hA5 ^ 8'(k));
+      queue_item(make_item(q, 0, f));
+      f = ipv6_frame(ptp_message(0, 10, SA_TX, 32'h0, 32'h0, 100 + q));
+      for (int k = 0; k < 3; k++) f.push_back(8'h5A ^ 8'(k));
+      queue_item(make_item(q, 0, f));
+    end
     // one bit short of 0x88F7, on both streams
     f = l2_frame(m);
     put16(f, 12, 16'h88F6);
