@@ -5,7 +5,9 @@ FLOW_BUILD := $(PAE_ROOT)/build/flow
 # Runs use a fixed thread count, so that they repeat exactly.
 FLOW_THREADS := 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := nice make -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# The flow's makefile is not safe under parallel make, so it runs serially
+# inside a parallel CI make.
+ORFS := nice make -j 1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD := nice openroad -no_init -threads $(FLOW_THREADS)
 
 PORT_WORK := $(FLOW_BUILD)/pae_port
