@@ -69,7 +69,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,mutants` for both levels, synthesizes,
 floorplans and globally places `pae_port`, holds the placed partition to the
-floorplan and scan targets, and runs `signoff run --early` on both levels.
+floorplan and scan targets, and runs `signoff run --early` on both levels. It
+took 25 minutes on a clean checkout of commit 73ce0b7, over the 20 minutes
+aimed at; the top's mutants are the longest part.
 
 | target | what it does |
 |---|---|
