@@ -277,7 +277,7 @@ table). The largest units are the compression cores (about 11,000 cells
 each), the parsers (about 7,000 each), the assembler (7,300) and the transmit
 formatter (6,000). Flip-flops are a sixth of the cells, and each stored bit
 with its enable and select costs five to six ASAP7 cells. The outline below
-is derived from the synthesized area, not from the plan's estimate.
+is derived from the synthesized area, not from the original estimate.
 
 Memories
 --------
@@ -551,7 +551,7 @@ The macros of a partition cover 5,239 um2 (two 33.25 x 46.8 um, two
 tree, timing repair and hold buffers. The floorplan generator computes it
 from each synthesis. With the 8,784 um2 of cells of run 5, the core is
 170.208 x 170.640 um and the partition, with a 1.08 um ring, 172.368 x
-172.800 um, against the plan's 131 um. The block is 4 partitions, 3 channels
+172.800 um, against the 131 um first estimated. The block is 4 partitions, 3 channels
 of 8.016 um and the 24 um strip across, and 2 partitions, the 16.2 um spine
 and two 6.21 um port bands up, about 738 x 374 um. Channels and strip widths
 are kept on the 0.048 um M5 track pitch, because the partitions' origins are
