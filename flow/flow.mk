@@ -14,7 +14,7 @@ PORT_WORK := $(FLOW_BUILD)/pae_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/pae_port/base
 PORT_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)
 
-.PHONY: port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-constraints-fails
+.PHONY: port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
 
 # partition
 port-synth:
@@ -59,6 +59,44 @@ ci-port-place: port-floorplan
 	$(PORT_ORFS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1 $(PORT_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk port-check PORT_PLACED=3_3_place_gp.odb PORT_GRID_CHECK=-floorplanning
 
+# clock tree, routing and the final database with its GDS and SPEF
+port-cts: port-place
+	$(PORT_ORFS) cts
+
+port-route: port-cts
+	$(PORT_ORFS) route
+
+port-final: port-route
+	$(PORT_ORFS) finish
+
+port-redo-cts:
+	$(PORT_ORFS) do-cts
+
+port-redo-route:
+	$(PORT_ORFS) do-route
+
+port-redo-final:
+	$(PORT_ORFS) do-finish
+
+# timing views and abstract of the routed partition, one corner a session
+PORT_VIEWS := $(PORT_WORK)/views
+
+$(PORT_VIEWS)/pae_port.lef: $(PORT_RESULTS)/6_final.odb $(PAE_ROOT)/flow/tcl/port_views.tcl $(PAE_ROOT)/flow/pae_port/func.sdc
+	for corner in slow typ fast; do \
+	  $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)/views_run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' \
+	    PORT_VIEW_ODB=$< PORT_VIEW_SPEF=$(PORT_RESULTS)/6_final.spef PORT_VIEW_SDC=$(PAE_ROOT)/flow/pae_port/func.sdc PORT_VIEWS=$(PORT_VIEWS) \
+	    RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/port_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+port-views: $(PORT_VIEWS)/pae_port.lef
+
+# worst paths of a saved stage, e.g. STAGE=4_cts STAGE_ARGS=STAGE_TREE=1
+STAGE ?= 3_place
+STAGE_ARGS ?=
+
+port-stage-timing:
+	$(PORT_ORFS) STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc $(STAGE_ARGS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/stage_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) run
+
 # picture of the placed partition for the run records
 PYTHON_EXE ?= /opt/eda/bin/python
 
@@ -72,6 +110,7 @@ ci-port-early:
 
 ci-flow: ci-port-place
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk ci-port-early
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk check-floorplan-fails check-scan-fails check-constraints-fails PORT_PLACED=3_3_place_gp.odb
 
 # cells per unit at each HASH_CORES, synthesis only
 port-cores:
@@ -85,6 +124,13 @@ check-floorplan-fails:
 	ODB=$(PORT_RESULTS)/$(PORT_PLACED) OUT=$(PORT_WORK)/bad/3_place.odb \
 	  $(OPENROAD) -exit $(PAE_ROOT)/tests/cases/floorplan_turned_macro.tcl
 	! $(OPENROAD) -python -exit $(PAE_ROOT)/scripts/check_floorplan.py pae_port $(PORT_WORK)/bad/3_place.odb $(PAE_ROOT)/flow/pae_port/config.mk
+
+# the floorplan check on a placed database with a chain cut short, which must fail
+check-scan-fails:
+	mkdir -p $(PORT_WORK)/bad
+	ODB=$(PORT_RESULTS)/$(PORT_PLACED) OUT=$(PORT_WORK)/bad/3_place_cut.odb CHAINS=$(PORT_WORK)/scan_chains.txt \
+	  $(OPENROAD) -exit $(PAE_ROOT)/tests/cases/scan_cut_chain.tcl
+	! $(OPENROAD) -python -exit $(PAE_ROOT)/scripts/check_floorplan.py pae_port $(PORT_WORK)/bad/3_place_cut.odb $(PAE_ROOT)/flow/pae_port/config.mk
 
 # the constraint check on an SDC that names a missing port, which must fail
 check-constraints-fails:

@@ -172,6 +172,62 @@ def check_scan(block):
         for bit in range(8):
             if block.findBTerm(f"{direction}[{bit}]") is None:
                 fault(f"no port {direction}[{bit}]")
+    if not faults:
+        check_chains(block, flops)
+
+
+def net_driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def chain_source(net):
+    """The scan flop or input port behind a net, through buffers."""
+    for _ in range(32):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = net_driver(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and driver.getMTerm().getName() == "QN":
+            return inst
+        if not master.startswith(("BUF", "HB")):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def check_chains(block, flops):
+    # each chain is walked back from its output port to its input port
+    seen = set()
+    lengths = []
+    for bit in range(8):
+        source = chain_source(block.findBTerm(f"scan_out[{bit}]").getNet())
+        length = 0
+        while source is not None and not isinstance(source, str):
+            name = source.getName()
+            if name in seen:
+                fault(f"chain {bit} passes {name} twice")
+                return
+            seen.add(name)
+            length += 1
+            source = chain_source(source.findITerm("SI").getNet())
+        if source != f"scan_in[{bit}]":
+            fault(f"chain {bit} does not reach scan_in[{bit}] (stops at {source}, {length} flops)")
+            continue
+        lengths.append(length)
+    print(f"check_floorplan: chain lengths {lengths}")
+    if len(seen) != flops:
+        fault(f"chains hold {len(seen)} of {flops} scan flops")
+    if lengths and max(lengths) - min(lengths) > 1:
+        fault(f"chain lengths differ by {max(lengths) - min(lengths)}")
 
 
 def check_layers(block, config, top_layer):

@@ -22,3 +22,19 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# The flow times scan_en and test_mode free, so that shift paths get hold
+# repair too; sign-off holds them by case analysis (see the SDC).
+export PAE_SCAN_FREE = 1
+export PAE_FLOW_SDC = $(SDC_FILE)
+
+# scan: eight chains on core_clk, stitched by location after global placement
+export PAE_SCAN_CHAINS = core_clk 8 0
+export PAE_SCAN_REPORT = $(PAE_ROOT)/build/flow/pae_port/scan_chains.txt
+
+# clock tree: SLVT buffers, SRAM clock pins held off and tapped early after
+export PRE_CTS_TCL = $(FLOW_ROOT)/tcl/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/tcl/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export SKIP_REPORT_METRICS = 1

@@ -5,10 +5,13 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# scan shift is off in functional mode
-set_case_analysis 0 [get_ports scan_en]
-# test mode is off in functional mode
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift and test mode are off in functional mode. The flow leaves both
+# free (PAE_SCAN_FREE), so that its repair also sees the shift paths; sign-off
+# holds them here.
+if {![info exists ::env(PAE_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -13,3 +13,8 @@ utl::info FLW 902 "$removed keep-out blockages removed after global placement"
 
 # port buffers from this step come without supply connections
 global_connect
+
+# scan chains by location
+file mkdir [file dirname $::env(PAE_SCAN_REPORT)]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect

@@ -1,0 +1,90 @@
+# After the tree: SRAM clock pins tapped one level early, port budgets that
+# follow the tree, then setup and hold repair.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Leaf buffers are the tree's buffers that drive register clock pins, found
+# by walking down from the SRAM's own clock net. The walk stops at clock
+# gates, so that an SRAM is never clocked from a gated branch. Each SRAM clock
+# pin joins the input net of the leaf buffer nearest to it, which is a buffer
+# stage and a leaf wire (about 50 ps) ahead of the registers, as the clock
+# plan asks.
+proc pae_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pae_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        continue
+      }
+      set inst [$it getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set flops 0
+      foreach load [$out getITerms] {
+        if {[string match *DFF* [[[$load getInst] getMaster] getName]] || [string match SDF* [[[$load getInst] getMaster] getName]]} {
+          incr flops
+        }
+      }
+      if {$flops > 0} {
+        lappend leaves $inst
+      } else {
+        lappend pending $out
+      }
+    }
+  }
+  return $leaves
+}
+
+foreach entry $::pae_sram_clocks {
+  lassign $entry name original
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  set leaves [pae_leaves [$block findNet $original]]
+  if {[llength $leaves] == 0} {
+    error "post-CTS: no leaf buffer below $original"
+  }
+  lassign [pae_center [$pin getBBox]] px py
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [pae_center [$leaf getBBox]] lx ly
+    set d [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {$best eq "" || $d < $best_distance} {
+      set best $leaf
+      set best_distance $d
+    }
+  }
+  set tap [[$best findITerm A] getNet]
+  $pin connect $tap
+  utl::info FLW 922 "$name/clk on [$tap getName], ahead of [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(PAE_FLOW_SDC)
+estimate_parasitics -placement
+
+# the early tap, seen from each SRAM's chip-enable input
+foreach entry $::pae_sram_clocks {
+  report_checks -path_delay min -to [get_pins [lindex $entry 0]/ce_in] -format full_clock_expanded
+}
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+global_connect
