@@ -28,6 +28,11 @@ PIN_TRACK_OFFSET = 0.012
 PIN_TRACK_PITCH = 0.048
 PIN_GAP = 1.0
 
+# The SRAM pins sit on M4 at 0.012 um past a multiple of 0.048 um from the
+# macro's origin, and the M4 tracks at 0.012 um past a multiple of 0.048 um
+# from the die's. A macro whose origin is off that grid has no pin on a track.
+SRAM_Y_STEP = 0.048
+
 # role, master, instance pattern, column (west stack south to north, east stack south to north)
 SRAMS = [
     ("sa_table", "fakeram7_128x64", "*sa_table*", "west"),
@@ -99,8 +104,8 @@ def partition_plan(db, block):
     stack = {"west": bottom, "east": bottom}
     for role, master, pattern, column in SRAMS:
         macro_width, macro_height = sizes[role]
-        y = stack[column]
-        stack[column] += macro_height
+        y = round_up(stack[column], SRAM_Y_STEP)
+        stack[column] = y + macro_height
         if column == "west":
             x = left
             orientation = "MY"

@@ -85,6 +85,8 @@ def check_macros(block):
                     min(box.yMax(), other_box.yMax()) > max(box.yMin(), other_box.yMin()):
                 fault(f"{name} overlaps {other.getName()}")
 
+        check_pin_tracks(block, macro)
+
         band_width = round(KEEPOUT_WIDTH * block.getDbUnitsPerMicron())
         if column == "west":
             band = (box.xMax(), box.yMin(), box.xMax() + band_width, box.yMax())
@@ -95,6 +97,35 @@ def check_macros(block):
         if density > KEEPOUT_DENSITY:
             fault(f"{name} has cells at {density:.0%} of the {KEEPOUT_WIDTH} um band on its pin edge, "
                   f"above {KEEPOUT_DENSITY:.0%}")
+
+
+def check_pin_tracks(block, macro):
+    # every signal pin on a horizontal layer must hold one of its tracks
+    tracks = {}
+    for grid in block.getTrackGrids():
+        layer = grid.getTechLayer()
+        if layer.getDirection() == "HORIZONTAL" and grid.getNumGridPatternsY() == 1:
+            tracks[layer.getName()] = grid.getGridPatternY(0)
+    off = []
+    for iterm in macro.getITerms():
+        if iterm.getSigType() != "SIGNAL":
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                layer = geometry.getTechLayer()
+                if layer is None or layer.getName() not in tracks:
+                    continue
+                origin, count, step = tracks[layer.getName()]
+                corners = [odb.Point(geometry.xMin(), geometry.yMin()), odb.Point(geometry.xMax(), geometry.yMax())]
+                for corner in corners:
+                    macro.getTransform().apply(corner)
+                low = min(corner.y() for corner in corners)
+                high = max(corner.y() for corner in corners)
+                first = -(-(low - origin) // step)
+                if origin + first * step > high:
+                    off.append(iterm.getMTerm().getName())
+    if off:
+        fault(f"{macro.getName()} has {len(off)} pins off the routing tracks, e.g. {off[0]}")
 
 
 def cell_density(block, band):
@@ -163,7 +194,7 @@ def check_scan(block):
         if not master.startswith("SDFH"):
             fault(f"flop {name} is {master}, not a scan flop")
             continue
-        if inst.findITerm("SE").getNet() != scan_enable:
+        if not reaches(inst.findITerm("SE").getNet(), scan_enable):
             fault(f"scan flop {name} has its enable off scan_en")
         if inst.findITerm("SI").getNet() is None:
             fault(f"scan flop {name} has no scan input")
@@ -174,6 +205,20 @@ def check_scan(block):
                 fault(f"no port {direction}[{bit}]")
     if not faults:
         check_chains(block, flops)
+
+
+def reaches(net, source):
+    """Whether a net is the source net or is driven from it through buffers."""
+    for _ in range(32):
+        if net is None:
+            return False
+        if net == source:
+            return True
+        driver = net_driver(net)
+        if driver is None or not driver.getInst().getMaster().getName().startswith(("BUF", "HB")):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
 
 
 def net_driver(net):
