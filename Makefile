@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci test test-port test-top model ci-all signoff signoff-port signoff-top handoff
+.PHONY: all ci test test-port test-top model ci-all signoff signoff-port signoff-top signoff-scripts handoff
 
 all: ci
 
@@ -20,6 +20,7 @@ model:
 	$(MAKE) -f model/model.mk model
 
 -include flow/flow.mk
+-include scripts/scripts.mk
 
 # the benches and the flow run side by side
 ci-all: test-port test-top ci-flow ci-top-early
@@ -44,6 +45,9 @@ signoff-top: signoff-port
 signoff: signoff-top
 	$(MAKE) -k signoff-scripts
 	$(MAKE) handoff
+
+# the project's own checks on the built levels, and each one failing on its bad input
+signoff-scripts: metrics metrics-fails
 
 # views for the integration of the block
 handoff:

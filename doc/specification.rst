@@ -651,6 +651,19 @@ In ``test_mode`` each partition hands its SRAMs to the BIST port with chip
 enable low, so that scan capture never writes them. The memories are tested by
 BIST, not by scan.
 
+The chains are stitched after global placement. The scan flip-flops of each
+clock are ordered along a serpentine of 10 um stripes, west to east and back,
+and the order is cut into chains of equal length, so each chain covers one
+band of the partition. The first flip-flop of a chain takes ``scan_in[i]``
+behind its port buffer, every next one the QN of the one before, and the last
+QN drives ``scan_out[i]`` in place of the RTL's constant. A partition has
+10,732 scan flip-flops in chains of 1,341 and 1,342, and the flow writes the
+order of every chain to ``scan_chains.txt`` in its build folder. The
+synchronizers' flip-flops are not scan flip-flops, so no chain ends on a
+synchronizer's first stage. The flow times ``scan_en`` and ``test_mode``
+free in its repair, so the shift paths get hold buffers, while sign-off holds
+them by case analysis in each mode.
+
 The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
 w0, up r0) over all five SRAMs of a partition in parallel, started by the
 ``BIST`` command while the partition is stopped and holds no message. It

@@ -14,7 +14,7 @@ PORT_WORK := $(FLOW_BUILD)/pae_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/pae_port/base
 PORT_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)
 
-.PHONY: port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
+.PHONY: port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
 
 # partition
 port-synth:
@@ -66,7 +66,15 @@ port-cts: port-place
 port-route: port-cts
 	$(PORT_ORFS) route
 
-port-final: port-route
+# scan port buffers on a routed database that lacks them (see the script)
+$(PORT_RESULTS)/5_eco.done: $(PORT_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/tcl/scan_port_eco.tcl $(PAE_ROOT)/flow/tcl/scan_ports.tcl
+	$(PORT_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/scan_port_eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	touch $@
+
+port-eco: port-route
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_eco.done
+
+port-final: port-eco
 	$(PORT_ORFS) finish
 
 port-redo-cts:

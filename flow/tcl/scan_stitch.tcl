@@ -224,3 +224,7 @@ proc pae_scan::stitch {spec report} {
 }
 
 pae_scan::stitch $::env(PAE_SCAN_CHAINS) $::env(PAE_SCAN_REPORT)
+
+# port buffers on the new chain ends
+source [file join [file dirname [info script]] scan_ports.tcl]
+pae_scan_ports::repair [ord::get_db_block]
