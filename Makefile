@@ -21,6 +21,7 @@ model:
 
 -include flow/flow.mk
 -include scripts/scripts.mk
+-include tb/sim.mk
 
 # the benches and the flow run side by side
 ci-all: test-port test-top ci-flow ci-top-early
@@ -47,7 +48,7 @@ signoff: signoff-top
 	$(MAKE) handoff
 
 # the project's own checks on the built levels, and each one failing on its bad input
-signoff-scripts: metrics metrics-fails
+signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top
 
 # views for the integration of the block
 handoff:

@@ -318,9 +318,19 @@ module pae_emit #(
     end
   end
 
+  // Framing and outcome load only with a beat, and are reset, so that they
+  // are known from reset on although valid is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {out_sop, out_eop, out_empty, out_status} <= '0;
+    end else if (out_load & ((skid_used != 2'd0) | landing)) begin
+      {out_sop, out_eop, out_empty, out_status} <= next_out[9:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (out_load) begin
-      {out_data, out_sop, out_eop, out_empty, out_status} <= next_out;
+      out_data <= next_out[BEAT_BITS-1:10];
     end
   end
 

@@ -1,0 +1,61 @@
+SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_BUILD := $(SIM_ROOT)/build/sim
+
+.PHONY: reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top scan-sim-always
+
+# four-state reset simulation of pae_top in Icarus
+reset-sim:
+	$(SIM_ROOT)/tb/reset/reset_sim.sh $(SIM_BUILD)/reset
+
+# RTL whose run flag has lost its reset, which must leave ready unknown
+reset-sim-fails:
+	mkdir -p $(SIM_BUILD)
+	! $(SIM_ROOT)/tb/reset/reset_sim.sh $(SIM_BUILD)/reset_unreset $(SIM_ROOT)/tests/cases/reset_running_unreset.patch > $(SIM_BUILD)/reset_unreset.log 2>&1
+	grep -q '^RESET FAIL' $(SIM_BUILD)/reset_unreset.log
+	grep -E '^UNKNOWN p[0-7]_txi_ready' $(SIM_BUILD)/reset_unreset.log
+
+# scan shift through every chain of the stitched layout, in Verilator
+SCAN_PORT_ODB ?= $(SIM_ROOT)/build/flow/pae_port/results/asap7/pae_port/base/6_final.odb
+SCAN_PORT_CHAINS ?= $(SIM_ROOT)/build/flow/pae_port/scan_chains.txt
+SCAN_TOP_ODB ?= $(SIM_ROOT)/build/flow/pae_top/results/asap7/pae_top/base/6_final.odb
+SCAN_TOP_CHAINS ?= $(SIM_ROOT)/build/flow/pae_top/scan_chains.txt
+
+# a netlist given here is used instead of one written from the database
+SCAN_PORT_NETLIST ?=
+SCAN_TOP_NETLIST ?=
+
+PORT_NETLIST_FILE = $(or $(SCAN_PORT_NETLIST),$(SIM_BUILD)/scan_netlist/pae_port.v)
+TOP_NETLIST_FILE = $(or $(SCAN_TOP_NETLIST),$(SIM_BUILD)/scan_netlist/pae_top.v)
+PORT_REPORTS = $(SCAN_PORT_CHAINS) u_port0 0 $(SCAN_PORT_CHAINS) u_port1 8 $(SCAN_PORT_CHAINS) u_port2 16 \
+  $(SCAN_PORT_CHAINS) u_port3 24 $(SCAN_PORT_CHAINS) u_port4 32 $(SCAN_PORT_CHAINS) u_port5 40 \
+  $(SCAN_PORT_CHAINS) u_port6 48 $(SCAN_PORT_CHAINS) u_port7 56
+
+# written again in every run, since the database may come from another run
+$(SIM_BUILD)/scan_netlist/%.v: $(SIM_ROOT)/tb/scan/write_netlist.tcl scan-sim-always
+	mkdir -p $(dir $@)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ nice openroad -no_init -exit $< > $@.log 2>&1 || { echo "SCAN FAIL: no netlist, see $@.log"; exit 1; }
+
+scan-sim-always:
+
+$(SIM_BUILD)/scan_netlist/pae_port.v: SCAN_ODB = $(SCAN_PORT_ODB)
+$(SIM_BUILD)/scan_netlist/pae_port.v: $(SCAN_PORT_ODB)
+$(SIM_BUILD)/scan_netlist/pae_top.v: SCAN_ODB = $(SCAN_TOP_ODB)
+$(SIM_BUILD)/scan_netlist/pae_top.v: $(SCAN_TOP_ODB)
+
+scan-sim-port: $(PORT_NETLIST_FILE)
+	$(SIM_ROOT)/tb/scan/scan_sim.sh $(SIM_BUILD)/scan_port pae_port 8 "$(PORT_NETLIST_FILE)" $(SCAN_PORT_CHAINS) . 0
+
+# An open SI in chain 2 must show at its output. Two flops that trade places
+# in chain 5 leave its output right, so the flop check must find them.
+scan-sim-port-fails: $(PORT_NETLIST_FILE)
+	mkdir -p $(SIM_BUILD)/scan_port_broken
+	python3 $(SIM_ROOT)/tests/cases/scan_break_chain.py $(PORT_NETLIST_FILE) $(SCAN_PORT_CHAINS) $(SIM_BUILD)/scan_port_broken/pae_port.v
+	! $(SIM_ROOT)/tb/scan/scan_sim.sh $(SIM_BUILD)/scan_port_broken pae_port 8 "$(SIM_BUILD)/scan_port_broken/pae_port.v" \
+	  $(SCAN_PORT_CHAINS) . 0 > $(SIM_BUILD)/scan_port_broken.log 2>&1
+	grep -E '^CHAIN 2 FAIL: [1-9]' $(SIM_BUILD)/scan_port_broken.log
+	grep -E '^CHAIN 5 FAIL: 0 output errors, [1-9]' $(SIM_BUILD)/scan_port_broken.log
+	! grep -E '^CHAIN [013467] FAIL' $(SIM_BUILD)/scan_port_broken.log
+
+scan-sim-top: $(PORT_NETLIST_FILE) $(TOP_NETLIST_FILE)
+	$(SIM_ROOT)/tb/scan/scan_sim.sh $(SIM_BUILD)/scan_top pae_top 67 "$(TOP_NETLIST_FILE) $(PORT_NETLIST_FILE)" \
+	  $(PORT_REPORTS) $(SCAN_TOP_CHAINS) . 0
