@@ -11,10 +11,10 @@ all: ci
 test: test-port test-top
 
 test-port:
-	signoff run signoff/pae_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pae_port.test
+	signoff run signoff/pae_port.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_port.test
 
 test-top:
-	signoff run signoff/pae_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/pae_top.test
+	signoff run signoff/pae_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_top.test
 
 model:
 	$(MAKE) -f model/model.mk model

@@ -60,6 +60,7 @@ module pae_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   wire ahb_hready = ahb_hreadyout;
+  logic test_mode;
   logic [66:0] scan_out;
 
 `define PAE_PORT(N) \
@@ -96,7 +97,7 @@ module pae_tb;
     .core_rst_n (core_rst_n),
     .fabric_rst_n (fabric_rst_n),
     .scan_en (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in (67'd0),
     .scan_out (scan_out),
     `PAE_PORT(0)
@@ -342,6 +343,7 @@ module pae_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
+    test_mode = 1'b0;
   end
 
   // model evaluation of a generated frame at its output
@@ -956,9 +958,13 @@ module pae_tb;
     operate(DO_DATA, 1, REG_DATA0_LO, {384'h0, data1, data0}, 3'd2, EXPECT_OKAY);
   endtask
 
-  task automatic read_result(input int op, input int port, input int address, output logic [63:0] value);
-    operate(DO_RESULT, 1, REG_CMD, {480'h0, 8'h00, 8'(address), 8'(1 << port), 4'h0, 4'(op)}, 3'd2, EXPECT_OKAY);
+  task automatic read_selected(input int op, input logic [7:0] ports, input int address, output logic [63:0] value);
+    operate(DO_RESULT, 1, REG_CMD, {480'h0, 8'h00, 8'(address), ports, 4'h0, 4'(op)}, 3'd2, EXPECT_OKAY);
     value = op_result;
+  endtask
+
+  task automatic read_result(input int op, input int port, input int address, output logic [63:0] value);
+    read_selected(op, 8'(1 << port), address, value);
   endtask
 
   task automatic key_load(input logic [511:0] key);
@@ -1930,6 +1936,7 @@ module pae_tb;
     parse_t parsed;
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] saved [2];
     logic [63:0] word;
     int p;
 
@@ -2084,6 +2091,21 @@ module pae_tb;
     drain();
     check_counters(8'hFF);
 
+    // outcomes changing between frames under backpressure
+    for (int s = 0; s < stream_count; s++) ready_percent[s] = 25;
+    for (int q = 0; q < port_count; q++)
+      for (int i = 0; i < 6; i++) begin
+        queue_item(tx_frame(q, SA_TX, (q + i) % 8, 10 + 4 * i));
+        queue_item(rx_frame(q, SA_RX, ID_B, 1000 + i, key_b, (q + i + 2) % 8, 10 + 4 * i));
+        f = l2_frame(ptp_message(0, 10, SA_TX, 0, 0, 20 + i));
+        put16(f, 12, 16'h0806);
+        queue_item(make_item(q, 0, f));
+        queue_item(make_item(q, 1, f));
+      end
+    drain();
+    for (int s = 0; s < stream_count; s++) ready_percent[s] = 100;
+    check_counters(8'hFF);
+
     // register access rules
     expect_error(0, REG_ID, 0, 3'd0, "byte size");
     expect_error(1, REG_DATA0_LO, 0, 3'd1, "halfword size");
@@ -2100,6 +2122,31 @@ module pae_tb;
     reg_write(REG_DATA1_HI, 32'hA5A5_5A5A);
     reg_read(REG_DATA1_HI, value);
     if (value != 32'hA5A5_5A5A) fail($sformatf("CMD_DATA1_HI reads 0x%08x", value));
+    reg_write(REG_DATA0_HI, 32'h3C3C_C3C3);
+    reg_read(REG_DATA0_HI, value);
+    if (value != 32'h3C3C_C3C3) fail($sformatf("CMD_DATA0_HI reads 0x%08x", value));
+    reg_write(REG_SWITCH_SEC_LO, 32'h89AB_CDEF);
+    reg_read(REG_SWITCH_SEC_LO, value);
+    if (value != 32'h89AB_CDEF) fail($sformatf("SWITCH_SEC_LO reads 0x%08x", value));
+
+    // CMD reads zero, read-only registers ignore writes
+    reg_read(REG_CMD, value);
+    if (value != 32'h0) fail($sformatf("CMD reads 0x%08x", value));
+    read_status(status);
+    reg_read(REG_RDATA_LO, saved[0]);
+    reg_read(REG_RDATA_HI, saved[1]);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_RDATA_LO, ~saved[0]);
+    reg_write(REG_RDATA_HI, ~saved[1]);
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08x after a write", value));
+    reg_read(REG_STATUS, value);
+    if (value != status) fail($sformatf("STATUS reads 0x%08x after a write, 0x%08x before", value, status));
+    reg_read(REG_RDATA_LO, value);
+    if (value != saved[0]) fail($sformatf("RDATA_LO reads 0x%08x after a write, 0x%08x before", value, saved[0]));
+    reg_read(REG_RDATA_HI, value);
+    if (value != saved[1]) fail($sformatf("RDATA_HI reads 0x%08x after a write, 0x%08x before", value, saved[1]));
 
     // writes while a command is busy have no effect
     for (int i = 0; i < 16; i++) reg_write(REG_KEY0 + 12'(4 * i), key_d[511 - 32 * i -: 32]);
@@ -2132,6 +2179,18 @@ module pae_tb;
     simple_command(15, 8'hFF, 70);
     read_result(OP_READ_SA, 3, 70, word);
     if (word != model_association(3, 70)) fail($sformatf("association 70 reads 0x%016x", word));
+
+    // reads of several ports and of none
+    sa_write(8'h04, 72, sa_word(1, 0, 16'h0202, SLOT_A, 1, 16'h0, 0, 0));
+    sa_write(8'h20, 72, sa_word(1, 1, 16'h0505, SLOT_B, 1, 16'h0, 0, 0));
+    read_selected(OP_READ_SA, 8'h64, 72, word);
+    if (word != model_association(2, 72))
+      fail($sformatf("READ_SA of ports 2, 5 and 6 returns 0x%016x, port 2 holds 0x%016x", word, model_association(2, 72)));
+    read_selected(OP_READ_SA, 8'hE0, 72, word);
+    if (word != model_association(5, 72))
+      fail($sformatf("READ_SA of ports 5 to 7 returns 0x%016x, port 5 holds 0x%016x", word, model_association(5, 72)));
+    read_selected(OP_READ_SA, 8'h00, 72, word);
+    if (word != 64'h0) fail($sformatf("READ_SA with no port selected returns 0x%016x", word));
     check_status(ST_RUNNING, 1, "running");
     check_counters(8'hFF);
   endtask
@@ -2741,10 +2800,39 @@ module pae_tb;
   // March C- over 256 addresses: ten operations an address, one cycle each, and the start
   localparam longint BIST_CYCLES = 2561;
 
+  // edges from a core reset until every input is closed
+  task automatic reset_close_edges(output int edges);
+    bit open;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      open = 1;
+      for (int s = 0; s < stream_count; s++) if (in_ready[s] !== 1'b1) open = 0;
+    end while (!open && waited < 200);
+    if (!open) fail("the inputs are not all ready while running and idle");
+    #(core_period * (0.1 + 0.8 * $urandom_range(999) / 1000.0));
+    core_reset_assert();
+    edges = 0;
+    do begin
+      @(posedge core_clk);
+      #(core_period * 0.25);
+      edges++;
+      open = 0;
+      for (int s = 0; s < stream_count; s++) if (in_ready[s] !== 1'b0) open = 1;
+    end while (open && edges < 16);
+    repeat (16 - edges) @(posedge core_clk);
+    #(core_period * 0.4);
+    core_reset_release();
+  endtask
+
   task automatic run_bist();
     logic [63:0] value;
     longint bist_issued;
     longint bist_done;
+    int edges_functional;
+    int edges_test;
     frame_item held [$];
     rx_number = '{default: 0};
 
@@ -2817,6 +2905,33 @@ module pae_tb;
     stop();
     setup_standard(0);
     queue_traffic(3);
+    drain();
+    check_counters(8'hFF);
+
+    // test mode keeps the SRAMs and bypasses the reset synchronizer
+    reset_close_edges(edges_functional);
+    wait_core_ready();
+    start(0);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    key_load(make_key(707, 64));
+    simple_command(OP_KEY_WRITE, 8'hFF, SLOT_A);
+    write_data(sa_word(0, 1, 16'h0BAD, SLOT_D, 1, 16'h0BAD, SLOT_D, 1), 64'hFFFF_FFFF_0000_0000);
+    simple_command(OP_SA_WRITE, 8'hFF, SA_TX);
+    simple_command(OP_SA_RESET, 8'hFF, SA_RX);
+    reset_close_edges(edges_test);
+    wait_cycles(4);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    note($sformatf("a core reset closes the inputs after %0d edges, %0d in test mode", edges_functional, edges_test));
+    if (edges_test != edges_functional - 2)
+      fail($sformatf("in test mode a core reset closed the inputs after %0d edges, %0d without it, so the synchronizer was not bypassed",
+                     edges_test, edges_functional));
+    wait_core_ready();
+    start(0);
+    check_tables(8'hFF);
+    check_sequence(8'hFF, SA_RX, 0);
+    queue_traffic(2);
     drain();
     check_counters(8'hFF);
   endtask
