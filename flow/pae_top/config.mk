@@ -28,10 +28,18 @@ export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(FLOW_ROOT)/pae_top/post_tapcell.tcl
 export PDN_TCL = $(FLOW_ROOT)/pae_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/pae_top/clock_trunk.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# The placer's congestion estimate counts the partitions' blocked layers, so
+# that half the tiles read as overflowed. Its routability passes then inflate
+# cells by a tenth where the strip meets the spine, which is already the
+# densest place, and the last iterations diverge. Congestion is judged at
+# global routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL = $(FLOW_ROOT)/pae_top/post_resize.tcl
 
 # Timing-driven placement drops a few buffers into the channels, which are
@@ -41,5 +49,41 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
 # The partition's hook after global placement removes every blockage below
 # full density, and odb gives a hard blockage a density of 0, so the channel
-# and trunk keep-outs would go with it.
+# keep-outs would go with it.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/pae_top/post_global_place.tcl
+
+# The flow times scan_en and test_mode free, so that shift paths get hold
+# repair too. Sign-off holds them by case analysis.
+export PAE_SCAN_FREE = 1
+export PAE_FLOW_SDC = $(SDC_FILE)
+
+# scan: two chains on core_clk and one on fabric_clk, after the partitions' 64
+export PAE_SCAN_CHAINS = core_clk 2 64 fabric_clk 1 66
+export PAE_SCAN_REPORT = $(TOP_BUILD)/scan_chains.txt
+
+# clock tree: the trunk is fixed at the floorplan, the tree builder grows the
+# top's own branch and fabric_clk, and repair follows the SDC read again
+export PRE_CTS_TCL = $(FLOW_ROOT)/pae_top/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/pae_top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export PAE_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+
+# Clock nets route on M5 to M7, so the trunk's long runs east take M6. The
+# trunk's wire is estimated as M6 at double width, half the platform's M6
+# resistance (kohm/um) at its capacitance (fF/um).
+export MIN_CLK_ROUTING_LAYER = M5
+export PAE_TRUNK_WIRE_RC = 5.93e-3 1.76e-1
+export SKIP_REPORT_METRICS = 1
+
+# final report: M8 and M9 carry the grid and have no resistance in the platform
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/pae_top/pre_final_report.tcl
+
+# The partition's GDS joins the top's when it exists. Without it (a top built
+# on views of a placed partition) the merge leaves the partitions empty.
+PORT_GDS ?= $(PAE_ROOT)/build/flow/pae_port/results/asap7/pae_port/base/6_final.gds
+ifneq ($(wildcard $(PORT_GDS)),)
+export ADDITIONAL_GDS = $(PORT_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|pae_port
+endif

@@ -10,6 +10,8 @@ M4_PITCH, M4_OFFSET = 0.048, 0.012
 M5_PITCH, M5_OFFSET = 0.048, 0.012
 
 CORE_INSET = 1.08
+PIN_WIDTH = 0.024
+PIN_LENGTH = 0.48
 WEST_STRIP = 24.0
 CHANNEL = 8.0
 SPINE = 16.0
@@ -20,8 +22,8 @@ PAD_SIZE = 16.0
 SUPPLY_PAIR_PITCH = 6.25
 SUPPLY_WIDTH = 1.6
 
-TRUNK_KEEPOUT = (10.8, 13.5)
-SPINE_KEEPOUT_ROWS = 10
+TRUNK_X = 12.0
+TRUNK_BUFFER = "BUFx16f_ASAP7_75t_SL"
 
 
 def snap_up(value, step):
@@ -80,20 +82,10 @@ class Floorplan:
         self.bump_y = [round((self.die[1] - BUMP_PITCH * (rows - 1)) / 2 + j * BUMP_PITCH, 4) for j in range(rows)]
 
     def supply_offset(self, bump, core_start):
-        # first strap pair centred on the bump lattice, one pair pitch inside the core
+        # pdngen's offset places the centre of the first strap, VDD, a quarter
+        # pitch below the centre of a pair that sits on the bump lattice
         first = bump - SUPPLY_PAIR_PITCH * math.floor((bump - core_start - SUPPLY_PAIR_PITCH / 2) / SUPPLY_PAIR_PITCH)
-        return round(first - SUPPLY_PAIR_PITCH / 4 - SUPPLY_WIDTH / 2 - core_start, 4)
-
-    def supply_straps(self, bump, core_start, core_end, net):
-        # strap centres of one net along one axis: VDD a quarter pitch below each pair centre, VSS above
-        start = core_start + self.supply_offset(bump, core_start) + SUPPLY_WIDTH / 2
-        if net == "VSS":
-            start += SUPPLY_PAIR_PITCH / 2
-        centres = []
-        while start + SUPPLY_WIDTH / 2 <= core_end:
-            centres.append(round(start, 4))
-            start += SUPPLY_PAIR_PITCH
-        return centres
+        return round(first - SUPPLY_PAIR_PITCH / 4 - core_start, 4)
 
     def size_mk(self):
         return (f"export DIE_AREA = 0 0 {self.die[0]} {self.die[1]}\n"
@@ -123,20 +115,53 @@ class Floorplan:
                 lines.append(f"odb::dbBlockage_create $block {um(x0)} {um(y0)} {um(x1)} {um(y1)}")
         lines.append("")
 
-        # reserved for the core_clk trunk and spine H-tree buffers, freed when the tree is built
-        lines.append("# clock trunk reservation")
-        x0, x1 = TRUNK_KEEPOUT
-        spine_mid = (self.spine_y[0] + self.spine_y[1]) / 2
-        half = SPINE_KEEPOUT_ROWS * ROW_HEIGHT / 2
-        y0 = snap(spine_mid - half, ROW_HEIGHT, CORE_INSET)
-        y1 = round(y0 + SPINE_KEEPOUT_ROWS * ROW_HEIGHT, 4)
-        lines.append(f"odb::dbBlockage_create $block {um(x0)} {um(self.core[1])} {um(x1)} {um(y1)}")
-        lines.append(f"odb::dbBlockage_create $block {um(x1)} {um(y0)} {um(self.core[2])} {um(y1)}")
+        return "\n".join(lines) + "\n"
+
+    def trunk_tcl(self):
+        # Buffers of the core_clk trunk: one run north along the west strip, one
+        # east along the spine's centre row to the spine centre, then an H-tree
+        # to the quarter points and to each partition's clock pin. Each line is
+        # name, x, y (lower left, on a site and a row) and the node that drives it.
+        layer, pin_x, pin_y = self.part_pins["core_clk"]
+        columns = [round(x + pin_x, 4) for x in self.columns]
+        centre = round((columns[0] + columns[-1]) / 2, 4)
+        quarters = [round((columns[0] + columns[1]) / 2, 4), round((columns[2] + columns[3]) / 2, 4)]
+        # the row above the spine's middle, and the row below it
+        upper = snap((self.spine_y[0] + self.spine_y[1]) / 2, ROW_HEIGHT, CORE_INSET)
+        lower = round(upper - ROW_HEIGHT, 4)
+        west = snap(TRUNK_X, SITE_WIDTH, CORE_INSET)
+        middle = snap((west + centre) / 2, SITE_WIDTH, CORE_INSET)
+
+        nodes = [("root", snap(2 * CORE_INSET, SITE_WIDTH, CORE_INSET), snap(4.0, ROW_HEIGHT, CORE_INSET), ""),
+                 ("west", west, upper, "root"),
+                 ("middle", middle, upper, "west")]
+        for side, quarter in zip(("w", "e"), quarters):
+            nodes.append((f"centre_{side}", snap(centre, SITE_WIDTH, CORE_INSET), upper if side == "w" else lower, "middle"))
+            nodes.append((f"quarter_{side}w", snap(quarter, SITE_WIDTH, CORE_INSET), upper, f"centre_{side}"))
+            nodes.append((f"quarter_{side}e", snap(quarter, SITE_WIDTH, CORE_INSET), lower, f"centre_{side}"))
+        sinks = []
+        for i, x in enumerate(columns):
+            parent = f"quarter_{'w' if i < 2 else 'e'}{'w' if i % 2 == 0 else 'e'}"
+            nodes.append((f"port{i}", snap(x, SITE_WIDTH, CORE_INSET), upper, parent))
+            nodes.append((f"port{i + 4}", snap(x, SITE_WIDTH, CORE_INSET), lower, parent))
+            sinks += [(f"u_port{i}", f"port{i}"), (f"u_port{i + 4}", f"port{i + 4}")]
+
+        # one tap that holds the top's own registers until they are placed
+        taps = [("place", west, lower, "root")]
+
+        lines = [f"set trunk_buffer {TRUNK_BUFFER}", "set trunk_nodes {"]
+        lines += [f"  {{{name} {x} {y} {{{parent}}}}}" for name, x, y, parent in nodes]
+        lines += ["}", "set trunk_sinks {"]
+        lines += [f"  {{{partition} {node}}}" for partition, node in sinks]
+        lines += ["}", "set trunk_taps {"]
+        lines += [f"  {{{name} {x} {y} {parent}}}" for name, x, y, parent in taps]
+        lines += ["}"]
         return "\n".join(lines) + "\n"
 
     def edge_pins(self, prefix, partition):
         x, y, orient = self.partitions[partition]
-        side_y = self.die[1] if orient == "R0" else 0.0
+        # the pin's centre half its length inside the die edge
+        side_y = round(self.die[1] - PIN_LENGTH / 2, 4) if orient == "R0" else PIN_LENGTH / 2
         pins = []
         for name, (layer, px, py) in self.part_pins.items():
             if not re.match(r"(txi|txo|rxi|rxo)_", name):
@@ -171,28 +196,28 @@ class Floorplan:
         for names, y0, y1 in groups:
             step = (y1 - y0) / max(len(names) - 1, 1)
             for i, name in enumerate(names):
-                pins.append((name, 0.0, snap(y0 + i * step, M4_PITCH, M4_OFFSET)))
+                pins.append((name, PIN_LENGTH / 2, snap(y0 + i * step, M4_PITCH, M4_OFFSET)))
         return pins
 
     def pins_tcl(self):
         lines = ["# stream pins above and below their partition, in its own pin order"]
         for i in range(8):
             for name, x, y in self.edge_pins(f"p{i}", f"u_port{i}"):
-                lines.append(f"place_pin -pin_name {{{name}}} -layer M5 -location {{{x} {y}}} -pin_size {{0.024 0.48}}")
+                lines.append(f"place_pin -pin_name {{{name}}} -layer M5 -location {{{x} {y}}} -pin_size {{{PIN_WIDTH} {PIN_LENGTH}}}")
         lines.append("")
         lines.append("# clock, reset, time bus, AHB-Lite and scan on the west edge")
         for name, x, y in self.west_pins():
-            lines.append(f"place_pin -pin_name {{{name}}} -layer M4 -location {{{x} {y}}} -pin_size {{0.48 0.024}}")
+            lines.append(f"place_pin -pin_name {{{name}}} -layer M4 -location {{{x} {y}}} -pin_size {{{PIN_LENGTH} {PIN_WIDTH}}}")
         return "\n".join(lines) + "\n"
 
-    def sources(self):
-        # points on each rail's M9 straps where they pass under that rail's pads
+    def sources(self, straps):
+        # points on each rail's M9 straps (centres as built) under that rail's pads
         points = {"VDD": [], "VSS": []}
         half = PAD_SIZE / 2
         for i, bx in enumerate(self.bump_x):
             for j, by in enumerate(self.bump_y):
                 net = "VDD" if (i + j) % 2 == 0 else "VSS"
-                for sx in self.supply_straps(self.bump_x[0], self.core[0], self.core[2], net):
+                for sx in straps[net]:
                     if abs(sx - bx) <= half - SUPPLY_WIDTH / 2:
                         for dy in (-half / 2, 0.0, half / 2):
                             points[net].append(["M9", sx, round(by + dy, 4)])
@@ -214,15 +239,9 @@ def interleave(first, second):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef", help="abstract of pae_port")
-    parser.add_argument("output", help="folder for size.mk, macros.tcl, pins.tcl and bumps.tcl")
-    parser.add_argument("--sources", action="store_true", help="print power.sources for sign-off")
+    parser.add_argument("output", help="folder for size.mk, macros.tcl, pins.tcl, bumps.tcl and trunk.tcl")
     args = parser.parse_args()
     plan = Floorplan(args.lef)
-
-    if args.sources:
-        for net, points in plan.sources().items():
-            print(f"sources.{net} = [" + ", ".join(f'["{p[0]}", {p[1]}, {p[2]}]' for p in points) + "]")
-        return
 
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)
@@ -230,6 +249,7 @@ def main():
     (output / "macros.tcl").write_text(plan.macros_tcl())
     (output / "pins.tcl").write_text(plan.pins_tcl())
     (output / "bumps.tcl").write_text(plan.bumps_tcl())
+    (output / "trunk.tcl").write_text(plan.trunk_tcl())
 
 
 if __name__ == "__main__":

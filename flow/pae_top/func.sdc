@@ -10,10 +10,13 @@ create_clock -name fabric_clk -period 2352 [get_ports fabric_clk]
 set_clock_uncertainty -setup 70 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# scan shift is off in functional mode
-set_case_analysis 0 [get_ports scan_en]
-# test mode is off, so the reset synchronizers are in use
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift and test mode are off in functional mode, so the reset
+# synchronizers are in use. The flow leaves both free (PAE_SCAN_FREE), so that
+# its repair also sees the shift paths; sign-off holds them here.
+if {![info exists ::env(PAE_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

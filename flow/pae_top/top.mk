@@ -1,20 +1,31 @@
-TOP_WORK := $(FLOW_BUILD)/pae_top
+TOP_WORK ?= $(FLOW_BUILD)/pae_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pae_top/base
-TOP_VIEWS := $(TOP_WORK)/views
-TOP_FLOORPLAN := $(TOP_WORK)/floorplan
-TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$(TOP_WORK)
+TOP_VIEWS ?= $(TOP_WORK)/views
+TOP_FLOORPLAN ?= $(TOP_WORK)/floorplan
+TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$(TOP_WORK) \
+  TOP_BUILD=$(TOP_WORK) PORT_VIEWS=$(TOP_VIEWS) FLOORPLAN_DIR=$(TOP_FLOORPLAN)
 
-.PHONY: top-views top-synth top-floorplan top-place top-timing top-picture top-sources top-early
+# views of the routed partition, as its own flow writes them
+PORT_VIEW_SOURCE ?= $(PORT_WORK)/views
 
-# partition views from its placed database, one corner a session
-$(TOP_VIEWS)/pae_port.lef: $(PORT_RESULTS)/3_place.odb $(PAE_ROOT)/flow/pae_top/port_views.tcl $(PAE_ROOT)/flow/pae_port/func.sdc
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early
+.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views
+
+PORT_VIEW_FILES := pae_port.lef pae_port_slow.lib pae_port_typ.lib pae_port_fast.lib
+
+$(TOP_VIEWS)/pae_port.lef: $(addprefix $(PORT_VIEW_SOURCE)/,$(PORT_VIEW_FILES))
+	mkdir -p $(TOP_VIEWS)
+	cp $^ $(TOP_VIEWS)/
+
+top-views: $(TOP_VIEWS)/pae_port.lef
+
+# views from the placed partition, one corner a session, for a top that starts early
+top-placed-views: $(PORT_RESULTS)/3_place.odb $(PAE_ROOT)/flow/pae_top/port_views.tcl $(PAE_ROOT)/flow/pae_port/func.sdc
 	for corner in slow typ fast; do \
 	  $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(TOP_WORK)/views_run CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' \
 	    PORT_VIEW_ODB=$< PORT_VIEW_SDC=$(PAE_ROOT)/flow/pae_port/func.sdc PORT_VIEWS=$(TOP_VIEWS) \
 	    RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/port_views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
-
-top-views: $(TOP_VIEWS)/pae_port.lef
 
 $(TOP_FLOORPLAN)/size.mk: $(TOP_VIEWS)/pae_port.lef $(PAE_ROOT)/flow/pae_top/floorplan.py
 	python3 $(PAE_ROOT)/flow/pae_top/floorplan.py $< $(TOP_FLOORPLAN)
@@ -28,6 +39,32 @@ top-floorplan: $(TOP_FLOORPLAN)/size.mk
 top-place: $(TOP_FLOORPLAN)/size.mk
 	$(TOP_ORFS) place
 
+# clock tree, routing, and the final database with its GDS and SPEF
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
+# restart a stage from the saved database of the one before
+top-redo-floorplan:
+	$(TOP_ORFS) do-floorplan
+
+top-redo-place:
+	$(TOP_ORFS) do-place
+
+top-redo-cts:
+	$(TOP_ORFS) do-cts
+
+top-redo-route:
+	$(TOP_ORFS) do-route
+
+top-redo-final:
+	$(TOP_ORFS) do-finish
+
 # worst paths after placement, with their logic depth
 top-timing:
 	$(TOP_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/place_timing.tcl RUN_LOG_NAME_STEM=place_timing run
@@ -37,11 +74,11 @@ top-picture: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(TOP_WORK)/pae_top_place.png $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_top/picture.py
 
 # power.sources for sign-off: points on the M9 straps under each pad
-top-sources: $(TOP_VIEWS)/pae_port.lef
-	@python3 $(PAE_ROOT)/flow/pae_top/floorplan.py $< $(TOP_FLOORPLAN) --sources
+top-sources: $(TOP_RESULTS)/2_floorplan.odb
+	@SOURCES_ODB=$< SOURCES_LEF=$(TOP_VIEWS)/pae_port.lef $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_top/sources.py 2>/dev/null | grep '^sources\.'
 
 top-early: top-place
-	signoff run signoff/pae_top.toml --early $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/pae_top.toml --early $(TOP_RESULTS)/3_place.odb -D views=$(TOP_VIEWS)
 
 # CI: partition views from the globally placed partition, then the top's
 # synthesis and its early check on the synthesized netlist
