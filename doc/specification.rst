@@ -557,6 +557,16 @@ and two 6.21 um port bands up, about 738 x 374 um. Channels and strip widths
 are kept on the 0.048 um M5 track pitch, because the partitions' origins are
 placed on it.
 
+After the clock tree and hold repair of run 10 a partition holds
+10,344 um2 of cells and 82 um2 of taps besides its 5,239 um2 of macros,
+53.94% of its core. At 53% the core is (10,344 + 82 + 5,239) / 0.53 =
+29,557 um2, which on the floorplan's steps is 171.936 x 172.800 um, and the
+partition with its ring 174.096 x 174.960 um. The block is then
+4 x 174.096 + 3 x 8.016 + 24 = 744.432 um wide and
+2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high, 0.282 mm2. This outline is
+derived from a database of the RTL before the freeze, which differs from it
+only in ten formatter flip-flops.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -615,6 +625,19 @@ previous-beat register and the configuration staging register, 22 in a
 partition with two cores. Every gate passes the clock while its domain's reset
 is asserted, so every flip-flop sees a clock edge in reset.
 
+The partition's tree as built (run 10) uses SLVT buffers (``BUFx12f``,
+``BUFx8``, ``BUFx4f``), with clock wires estimated on M5 while it is built.
+The SRAM clock pins are taken off the clock net before the tree is built and
+joined afterwards to the input of the nearest leaf buffer of the ungated tree,
+so that no SRAM is clocked behind a clock gate. With the port's driver
+counted, the registers' clock arrives 245 to 331 ps after the partition's
+clock pin at SS (median 266 ps), against the 220 ps and 40 ps budgeted. The
+SRAMs are not early as planned: their clocks arrive 283 to 339 ps after the
+pin, because the nearest ungated leaf lies up to 52 um from a midstate SRAM,
+whose neighbours are the gated hash-core registers. Hold repair added 9,530
+buffers, most of them on scan inputs and SRAM write data. These figures are
+from estimated wires and are not signed off.
+
 Power plan
 ----------
 
@@ -669,3 +692,12 @@ w0, up r0) over all five SRAMs of a partition in parallel, started by the
 ``BIST`` command while the partition is stopped and holds no message. It
 reports each SRAM's result in status word 8 and leaves every word zero, so
 every association is invalid afterwards.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9c008be. Its last change resets the formatter's
+framing and outcome bits and loads them only with a beat, which the
+four-state reset simulation called for. After the freeze an RTL change needs
+a reason from a report, a review or a failing test, and the reason is given
+with the change.

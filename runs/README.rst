@@ -81,6 +81,26 @@ drawn from the placed database by ``make -f flow/flow.mk port-picture``.
      - not run
      - 4,144
      - pae_top, placement on the views of run 5
+   * - 9
+     - ``pae_port``
+     - global route (detailed route failed)
+     - 0 (+77.5)
+     - 0
+     - +9.6
+     - none
+     - not reached
+     - not read
+     - pae_port, first clock tree and routing attempt
+   * - 10
+     - ``pae_port``
+     - detailed route
+     - 0 (+59.4)
+     - 0
+     - +9.8
+     - none
+     - 3 router violations
+     - 10,344
+     - pae_port, routed with the SRAMs on the track grid
 
 .. image:: pae_port_place.png
    :width: 400

@@ -1,7 +1,7 @@
 pae_port, first clock tree and routing attempt
 ==============================================
 
-Run 7 of the table. The partition was synthesized again from the current RTL
+Run 9 of the table. The partition was synthesized again from the current RTL
 and taken through placement with the scan chains stitched after global
 placement (eight chains of 1,341 or 1,342 flops), through the clock tree with
 the SRAM clock pins held off and tapped afterwards, and through global

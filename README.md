@@ -16,42 +16,59 @@ table.
 
 ## Targets and results
 
-Figures are from the runs of the commit that carries this table. Runs are
-named as in `runs/README.rst` (flow) or by the testbench run that printed
-them. Nothing is signed off yet: the design has been placed, not routed.
+Figures are from the runs named, as in `runs/README.rst` (flow) or by the
+testbench run that printed them. Nothing is signed off. The partition has
+been routed once (run 10), from the RTL one commit before the freeze; the top
+has not been routed yet, and no full `signoff run` has finished at either
+level.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, placed setup slack at SS | 850 MHz, no worse than -59 ps at this stage | `pae_port` +65.8 ps, `pae_top` +9.2 ps | runs 5 and 4 (placement, ideal clocks) |
+| core clock, setup slack at SS | 850 MHz | `pae_port` +59.4 ps after the tree (estimated wires) | run 10 |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
-| partition instances | about 26,000 | 67,145 placed (2.6 times) | run 5 |
-| top instances | about 14,000 | 32,160 placed | run 4 |
-| `HASH_CORES` | 1 to 3, nearest 26,000 with throughput | 2 | first synthesis |
-| SLVT share | at most 28% of cells | 9.4% | run 5 |
-| partition utilization | 53% | 50% after placement | run 5 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
+| partition instances | about 26,000 | 78,263 cells and 2,822 taps after the tree | run 10 |
+| SLVT share | at most 28% of cells | 10.84% in the partition, 11.23% over the design | run 10 with the top of run 4, `make check-slvt` |
+| partition utilization | 53% | 53.94% after the tree | run 10, `make check-utilization` |
 | plain channels | at most 12 um | 8.016 um | run 4 |
-| insertion delay, skew | 595 ps, 100 ps | not built yet (no clock tree) | |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 245 to 331 ps at SS (estimated wires); flat timing not run | run 10 |
 | static IR drop | 3% at 1.25 times peak load | not run | |
-| DRC, LVS, routing | clean | not run | |
+| routing | clean | `pae_port` 3 violations left by the router | run 10 |
+| DRC, LVS | clean | not run | |
+| reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
+| scan shift | every chain | not run on a routed netlist | |
 
 Open items, at the commit of this table:
 
-- The partitions and the top are 2.6 and 2.3 times their planned instance
-  counts; every unit is larger than planned (specification, section Sizing).
-  The synthesized netlists (70,410 and about 27,000 cells) stay within 1.5
-  times the locked `cells` figures (52,000 and 28,000) that sign-off's size
-  check allows.
-- Clock trees, routing, GDS, scan stitching, the full `signoff run` and the
-  project's own sign-off scripts (flat timing, IR maps, scan shift) are not
-  done. Placement holds 160 hold misses into the SRAM inputs (worst -4.9 ps),
-  left to the clock tree and hold repair.
-- The top's placed figures (run 4) come from the partition views of an
-  earlier partition run and from the top RTL before the compression core's
-  load path changed. Placing it on run 5's views (run 6) diverged in global
-  placement and is not diagnosed yet.
+- No full `signoff run` has finished, so `signoff/pending` holds only the
+  project's own figures. The partition's sign-off run on run 10 was started
+  after routing; its database is of the RTL before the freeze, so the
+  `rtl` check cannot pass on it.
+- Run 10's router left 3 violations. Its scan chains were stitched before the
+  stitcher buffered the scan ports, so scan_in[1] to [6] and scan_out[0] to
+  [2] have no port buffer.
+- The partition's clock tree misses its budgets: registers see the clock
+  245 to 331 ps after the pin at SS against 220 ps and 40 ps of skew, and
+  the SRAMs are not tapped early (specification, Clock plan).
+- Utilization is 53.94% after the tree, above the 53% that the outline is
+  sized for; the specification derives the outline that 53% gives.
+- The partitions and the top are about three and two times their planned
+  instance counts (specification, Sizing).
+- The top has been placed and its tree built on the views of run 5 (runs 7
+  and 8); it has not been routed on the views of a routed partition.
+- The own scripts for flat timing, IR maps, channels and scan shift have
+  been run only on stand-in data, since they read sign-off's outputs of
+  routed databases.
+- CI took 35 minutes on a clean checkout of commit e1fa5c0 while other jobs
+  ran, over the 20 minutes aimed at.
+
+## RTL freeze
+
+The RTL is frozen at commit 9c008be. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Tools
 
@@ -67,18 +84,31 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` for both levels, synthesizes,
-floorplans and globally places `pae_port`, holds the placed partition to the
-floorplan and scan targets, and runs `signoff run --early` on both levels. It
-took 25 minutes on a clean checkout of commit 73ce0b7, over the 20 minutes
-aimed at; the top's mutants are the longest part.
+It runs `signoff run --only lock,design,bench,mutants,coverage` for both
+levels, synthesizes, floorplans and globally places `pae_port` with its scan
+chains stitched, holds the placed partition to the floorplan and scan targets
+(and shows that check failing on a turned macro, a cut chain and an SDC with
+an unmatched port), and runs `signoff run --early` on both levels. It took
+35 minutes on a clean checkout of commit e1fa5c0 with an empty HOME, while
+other jobs ran on the machine, over the 20 minutes aimed at.
 
 | target | what it does |
 |---|---|
-| `make test` | sign-off's lock, design, bench and mutant checks at both levels |
+| `make test` | sign-off's lock, design, bench, mutant and coverage checks at both levels |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each, the project's own scripts and the hand-off views (hours) |
+| `make signoff-scripts` | the own scripts on the built levels, and each on its bad input |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
+| `make reset-sim` | the four-state reset simulation of the whole top in Icarus |
+| `make scan-sim-port`, `make scan-sim-top` | every scan chain flushed on the layout's netlist |
+| `make metrics` | utilization, SLVT share, channels, flat timing and IR maps |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make -f flow/flow.mk port-place` | `pae_port` through detailed placement |
+| `make -f flow/flow.mk port-final` | `pae_port` through routing and GDS |
+| `make -f flow/flow.mk port-views` | the routed partition's LEF and Liberty, one corner a session |
 | `make -f flow/flow.mk top-place` | `pae_top` through detailed placement |
+
+The own scripts that read sign-off's outputs (flat timing, IR maps) need a
+full `signoff run` of both levels first. `signoff` itself is the sign-off;
+those scripts cover only the targets that it does not measure.
 
 Build output goes to `build/`, which may be a link to a scratch disk.
 
