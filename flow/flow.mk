@@ -14,7 +14,7 @@ PORT_WORK := $(FLOW_BUILD)/pae_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/pae_port/base
 PORT_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)
 
-.PHONY: port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
+.PHONY: port-picture-routed port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
 
 # partition
 port-synth:
@@ -111,6 +111,10 @@ PYTHON_EXE ?= /opt/eda/bin/python
 port-picture:
 	ODB=$(PORT_RESULTS)/3_place.odb DEF=$(PORT_WORK)/3_place.def $(OPENROAD) -exit $(PAE_ROOT)/flow/tcl/write_def.tcl
 	$(PYTHON_EXE) $(PAE_ROOT)/flow/picture.py $(PORT_WORK)/3_place.def $(PAE_ROOT)/runs/pae_port_place.png
+
+# picture of the routed partition, wires included
+port-picture-routed:
+	PICTURE_ROUTING=1 $(PYTHON_EXE) $(PAE_ROOT)/flow/picture.py $(PORT_RESULTS)/6_final.def $(PAE_ROOT)/runs/pae_port_route.png
 
 # continuous integration
 ci-port-early:

@@ -14,7 +14,7 @@ config.lef_files = [os.path.join(lef_folder, name) for name in sorted(os.listdir
                     if name.endswith(".lef")] + sys.argv[3:]
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
-config.produce_routing = False
+config.produce_routing = os.environ.get("PICTURE_ROUTING") == "1"
 config.produce_special_routing = True
 
 view = lay.LayoutView()
