@@ -84,7 +84,7 @@ port-redo-route:
 	$(PORT_ORFS) do-route
 
 port-redo-final:
-	$(PORT_ORFS) do-finish
+	$(PORT_ORFS) do-finish do-gds
 
 # timing views and abstract of the routed partition, one corner a session
 PORT_VIEWS := $(PORT_WORK)/views

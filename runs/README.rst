@@ -5,8 +5,9 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. The runs used 8 threads. The picture is
-drawn from the placed database by ``make -f flow/flow.mk port-picture``.
+without the 5,239 um2 of macros. Runs 7 and 8 used 4 threads and the others 8.
+The picture is drawn from the placed database by
+``make -f flow/flow.mk port-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +82,26 @@ drawn from the placed database by ``make -f flow/flow.mk port-picture``.
      - not run
      - 4,144
      - pae_top, placement on the views of run 5
+   * - 7
+     - ``pae_top``
+     - placement
+     - 0 (+102.0)
+     - 0
+     - -0.4
+     - not read
+     - not run
+     - 4,025
+     - pae_top, placement with the trunk built at the floorplan
+   * - 8
+     - ``pae_top``
+     - global routing (stopped)
+     - 0 (+28.6)
+     - 0
+     - +9.1
+     - 20,000 cells or more, mostly over partitions
+     - not run
+     - 4,466
+     - pae_top, clock tree and global routing on run 7
    * - 9
      - ``pae_port``
      - global route (detailed route failed)
@@ -101,6 +122,10 @@ drawn from the placed database by ``make -f flow/flow.mk port-picture``.
      - 3 router violations
      - 10,344
      - pae_port, routed with the SRAMs on the track grid
+
+.. image:: pae_port_route.png
+   :width: 400
+   :alt: pae_port after the tenth run's routing, drawn by make -f flow/flow.mk port-picture-routed
 
 .. image:: pae_port_place.png
    :width: 400

@@ -76,3 +76,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and functional mode holds scan_en and test_mode low"
+
+# the command word's address field is eight bits, and no partition table has more than 128 words
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[7]"]
+reason = "the configuration address is the command word's eight-bit field, and the largest partition table (the association table) has 128 words, so bit 7 is carried but never decoded"

@@ -1,0 +1,40 @@
+pae_port, first sign-off run
+============================
+
+``signoff run signoff/pae_port.toml -j 10 --record`` on the routed database
+of run 10, started at the end of the flow. Run 10 was synthesized from the
+RTL one commit before the freeze, whose only difference is the formatter's
+sideband register. The lines below are the command's own.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 64 s
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  design       14 of 14 items passed, 90 s
+   FAIL  structure    5 of 6 items passed, 96 s
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": cfg_addr[7]
+   PASS  crossings    2 of 2 items passed, 230 s
+   FAIL  electrical   10 of 13 items passed, 326 s
+           fail slew/func/SS: 1 pins over; worst g_core[1].u_core/_15843_/B 0.329 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst g_core[1].u_core/_15843_/B 0.329 ns (at most 0.32)
+           fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[1], scan_in[2], scan_in[3], scan_in[4], scan_in[5] and 4 more
+   PASS  parasitics   3 of 3 items passed, 330 s
+   FAIL  slack        30 of 36 items passed, 341 s
+           fail hold/func/SS: -0.016264 ns (at least 0), scan_in[1] to u_dispatch/g_mid[0].inner[74]$_DFF_P_/SI; 3 of 22299 endpoints miss, by 0.02753 ns in all
+           fail hold/func/FF: -0.002625 ns (at least 0), scan_in[1] to u_dispatch/g_mid[0].inner[74]$_DFF_P_/SI; 1 of 22299 endpoints miss, by 0.002625 ns in all
+   PASS  corners      11 of 11 items passed, 342 s
+   PASS  lvs          7 of 7 items passed, 537 s
+   PASS  equiv        6 of 6 items passed, 587 s
+
+Setup holds in both modes at every corner with extracted parasitics, with
++82.5 ps at SS in ``func`` (``core_rst_n`` to a clock gate's enable). The
+hold misses all start at ``scan_in[1]``, one of the nine scan ports that this
+database has without a port buffer, so the three are the same fault as the
+``port_buffers`` item. The stitcher now buffers every scan port, and a
+rebuild from the frozen RTL will not have them. The one slew miss is a net in
+a compression core, 9 ps over the limit.
+
+``cfg_addr[7]`` is unread because no partition table has more than 128
+words. It is now listed under ``[[allow]]`` with that reason, and
+``signoff run --only structure`` on the same database then passed (7 of 7
+items).

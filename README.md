@@ -24,7 +24,8 @@ level.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack at SS | 850 MHz | `pae_port` +59.4 ps after the tree (estimated wires) | run 10 |
+| core clock, setup slack at SS | 850 MHz | `pae_port` +82.5 ps, extracted, met in both modes at every corner | sign-off of run 10 |
+| hold slack | not negative | `pae_port` -16.3 ps at SS, 3 endpoints, all from the unbuffered `scan_in[1]` | sign-off of run 10 |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
@@ -37,16 +38,17 @@ level.
 | insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 245 to 331 ps at SS (estimated wires); flat timing not run | run 10 |
 | static IR drop | 3% at 1.25 times peak load | not run | |
 | routing | clean | `pae_port` 3 violations left by the router | run 10 |
-| DRC, LVS | clean | not run | |
+| equivalence, LVS, crossings | pass | `pae_port` passes all three | sign-off of run 10 |
+| DRC | clean | not finished | |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | not run on a routed netlist | |
 
 Open items, at the commit of this table:
 
-- No full `signoff run` has finished, so `signoff/pending` holds only the
-  project's own figures. The partition's sign-off run on run 10 was started
-  after routing; its database is of the RTL before the freeze, so the
-  `rtl` check cannot pass on it.
+- The partition's first `signoff run` (on run 10) is recorded in
+  `runs/pae_port_signoff_1.rst` with the checks that had finished, and its
+  misses stand in `signoff/pending`. Its database is of the RTL one commit
+  before the freeze. No `signoff run` of the top has been made.
 - Run 10's router left 3 violations. Its scan chains were stitched before the
   stitcher buffered the scan ports, so scan_in[1] to [6] and scan_out[0] to
   [2] have no port buffer.
