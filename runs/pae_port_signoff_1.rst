@@ -25,6 +25,10 @@ sideband register. The lines below are the command's own.
    PASS  corners      11 of 11 items passed, 342 s
    PASS  lvs          7 of 7 items passed, 537 s
    PASS  equiv        6 of 6 items passed, 587 s
+   PASS  exceptions   3 of 3 items passed, 1902 s
+   PASS  constrained  19 of 19 items passed, 1903 s
+   PASS  clocks       10 of 10 items passed, 1903 s
+   PASS  sdc          20 of 20 items passed, 1904 s
 
 Setup holds in both modes at every corner with extracted parasitics, with
 +82.5 ps at SS in ``func`` (``core_rst_n`` to a clock gate's enable). The

@@ -50,15 +50,31 @@ Fix
 ---
 
 The trunk needs room only for its buffers, since its wires run on M6 and M7.
-Its 17 buffers (``BUFx16f``, SLVT) and the three taps of the top's own
-registers are now created and fixed after the power grid, at points that the
-floorplan generator computes, and the trunk keep-outs are gone. The channel
-keep-outs stay. Global placement then converged with the same settings:
+Its 17 buffers (``BUFx16f``, SLVT) and one buffer that drives the top's own
+registers until the tree is built are now created and fixed after the power
+grid, at points that the floorplan generator computes, and the trunk
+keep-outs are gone. The channel keep-outs stay. Global placement then
+converged with the same settings:
 
 .. code-block:: text
 
        1067 |   0.0990 |  4.465852e+05 |          |  2.06e-05 |
-   [INFO FLW-0931] clock trunk: 17 buffers, 8 partition clock pins, 3 taps
+   [INFO FLW-0931] clock trunk: 17 buffers, 8 partition clock pins, 2130 pins on clock_top
+
+A second placement, with three taps instead of one and otherwise the same,
+is the database that run 8 continued from. Its last iterations diverged
+again, but the placer recovered by itself:
+
+.. code-block:: text
+
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter: 1111 overflow: 0.205 HPWL: 413978290
+   [INFO GPL-1012] Total routability artificial inflation: 492.69 (+11.89%)
+
+The routability passes read half the tiles as overflowed, because their
+estimate counts the layers that the partitions block, and inflate cells by a
+tenth where the strip meets the spine, the densest place. Run 9 places
+without them and judges congestion at global routing.
 
 The flow now times ``scan_en`` free, so that shift paths get hold repair.
 With run 5's views that stopped the timing-driven pass:
@@ -85,30 +101,31 @@ Results
      - run 7
    * - global placement
      - diverged (GPL-0305)
-     - converged, overflow 0.099 at iteration 1067
+     - reverted to the snapshot at overflow 0.205 (GPL-0998)
    * - worst setup slack at SS, ideal clocks
      -
-     - RESULT_WNS
+     - +102.0 ps
    * - total negative slack
      -
-     - RESULT_TNS
+     - 0
    * - worst hold slack at SS, ideal clocks
      -
-     - RESULT_HOLD
+     - -0.4 ps
    * - placed cells, taps excluded
      -
-     - RESULT_CELLS
+     - 31,909
    * - cell area (um2)
      - 4,144 (before repair)
-     - RESULT_AREA
+     - 4,025
    * - SLVT share of cells
      -
-     - RESULT_SLVT
+     - 17.3%
    * - largest legalization move
      -
-     - RESULT_MOVE
+     - 87.0 um
 
 The scan chains were stitched after global placement: chains 64 and 65 on
 ``core_clk`` with 1,625 flip-flops each, and chain 66 on ``fabric_clk`` with
-818. The views used are estimates of a placed partition without its tree,
-so the slack of paths into and out of the partitions is indicative only.
+818. The views are those of a placed partition without its tree, so the slack
+of paths into and out of the partitions is indicative only. Congestion was
+not read at this stage; run 8 found it in global routing.

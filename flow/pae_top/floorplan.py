@@ -22,6 +22,7 @@ PAD_SIZE = 16.0
 SUPPLY_PAIR_PITCH = 6.25
 SUPPLY_WIDTH = 1.6
 
+SPINE_DENSITY = 20
 TRUNK_X = 12.0
 TRUNK_BUFFER = "BUFx16f_ASAP7_75t_SL"
 
@@ -114,6 +115,15 @@ class Floorplan:
             for y0, y1 in ((self.south_y, self.spine_y[0]), (self.spine_y[1], self.die[1] - self.band)):
                 lines.append(f"odb::dbBlockage_create $block {um(x0)} {um(y0)} {um(x1)} {um(y1)}")
         lines.append("")
+
+        # The spine's horizontal tracks carry the buses to and from every
+        # partition. A partial blockage keeps the rest of the top's logic in
+        # the west strip during global placement, since its own wiring would
+        # fill those tracks.
+        lines.append("# spine, partly blocked")
+        lines.append(f"set spine [odb::dbBlockage_create $block {um(self.columns[0])} {um(self.spine_y[0])} "
+                     f"{um(self.core[2])} {um(self.spine_y[1])}]")
+        lines.append(f"$spine setMaxDensity {SPINE_DENSITY}")
 
         return "\n".join(lines) + "\n"
 

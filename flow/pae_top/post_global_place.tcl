@@ -1,3 +1,12 @@
+# The spine's partial blockage only holds global placement off. It goes here,
+# since the legalizer treats it as a full one. The channel keep-outs stay.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # buffers from timing-driven placement come without supply connections
 global_connect
 
@@ -7,7 +16,6 @@ source [file join [file dirname [info script]] .. tcl scan_stitch.tcl]
 
 # The top's own scan inputs are unconnected in the RTL, so port buffering
 # passed them by. Each gets its buffer here, beside its pin.
-set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 foreach index {64 65 66} {

@@ -1,10 +1,12 @@
-# Rows are cut out of the channels and the trunk keep-outs, with their taps
+# Rows are cut out of the channel keep-outs, with their taps
 # and end caps. Otherwise the fixed taps there fail the legalizer's row check,
 # and rows without a reachable tap fail the tap rule.
 set block [ord::get_db_block]
 set keepouts {}
 foreach blockage [$block getBlockages] {
-  lappend keepouts [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 0} {
+    lappend keepouts [$blockage getBBox]
+  }
 }
 
 # a new row edge gets a tap, as tapcell gives every row end

@@ -6,10 +6,38 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tap_master [[$block findInst clock_trunk_root] getMaster]
 
-# trunk nets, each with its depth below the port and its extent
+# partition clock pins below a trunk net
+proc pae_partitions_below {net} {
+  set count 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[[$inst getMaster] isBlock]} {
+      incr count
+    } elseif {[string match clock_trunk_* [$inst getName]]} {
+      incr count [pae_partitions_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $count
+}
+
+# Trunk nets that every partition's clock passes, each with its depth below
+# the port and its extent. Taps go only there, so that the H-tree's branches
+# stay loaded alike.
+set partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr partitions
+  }
+}
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {![string match clock_trunk_* [$inst getName]]} {
+    continue
+  }
+  if {[pae_partitions_below [[$inst findITerm Y] getNet]] < $partitions} {
     continue
   }
   set depth 0
@@ -28,12 +56,19 @@ foreach inst [$block getInsts] {
     set stage $driver
   }
   set net [[$inst findITerm Y] getNet]
-  set box [$inst getBBox]
-  set extent [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set extent {}
   foreach pin [$net getITerms] {
-    set box [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      set box [[$pin getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$extent eq ""} {
+      set extent [list $x $y $x $y]
+    }
     lassign $extent x0 y0 x1 y1
-    set extent [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    set extent [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
   }
   lappend trunk_nets [list $depth $net $extent]
 }
