@@ -29,6 +29,11 @@ sideband register. The lines below are the command's own.
    PASS  constrained  19 of 19 items passed, 1903 s
    PASS  clocks       10 of 10 items passed, 1903 s
    PASS  sdc          20 of 20 items passed, 1904 s
+   PASS  bench        13 of 13 items passed, 2327 s
+   PASS  coverage     3 of 3 items passed, 2493 s
+   PASS  macros       15 of 15 items passed, 2643 s
+   PASS  gatesim      20 of 20 items passed, 2674 s
+   PASS  drc          3 of 3 items passed, 2765 s
 
 Setup holds in both modes at every corner with extracted parasitics, with
 +82.5 ps at SS in ``func`` (``core_rst_n`` to a clock gate's enable). The
@@ -37,6 +42,12 @@ database has without a port buffer, so the three are the same fault as the
 ``port_buffers`` item. The stitcher now buffers every scan port, and a
 rebuild from the frozen RTL will not have them. The one slew miss is a net in
 a compression core, 9 ps over the limit.
+
+The kit's DRC deck finds nothing in the GDS, and the testbench passes on
+the synthesized and the final netlist from every start (gatesim). The
+routing, rtl, power, ir, grid and mutants checks had not finished when the
+session ended, so the run has no verdict and ``runs/signoff.csv`` was not
+written.
 
 ``cfg_addr[7]`` is unread because no partition table has more than 128
 words. It is now listed under ``[[allow]]`` with that reason, and

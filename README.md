@@ -38,8 +38,8 @@ level.
 | insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 245 to 331 ps at SS (estimated wires); flat timing not run | run 10 |
 | static IR drop | 3% at 1.25 times peak load | not run | |
 | routing | clean | `pae_port` 3 violations left by the router | run 10 |
-| equivalence, LVS, crossings | pass | `pae_port` passes all three | sign-off of run 10 |
-| DRC | clean | not finished | |
+| equivalence, LVS, crossings, gate-level bench | pass | `pae_port` passes all four | sign-off of run 10 |
+| DRC | clean | `pae_port` clean (kit deck) | sign-off of run 10 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | not run on a routed netlist | |
 
