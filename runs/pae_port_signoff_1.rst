@@ -34,6 +34,11 @@ sideband register. The lines below are the command's own.
    PASS  macros       15 of 15 items passed, 2643 s
    PASS  gatesim      20 of 20 items passed, 2674 s
    PASS  drc          3 of 3 items passed, 2765 s
+   PASS  power        3 of 3 items passed, 2805 s
+   PASS  mutants      2 of 2 items passed, 2959 s
+   FAIL  ir           0 of 2 items passed, 3017 s
+           fail drop/VSS: 0.591 % (at most 0.4), 4.14 mV at u_sa_check/u_replay/u_ram (9.44, 33.12)
+           fail drop/VDD: 0.65371 % (at most 0.4), 4.58 mV at u_sa_check/u_replay/u_ram (9.44, 33.504)
 
 Setup holds in both modes at every corner with extracted parasitics, with
 +82.5 ps at SS in ``func`` (``core_rst_n`` to a clock gate's enable). The
@@ -45,7 +50,9 @@ a compression core, 9 ps over the limit.
 
 The kit's DRC deck finds nothing in the GDS, and the testbench passes on
 the synthesized and the final netlist from every start (gatesim). The
-routing, rtl, power, ir, grid and mutants checks had not finished when the
+static drop at peak load, the first figure before any fix, is 0.654% on VDD
+and 0.591% on VSS against the partition's 0.4%, worst at the replay SRAM on
+the west edge. The routing, rtl and grid checks had not finished when the
 session ended, so the run has no verdict and ``runs/signoff.csv`` was not
 written.
 

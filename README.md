@@ -36,7 +36,7 @@ level.
 | partition utilization | 53% | 53.94% after the tree | run 10, `make check-utilization` |
 | plain channels | at most 12 um | 8.016 um | run 4 |
 | insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 245 to 331 ps at SS (estimated wires); flat timing not run | run 10 |
-| static IR drop | 3% at 1.25 times peak load | not run | |
+| static IR drop | 0.4% in a partition at peak load (3% in all at 1.25 times) | `pae_port` VDD 0.654%, VSS 0.591%, first figures before any fix | sign-off of run 10 |
 | routing | clean | `pae_port` 3 violations left by the router | run 10 |
 | equivalence, LVS, crossings, gate-level bench | pass | `pae_port` passes all four | sign-off of run 10 |
 | DRC | clean | `pae_port` clean (kit deck) | sign-off of run 10 |
