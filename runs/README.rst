@@ -122,6 +122,16 @@ The picture is drawn from the placed database by
      - 3 router violations
      - 10,344
      - pae_port, routed with the SRAMs on the track grid
+   * - 11
+     - ``pae_top``
+     - clock tree (stopped)
+     - -145.1
+     - -145.1
+     - -0.3
+     - not read
+     - not run
+     - 4,059
+     - pae_top, placement with the spine kept for the buses
 
 .. image:: pae_port_route.png
    :width: 400

@@ -109,7 +109,7 @@ At 150 um, 454 of them are inside ``u_distribute`` (mostly the key
 derivation core) and 63 inside the register block, against 200 buses to the
 partitions. The placer had spread the top's logic along the west half of the
 spine, whose 16.2 um hold about 750 horizontal tracks on M2, M4 and M6 after
-the router's derating. The next run of the top holds that logic in the west strip with a
+the router's derating. Run 11 holds that logic in the west strip with a
 partial blockage over the spine during global placement.
 
 Not checked: detailed routing, extraction, the final stage, shift mode and

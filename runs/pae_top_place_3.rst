@@ -73,7 +73,7 @@ again, but the placer recovered by itself:
 
 The routability passes read half the tiles as overflowed, because their
 estimate counts the layers that the partitions block, and inflate cells by a
-tenth where the strip meets the spine, the densest place. Run 9 places
+tenth where the strip meets the spine, the densest place. Run 11 places
 without them and judges congestion at global routing.
 
 The flow now times ``scan_en`` free, so that shift paths get hold repair.

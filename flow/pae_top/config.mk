@@ -62,7 +62,8 @@ export PAE_SCAN_CHAINS = core_clk 2 64 fabric_clk 1 66
 export PAE_SCAN_REPORT = $(TOP_BUILD)/scan_chains.txt
 
 # clock tree: the trunk is fixed at the floorplan, the tree builder grows the
-# top's own branch and fabric_clk, and repair follows the SDC read again
+# branches of the top's register groups and fabric_clk, and repair follows
+# the SDC read again
 export PRE_CTS_TCL = $(FLOW_ROOT)/pae_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/pae_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
