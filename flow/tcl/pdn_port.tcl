@@ -14,8 +14,10 @@ add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 
-# SRAMs, whose M4 rails take the M5 straps that cross them
+# SRAMs, whose M4 rails take the M5 straps that cross them. The straps stand
+# at 2.16 um, since at the core's 5.4 um the few M5 to M6 vias over a macro
+# set the worst drop of the partition.
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -default -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.216} -spacing {0.072} -pitch {2.16} -offset {0.3}
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}

@@ -6,9 +6,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Leaf buffers are the tree's buffers that drive register clock pins, found
 # by walking down from the SRAM's own clock net. The walk stops at clock
 # gates, so that an SRAM is never clocked from a gated branch. Each SRAM clock
-# pin joins the input net of the leaf buffer nearest to it, which is a buffer
-# stage and a leaf wire (about 50 ps) ahead of the registers, as the clock
-# plan asks.
+# pin gets a buffer of its own on the input net of the leaf buffer nearest to
+# it, which puts it ahead of the registers, as the clock plan asks.
 proc pae_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -48,6 +47,8 @@ proc pae_leaves {net} {
   return $leaves
 }
 
+set ::pae_sram_buffers 0
+set ::pae_sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 foreach entry $::pae_sram_clocks {
   lassign $entry name original
   set inst [$block findInst $name]
@@ -68,8 +69,24 @@ foreach entry $::pae_sram_clocks {
     }
   }
   set tap [[$best findITerm A] getNet]
-  $pin connect $tap
-  utl::info FLW 922 "$name/clk on [$tap getName], ahead of [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
+
+  # A buffer beside the pin keeps the SRAM's clock pin and its wire off the
+  # tree's upper net, whose slew they raised to 110 ps.
+  set box [$inst getBBox]
+  set buffer [odb::dbInst_create $block $::pae_sram_buffer_master clkbuf_sram_[incr ::pae_sram_buffers]]
+  if {$px > ([$box xMin] + [$box xMax]) / 2} {
+    set bx [expr {[$box xMax] + $dbu}]
+  } else {
+    set bx [expr {[$box xMin] - $dbu - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block clknet_sram_$::pae_sram_buffers]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  utl::info FLW 922 "$name/clk on [$tap getName] through [$buffer getName], ahead of [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
 # port budgets follow the tree
