@@ -38,3 +38,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/tcl/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1
+
+# routing: layer adjustments at global routing only, so that the placer's
+# congestion estimate keeps the platform's
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/tcl/pre_global_route.tcl
