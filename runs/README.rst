@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7 and 8 used 4 threads and the others 8.
+without the 5,239 um2 of macros. Runs 7, 8 and 11 used 4 threads and the others 8.
 The picture is drawn from the placed database by
 ``make -f flow/flow.mk port-picture``.
 
@@ -132,11 +132,21 @@ The picture is drawn from the placed database by
      - not run
      - 4,059
      - pae_top, placement with the spine kept for the buses
+   * - 12
+     - ``pae_port``
+     - detailed route
+     - 0 (+63.5)
+     - 0
+     - +9.4
+     - none
+     - 3 router violations
+     - 10,271
+     - pae_port, routed from the frozen RTL
 
 .. image:: pae_port_route.png
    :width: 400
-   :alt: pae_port after the tenth run's routing, drawn by make -f flow/flow.mk port-picture-routed
+   :alt: pae_port after the twelfth run's routing, drawn by make -f flow/flow.mk port-picture-routed
 
 .. image:: pae_port_place.png
    :width: 400
-   :alt: pae_port after the fifth run's placement
+   :alt: pae_port after the twelfth run's placement
