@@ -121,15 +121,27 @@ foreach pin [$clock_net getITerms] {
 
 global_connect
 
-# Double width and double spacing on the trunk's wires. The trunk is then held
-# from repair, after its supplies are connected, since global_connect skips
-# cells that are marked so.
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *2}
+# Double spacing on the trunk's wires, and double width on M6 and M7, where
+# its long runs lie. A wide wire on M2 to M5, where its vias reach down to the
+# buffers, breaks the kit's rule of rectangles only at every via. The trunk is
+# then held from repair, after its supplies are connected, since
+# global_connect skips cells that are marked so.
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M6:M7 *2}
 set rule [$block findNonDefaultRule clock_trunk]
+set leaves {}
+foreach sink $trunk_sinks {
+  lappend leaves [lindex $sink 1]
+}
 dict for {name net} $outputs {
-  $net setNonDefaultRule $rule
   $net setDoNotTouch 1
   [$block findInst clock_trunk_$name] setDoNotTouch 1
+
+  # A leaf's few microns to its partition pin keep the default rule. The pin
+  # lies inside the partition's obstruction, where global routing has no
+  # room for a double-width wire and reports an overflow of 200 there.
+  if {$name ni $leaves} {
+    $net setNonDefaultRule $rule
+  }
 }
 foreach tap $trunk_taps {
   [$block findInst clock_tap_[lindex $tap 0]] setDoNotTouch 1

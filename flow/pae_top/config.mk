@@ -40,6 +40,12 @@ export PLACE_DENSITY = 0.60
 # densest place, and the last iterations diverge. Congestion is judged at
 # global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Buffers that timing-driven placement keeps join no fence, and the placer
+# pushes them out of the strip into the spine (368 from the key derivation
+# core alone). Its timing passes only weight the nets here.
+export GPL_KEEP_OVERFLOW = 0
+
 export POST_RESIZE_TCL = $(FLOW_ROOT)/pae_top/post_resize.tcl
 
 # Timing-driven placement drops a few buffers into the channels, which are
@@ -47,9 +53,10 @@ export POST_RESIZE_TCL = $(FLOW_ROOT)/pae_top/post_resize.tcl
 # 100 um, which is enough to reach the spine from the middle of a channel.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 
-# The partition's hook after global placement removes every blockage below
-# full density, and odb gives a hard blockage a density of 0, so the channel
-# keep-outs would go with it.
+# The top has its own hooks around global placement. The blockages are lifted
+# while the fences hold the strip's logic, and the channel keep-outs return
+# after it.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/pae_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/pae_top/post_global_place.tcl
 
 # The flow times scan_en and test_mode free, so that shift paths get hold
@@ -70,12 +77,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PAE_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 
+# Every tap's input hangs on an early trunk net, so the taps are a size below
+# the trunk's buffers (0.85 fF against 2.34 fF).
+export PAE_CLOCK_TAP_CELL = BUFx8_ASAP7_75t_SL
+
 # Clock nets route on M5 to M7, so the trunk's long runs east take M6. The
 # trunk's wire is estimated as M6 at double width, half the platform's M6
 # resistance (kohm/um) at its capacitance (fF/um).
 export MIN_CLK_ROUTING_LAYER = M5
 export PAE_TRUNK_WIRE_RC = 5.93e-3 1.76e-1
 export SKIP_REPORT_METRICS = 1
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/pre_global_route.tcl
 
 # final report: M8 and M9 carry the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/pae_top/pre_final_report.tcl

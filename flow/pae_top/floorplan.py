@@ -22,7 +22,13 @@ PAD_SIZE = 16.0
 SUPPLY_PAIR_PITCH = 6.25
 SUPPLY_WIDTH = 1.6
 
-SPINE_DENSITY = 20
+KEY_FENCE_SOUTH = 60.0
+KEY_FENCE_NORTH = 120.0
+PORT_COLUMN = 2.16
+FENCES = {
+    "key_derivation": ["u_distribute/u_keygen/*"],
+    "registers": ["u_ahb_regs/*", "u_handshake/*", "u_scheduler/*", "u_core_reset/*", "u_fabric_reset/*"],
+}
 TRUNK_X = 12.0
 TRUNK_BUFFER = "BUFx16f_ASAP7_75t_SL"
 
@@ -117,13 +123,35 @@ class Floorplan:
         lines.append("")
 
         # The spine's horizontal tracks carry the buses to and from every
-        # partition. A partial blockage keeps the rest of the top's logic in
-        # the west strip during global placement, since its own wiring would
-        # fill those tracks.
-        lines.append("# spine, partly blocked")
-        lines.append(f"set spine [odb::dbBlockage_create $block {um(self.columns[0])} {um(self.spine_y[0])} "
-                     f"{um(self.core[2])} {um(self.spine_y[1])}]")
-        lines.append(f"$spine setMaxDensity {SPINE_DENSITY}")
+        # partition, so the top's own logic is fenced into the west strip
+        # during global placement. The key derivation core sits across the
+        # spine's west end, where its round loop and gated clock stay within
+        # 180 um. The register block, the crossing and the scheduler sit south
+        # of it, between the time bus and the AHB-Lite pins, so that the
+        # switch time (78 bits) and the key bytes need not cross the core.
+        middle = (self.spine_y[0] + self.spine_y[1]) / 2
+        low = snap(middle - KEY_FENCE_SOUTH, ROW_HEIGHT, CORE_INSET)
+        high = snap(middle + KEY_FENCE_NORTH, ROW_HEIGHT, CORE_INSET)
+        # The placer inserts the port buffers ahead of global placement and
+        # keeps them out of every fence, so a column along the west edge is
+        # left free for them.
+        west = CORE_INSET + PORT_COLUMN
+        boxes = {"key_derivation": (low, high),
+                 "registers": (self.core[1], low)}
+        lines.append("# fences in the west strip")
+        for name, (y0, y1) in boxes.items():
+            lines.append(f"set region [odb::dbRegion_create $block {name}]")
+            lines.append("$region setRegionType EXCLUSIVE")
+            lines.append(f"odb::dbBox_create $region {um(west)} {um(y0)} {um(self.strip)} {um(y1)}")
+            lines.append(f"set group [odb::dbGroup_create $region {name}]")
+            lines.append("foreach inst [$block getInsts] {")
+            condition = " || ".join(f"[string match {pattern} [$inst getName]]" for pattern in FENCES[name])
+            lines.append(f"  if {{{condition}}} {{")
+            lines.append("    $group addInst $inst")
+            lines.append("  }")
+            lines.append("}")
+            lines.append(f'utl::info FLW 905 "fence {name}: [llength [$group getInsts]] cells"')
+            lines.append("")
 
         return "\n".join(lines) + "\n"
 

@@ -1,10 +1,16 @@
-# The spine's partial blockage only holds global placement off. It goes here,
-# since the legalizer treats it as a full one. The channel keep-outs stay.
+# channel keep-outs
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
-    odb::dbBlockage_destroy $blockage
-  }
+foreach box $::pae_keepouts {
+  odb::dbBlockage_create $block {*}$box
+}
+
+# The fence goes, since the legalizer would push every repair and tree
+# buffer out of it. The cells keep their places.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # buffers from timing-driven placement come without supply connections

@@ -4,7 +4,7 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tap_master [[$block findInst clock_trunk_root] getMaster]
+set tap_master [[ord::get_db] findMaster $::env(PAE_CLOCK_TAP_CELL)]
 
 # partition clock pins below a trunk net
 proc pae_partitions_below {net} {

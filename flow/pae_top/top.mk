@@ -9,7 +9,7 @@ TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$
 PORT_VIEW_SOURCE ?= $(PORT_WORK)/views
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early
-.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views
+.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt
 
 PORT_VIEW_FILES := pae_port.lef pae_port_slow.lib pae_port_typ.lib pae_port_fast.lib
 
@@ -43,6 +43,10 @@ top-place: $(TOP_FLOORPLAN)/size.mk
 top-cts: top-place
 	$(TOP_ORFS) cts
 
+# global routing alone, to judge congestion ahead of the detailed route
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
 top-route: top-cts
 	$(TOP_ORFS) route
 
@@ -58,6 +62,9 @@ top-redo-place:
 
 top-redo-cts:
 	$(TOP_ORFS) do-cts
+
+top-redo-grt:
+	$(TOP_ORFS) do-grt
 
 top-redo-route:
 	$(TOP_ORFS) do-route
