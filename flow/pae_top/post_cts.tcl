@@ -112,7 +112,7 @@ proc pae_delay_add {tap index} {
   set root_net [[$tap findITerm Y] getNet]
   set name clock_delay_[string range [$tap getName] 6 end]_$index
   set delay [odb::dbInst_create $block $::pae_delay_master $name]
-  set delayed [odb::dbNet_create $block $name]
+  set delayed [odb::dbNet_create $block ${name}_net]
   $delayed setSigType CLOCK
   foreach pin [$root_net getITerms] {
     if {![$pin isOutputSignal]} {

@@ -106,3 +106,9 @@ ci-top-early: ci-top-synth
 	signoff run signoff/pae_top.toml --early $(TOP_CI_WORK)/results/asap7/pae_top/base/1_2_yosys.v -D views=$(TOP_CI_VIEWS) --out build/signoff/pae_top.early
 
 .PHONY: ci-top-views ci-top-synth ci-top-early
+
+# nets renamed apart from instances of the same name, on the final database
+top-net-names: $(TOP_RESULTS)/6_final.odb
+	NAMES_ODB=$< $(OPENROAD) -exit $(PAE_ROOT)/flow/pae_top/net_names.tcl
+
+.PHONY: top-net-names
