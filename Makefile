@@ -40,7 +40,7 @@ signoff-port:
 	signoff run signoff/pae_port.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_port
 
 signoff-top: signoff-port
-	$(MAKE) -f flow/flow.mk port-views top-final
+	$(MAKE) -f flow/flow.mk port-views top-final top-net-names
 	signoff run signoff/pae_top.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_top
 
 signoff: signoff-top

@@ -529,8 +529,11 @@ The partitions stand in a 2 x 4 array. The north row holds ``u_port0`` to
 ``u_port3`` from west to east in R0, the south row ``u_port4`` to ``u_port7``
 mirrored about the x axis (MX), so the stream pins face the block's edge and
 the configuration pins face the spine. A 24 um strip along the west edge holds
-the top's logic, with the scheduler and time bus registers at its south end
-and the register block and key derivation next to the spine. A horizontal
+the top's logic. During global placement the key derivation core is fenced
+across the spine's west end, from 60 um below the spine's middle to 120 um
+above it, and the register block, clock crossing and scheduler are fenced
+south of it, so that the spine's tracks stay free for the buses to the
+partitions. A horizontal
 spine of 16 um between the rows carries the clock trunk, the distribution
 registers and the reset pipeline. Plain channels between partition columns
 are 8 um, within the limit of 12 um. A 6 um band along the north and south
@@ -547,25 +550,25 @@ clock pin are on the south edge centre.
 
 The macros of a partition cover 5,239 um2 (two 33.25 x 46.8 um, two
 16.72 x 21.6 um and one 16.72 x 84 um). The partition's core area is
-(macro area + 1.15 x synthesized cell area) / 0.53, where 1.15 allows for the
+(macro area + 1.21 x synthesized cell area) / 0.53, where 1.21 allows for the
 tree, timing repair and hold buffers. The floorplan generator computes it
-from each synthesis. With the 8,784 um2 of cells of run 5, the core is
-170.208 x 170.640 um and the partition, with a 1.08 um ring, 172.368 x
-172.800 um, against the 131 um first estimated. The block is 4 partitions, 3 channels
-of 8.016 um and the 24 um strip across, and 2 partitions, the 16.2 um spine
-and two 6.21 um port bands up, about 738 x 374 um. Channels and strip widths
+from each synthesis. The block is 4 partitions, 3 channels of 8.016 um and
+the 24 um strip across, and 2 partitions, the 16.2 um spine and two 6.21 um
+port bands up. Channels and strip widths
 are kept on the 0.048 um M5 track pitch, because the partitions' origins are
 placed on it.
 
-After the clock tree and hold repair of run 10 a partition holds
-10,344 um2 of cells and 82 um2 of taps besides its 5,239 um2 of macros,
-53.94% of its core. At 53% the core is (10,344 + 82 + 5,239) / 0.53 =
-29,557 um2, which on the floorplan's steps is 171.936 x 172.800 um, and the
-partition with its ring 174.096 x 174.960 um. The block is then
-4 x 174.096 + 3 x 8.016 + 24 = 744.432 um wide and
-2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high, 0.282 mm2. This outline is
-derived from a database of the RTL before the freeze, which differs from it
-only in ten formatter flip-flops.
+Run 10 grew 1.19 times from its synthesized cells to its routed cells and
+taps, so the generator now uses 1.21. With the 8,729 um2 of cells of the
+frozen RTL the core of run 12 is 172.800 x 172.800 um and the partition
+174.960 x 174.960 um. Routed, it holds 10,271 um2 of cells and 84 um2 of taps
+besides its 5,239 um2 of macros, 52.22% of its core. At 53% the core is
+(10,271 + 84 + 5,239) / 0.53 = 29,422 um2, which on the floorplan's steps is
+171.936 x 172.800 um, and the partition with its ring 174.096 x 174.960 um.
+The block is then 4 x 174.096 + 3 x 8.016 + 24 = 744.432 um wide and
+2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high, 0.282 mm2. Run 12 is built
+two width steps (0.864 um) wider than that, and with its partitions the
+top's die is 748.98 x 378.54 um.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -625,18 +628,21 @@ previous-beat register and the configuration staging register, 22 in a
 partition with two cores. Every gate passes the clock while its domain's reset
 is asserted, so every flip-flop sees a clock edge in reset.
 
-The partition's tree as built (run 10) uses SLVT buffers (``BUFx12f``,
+The partition's tree as built (run 12) uses SLVT buffers (``BUFx12f``,
 ``BUFx8``, ``BUFx4f``), with clock wires estimated on M5 while it is built.
-The SRAM clock pins are taken off the clock net before the tree is built and
-joined afterwards to the input of the nearest leaf buffer of the ungated tree,
-so that no SRAM is clocked behind a clock gate. With the port's driver
-counted, the registers' clock arrives 245 to 331 ps after the partition's
-clock pin at SS (median 266 ps), against the 220 ps and 40 ps budgeted. The
-SRAMs are not early as planned: their clocks arrive 283 to 339 ps after the
-pin, because the nearest ungated leaf lies up to 52 um from a midstate SRAM,
-whose neighbours are the gated hash-core registers. Hold repair added 9,530
-buffers, most of them on scan inputs and SRAM write data. These figures are
-from estimated wires and are not signed off.
+The SRAM clock pins are taken off the clock net before the tree is built.
+Afterwards each gets a ``BUFx8`` of its own beside the macro, driven from the
+input net of the nearest leaf buffer of the ungated tree, so that no SRAM is
+clocked behind a clock gate and the SRAM pins keep a sharp edge (33 ps of
+slew at SS). From sign-off's extraction at SS, with the port's driver
+counted, the registers' clock arrives 224 to 272 ps after the partition's
+clock pin (median 243 ps), against the 220 ps and 40 ps budgeted. The SRAMs
+are not early as planned. Their clocks arrive 263 to 302 ps after the pin,
+because the SRAM buffer (46 ps with the macro's clock pin as load) is slower
+than the leaf stage that it stands in for. The estimate after the tree had
+put them at 177 to 204 ps. Hold repair added 9,100 buffers, 4,084 of the
+5,844 after the tree on scan inputs, where chains stitched by location cross
+from one clock-gate branch to another.
 
 Power plan
 ----------

@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8 and 11 used 4 threads and the others 8.
+without the 5,239 um2 of macros. Runs 7, 8, 11 and 13 used 4 threads and the others 8.
 The picture is drawn from the placed database by
 ``make -f flow/flow.mk port-picture``.
 
@@ -142,6 +142,16 @@ The picture is drawn from the placed database by
      - 3 router violations
      - 10,271
      - pae_port, routed from the frozen RTL
+   * - 13
+     - ``pae_top``
+     - detailed route (stopped after two iterations)
+     - -99.4
+     - -6,461.7
+     - -15.1
+     - none
+     - 3,068 router violations
+     - 4,690
+     - pae_top, routed with the strip's logic fenced
 
 .. image:: pae_port_route.png
    :width: 400

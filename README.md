@@ -17,53 +17,60 @@ table.
 ## Targets and results
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
-testbench run that printed them. Nothing is signed off. The partition has
-been routed once (run 10), from the RTL one commit before the freeze; the top
-has not been routed yet, and no full `signoff run` has finished at either
-level.
+testbench run that printed them. Nothing is signed off. The partition was
+rebuilt from the frozen RTL (run 12) and routed; its `signoff run` is
+recorded in `runs/pae_port_signoff_2.rst` and ends in `SIGNOFF FAIL` (rtl
+and routing fail, the VSS drop is open). The top was routed once (run 13)
+with its detailed route stopped after two iterations, and its `signoff run`
+had not finished when these figures were taken (`runs/pae_top_route_1.rst`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack at SS | 850 MHz | `pae_port` +82.5 ps, extracted, met in both modes at every corner | sign-off of run 10 |
-| hold slack | not negative | `pae_port` -16.3 ps at SS, 3 endpoints, all from the unbuffered `scan_in[1]` | sign-off of run 10 |
+| core clock, setup slack | 850 MHz | `pae_port` +56.8 ps at SS, extracted, met in both modes at every corner | sign-off of run 12 |
+| hold slack | not negative | `pae_port` +1.3 ps at FF, +8.9 ps at SS | sign-off of run 12 |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| partition instances | about 26,000 | 78,263 cells and 2,822 taps after the tree | run 10 |
-| SLVT share | at most 28% of cells | 10.84% in the partition, 11.23% over the design | run 10 with the top of run 4, `make check-slvt` |
-| partition utilization | 53% | 53.94% after the tree | run 10, `make check-utilization` |
+| partition instances | about 26,000 | 77,661 cells and 2,862 taps, routed | run 12 |
+| SLVT share | at most 28% of cells | 9.79% in the partition, 16.64% of the top's own cells, 10.16% over the design | run 12 with the top's global route of run 13, `make check-slvt` |
+| partition utilization | 53% | 52.22%, routed | run 12, `make check-utilization` |
 | plain channels | at most 12 um | 8.016 um | run 4 |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 245 to 331 ps at SS (estimated wires); flat timing not run | run 10 |
-| static IR drop | 0.4% in a partition at peak load (3% in all at 1.25 times) | `pae_port` VDD 0.654%, VSS 0.591%, first figures before any fix | sign-off of run 10 |
-| routing | clean | `pae_port` 3 violations left by the router | run 10 |
-| equivalence, LVS, crossings, gate-level bench | pass | `pae_port` passes all four | sign-off of run 10 |
-| DRC | clean | `pae_port` clean (kit deck) | sign-off of run 10 |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 224 to 272 ps at SS (extracted); flat timing not run | sign-off of run 12 |
+| static IR drop | 0.4% in a partition at peak load (3% in all at 1.25 times) | `pae_port` VDD within 0.4%, VSS 0.469%; first figures before any fix (run 10) VDD 0.654%, VSS 0.591% | sign-off of run 12 |
+| routing | clean | `pae_port` 3 violations left by the router, at stacked SRAM pins | run 12 |
+| equivalence, LVS, crossings | pass | `pae_port` passes all three | sign-off of run 12 |
+| DRC | clean | `pae_port` see the sign-off record | sign-off of run 12 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | not run on a routed netlist | |
+| scan shift | every chain | `pae_port` 8 chains of 1,341 and 1,342 flip-flops flushed on the routed netlist | run 12, `make scan-sim-port` |
 
 Open items, at the commit of this table:
 
-- The partition's first `signoff run` (on run 10) is recorded in
-  `runs/pae_port_signoff_1.rst` with the checks that had finished, and its
-  misses stand in `signoff/pending`. Its database is of the RTL one commit
-  before the freeze. No `signoff run` of the top has been made.
-- Run 10's router left 3 violations. Its scan chains were stitched before the
-  stitcher buffered the scan ports, so scan_in[1] to [6] and scan_out[0] to
-  [2] have no port buffer.
-- The partition's clock tree misses its budgets: registers see the clock
-  245 to 331 ps after the pin at SS against 220 ps and 40 ps of skew, and
-  the SRAMs are not tapped early (specification, Clock plan).
-- Utilization is 53.94% after the tree, above the 53% that the outline is
-  sized for; the specification derives the outline that 53% gives.
+- The partition's sign-off run on run 12 and its misses are in
+  `runs/pae_port_signoff_2.rst` and `signoff/pending`. VSS drop is 0.469%
+  against 0.4% at a clock buffer.
+- The router left 3 violations in run 12, M4 spacing at the `rdata[0]` pin
+  of each SRAM that is stacked directly on another. The floorplan generator
+  needs a gap of a few tracks between stacked SRAMs.
+- The SRAM clocks are not early as the clock plan asks: 263 to 302 ps after
+  the partition pin at SS against 224 to 272 ps at the registers. Hold is
+  met with buffers (9,100 in the partition, 4,084 of them on scan inputs).
+- Hold at FF is +1.3 ps inside the partition, less than the 4 to 6 ps by
+  which flat timing over a hierarchy can read worse.
 - The partitions and the top are about three and two times their planned
   instance counts (specification, Sizing).
-- The top has been placed and its tree built on the views of run 5 (runs 7
-  and 8); it has not been routed on the views of a routed partition.
-- The own scripts for flat timing, IR maps, channels and scan shift have
-  been run only on stand-in data, since they read sign-off's outputs of
-  routed databases.
+- The rtl check fails on run 12: 41 registers (the transmit parser's
+  checksum offsets and one formatter bit) with a counterexample against the
+  RTL, 1,999 registers and 93 SRAM inputs unproved, while equivalence with
+  synthesis and the gate-level bench pass. The cause is not found yet.
+- The top (run 13) is routed but not clean: its detailed route was stopped
+  after two iterations with 3,068 violations, setup misses by 113 ps at SS
+  and hold by 67 ps at FF, 2,258 pins miss the slew limit, and 876 crossings
+  have no `[[crossing]]` entry. Its misses seen so far stand in
+  `signoff/pending`; its sign-off run did not finish.
+- Flat timing, the IR maps, the channel widths on routed data and the top's
+  scan shift were not run, since they read the top's full sign-off outputs.
 - CI took 35 minutes on a clean checkout of commit e1fa5c0 while other jobs
   ran, over the 20 minutes aimed at.
 
