@@ -97,6 +97,10 @@ lines, shortened):
    PASS  corners      11 of 11 items passed, 318 s
    FAIL  crossings    1 of 2 items passed, 951 s
            fail unlisted/func: 876 crossings with no [[crossing]] entry
+   PASS  equiv        6 of 6 items passed, 1412 s
+   FAIL  lvs          6 of 7 items passed, 1796 s
+           fail shorts: 135 shorts: VDD to VSS to clknet_leaf_5_clock_tap_strip2 to cmd_idle, ...
+   PASS  macros       7 of 7 items passed, 2110 s
 
 Not checked: a converged detailed route, the rest of the top's sign-off, IR
 drop at the bumps, the flat timing, the IR maps, the channel widths on this
