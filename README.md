@@ -71,7 +71,7 @@ Open items, at the commit of this table:
   `signoff/pending`; its sign-off run did not finish.
 - Flat timing, the IR maps, the channel widths on routed data and the top's
   scan shift were not run, since they read the top's full sign-off outputs.
-- CI took 35 minutes on a clean checkout of commit e1fa5c0 while other jobs
+- CI took 36 minutes on a clean checkout of commit 448a6f5 while other jobs
   ran, over the 20 minutes aimed at.
 
 ## RTL freeze
@@ -98,7 +98,7 @@ levels, synthesizes, floorplans and globally places `pae_port` with its scan
 chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. It took
-35 minutes on a clean checkout of commit e1fa5c0 with an empty HOME, while
+36 minutes on a clean checkout of commit 448a6f5 with an empty HOME, while
 other jobs ran on the machine, over the 20 minutes aimed at.
 
 | target | what it does |
