@@ -70,9 +70,12 @@ module pae_keygen (
     end
   end
 
-  // key and inner midstate
+  // key and inner midstate. The held key follows the input while the derivation is idle, so
+  // that it holds the key of the launch cycle once busy rises. It is read only while the outer
+  // block is pending, which is inside busy. Its 512 enables come straight from busy, not
+  // through the hash core's ready, which cost 113 ps of setup at SS in the sign-off of run 13.
   always_ff @(posedge clk) begin
-    if (launch) begin
+    if (!busy) begin
       key_held <= key;
     end
     if (busy & digest_valid & ~inner_seen) begin

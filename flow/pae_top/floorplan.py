@@ -29,6 +29,15 @@ FENCES = {
     "key_derivation": ["u_distribute/u_keygen/*"],
     "registers": ["u_ahb_regs/*", "u_handshake/*", "u_scheduler/*", "u_core_reset/*", "u_fabric_reset/*"],
 }
+# The key beat multiplexer selects 64 of the 512 midstate bits for each beat.
+# Placed freely it sat at the spine's west end, so that every midstate bit
+# crossed between the corners of u_port0 and u_port4 (250 of the 670 nets
+# there in run 13, where the router did not converge). Its cells, from the
+# midstate nets forward to the beat registers, join the key derivation core's
+# fence, and only the 64-bit beat crosses into the spine.
+FENCE_CONES = {
+    "key_derivation": ["u_distribute/inner_mid*", "u_distribute/outer_mid*"],
+}
 TRUNK_X = 12.0
 TRUNK_BUFFER = "BUFx16f_ASAP7_75t_SL"
 
@@ -150,6 +159,8 @@ class Floorplan:
             lines.append("    $group addInst $inst")
             lines.append("  }")
             lines.append("}")
+            if name in FENCE_CONES:
+                lines += cone_tcl(FENCE_CONES[name])
             lines.append(f'utl::info FLW 905 "fence {name}: [llength [$group getInsts]] cells"')
             lines.append("")
 
@@ -260,6 +271,38 @@ class Floorplan:
                         for dy in (-half / 2, 0.0, half / 2):
                             points[net].append(["M9", sx, round(by + dy, 4)])
         return points
+
+
+def cone_tcl(patterns):
+    # cells in the forward cone of the nets named, through logic, up to and
+    # including the first registers, that are in no group yet
+    condition = " || ".join(f"[string match {{{pattern}}} [$net getName]]" for pattern in patterns)
+    return [
+        "set front {}",
+        "foreach net [$block getNets] {",
+        f"  if {{{condition}}} {{ lappend front $net }}",
+        "}",
+        "if {![llength $front]} { utl::error FLW 906 \"no net for the fence's cone\" }",
+        "set cone 0",
+        "while {[llength $front]} {",
+        "  set next {}",
+        "  foreach net $front {",
+        "    foreach iterm [$net getITerms] {",
+        "      if {![$iterm isInputSignal]} continue",
+        "      set inst [$iterm getInst]",
+        "      if {[$inst getGroup] ne \"NULL\" || [[$inst getMaster] isBlock]} continue",
+        "      $group addInst $inst",
+        "      incr cone",
+        "      if {[[$inst getMaster] isSequential]} continue",
+        "      foreach out [$inst getITerms] {",
+        "        if {[$out isOutputSignal] && [$out getNet] ne \"NULL\"} { lappend next [$out getNet] }",
+        "      }",
+        "    }",
+        "  }",
+        "  set front $next",
+        "}",
+        'utl::info FLW 907 "fence cone: $cone cells"',
+    ]
 
 
 def um(value):
