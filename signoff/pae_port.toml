@@ -82,3 +82,9 @@ reason = "the scan chains are stitched after placement, and functional mode hold
 what = "unread_input"
 names = ["cfg_addr[7]"]
 reason = "the configuration address is the command word's eight-bit field, and the largest partition table (the association table) has 128 words, so bit 7 is carried but never decoded"
+
+# the partition alone, long enough to reach bit 14 of its counters
+[[extra_bench]]
+top = "pae_port_tb"
+files = ["tb/pae_tb_pkg.sv", "tb/pae_port_tb.sv"]
+plusargs = ["+test=tx_tagged"]
