@@ -1139,6 +1139,14 @@ module pae_tb;
     return make_item(port, 1, sign_frame(wrap(m, format, seed), key));
   endfunction
 
+  // an ARP frame of whole beats, which passes with NOT_PTP
+  function automatic frame_item plain_frame(int port, bit rx, int beats, int unsigned seed);
+    bytes_t f;
+    f = ethernet_header(0, 16'h0806, seed);
+    while (f.size() < 16 * beats) f.push_back(8'(seed + 7 * f.size()));
+    return make_item(port, rx, f);
+  endfunction
+
   function automatic bit streams_idle(logic [15:0] mask);
     for (int s = 0; s < stream_count; s++)
       if (mask[s] && (send_queue[s].size() > 0 || current[s] != null || expect_queue[s].size() > 0 ||
@@ -2649,6 +2657,8 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
+  localparam int RX_BACKLOG = 40;
+
   task automatic run_review();
     frame_item looped [$];
     frame_item flight [PORTS];
@@ -2786,6 +2796,46 @@ module pae_tb;
     if (old_count == 0 || new_count == 0) fail("the key rewrite did not fall inside the traffic");
     for (int s = 0; s < stream_count; s++) done_frames[s].delete();
     check_counters(8'hFF);
+
+    // SA_RESET behind a backlog of receive frames that need no verdict
+    // Receive dispatch stops when the command arrives, so only the few frames already dispatched
+    // may leave before it ends. A third of the backlog is allowed.
+    keep_done = 1;
+    for (int p = 0; p < port_count; p++) begin
+      ready_percent[2 * p + 1] = 50;
+      for (int i = 0; i < RX_BACKLOG; i++) queue_item(plain_frame(p, 1, 5, 1000 * p + i));
+    end
+    wait_cycles(100);
+    sa_reset(8'hFF, SA_RX, sa_word(1, 0, ID_A, SLOT_A, 1, ID_B, SLOT_B, 1), 64'h0);
+    origin = sa_issue[0][SA_RX][$];
+    for (int p = 0; p < port_count; p++) begin
+      new_count = 0;
+      foreach (done_frames[2 * p + 1][i]) if (done_frames[2 * p + 1][i].out_sop_cycle >= origin) new_count++;
+      note($sformatf("p%0d_rxo: %0d of %0d backlog frames left while SA_RESET ran", p, new_count, RX_BACKLOG));
+      if (new_count > RX_BACKLOG / 3)
+        fail($sformatf("p%0d: SA_RESET let %0d receive frames pass before it took effect", p, new_count));
+    end
+    for (int p = 0; p < port_count; p++) ready_percent[2 * p + 1] = 100;
+    drain();
+    keep_done = 0;
+    for (int s = 0; s < stream_count; s++) done_frames[s].delete();
+
+    // a small receive load beside a transmit flood
+    keep_done = 1;
+    for (int p = 0; p < port_count; p++) begin
+      for (int i = 0; i < 48; i++) queue_item(plain_frame(p, 0, 8, 2000 * p + i));
+      for (int i = 0; i < 6; i++) queue_item(plain_frame(p, 1, 8, 3000 * p + i));
+    end
+    drain();
+    keep_done = 0;
+    for (int p = 0; p < port_count; p++) begin
+      note($sformatf("port %0d: last receive frame out in cycle %0d, last transmit frame in cycle %0d", p,
+                     done_frames[2 * p + 1][$].out_eop_cycle, done_frames[2 * p][$].out_eop_cycle));
+      if (done_frames[2 * p + 1][$].out_eop_cycle > done_frames[2 * p][$].out_eop_cycle)
+        fail($sformatf("port %0d: the receive frames waited for the transmit flood", p));
+    end
+    for (int s = 0; s < stream_count; s++) done_frames[s].delete();
+    check_counters(8'hFF);
   endtask
 
   task automatic bist_wait(input int port, output logic [63:0] value);
@@ -2827,8 +2877,17 @@ module pae_tb;
     core_reset_release();
   endtask
 
+  // A core reset 450 cycles after the BIST command falls in the first up r0 w1 between
+  // addresses 64 and 127, so every key slot already holds ones.
+  localparam int BIST_CUT = 450;
+  localparam int SA_CUT = 70;
+  localparam int SLOT_CUT = 63;
+  localparam logic [15:0] ID_CUT = 16'h0E3F;
+
   task automatic run_bist();
     logic [63:0] value;
+    logic [31:0] rdata;
+    bit error;
     longint bist_issued;
     longint bist_done;
     int edges_functional;
@@ -2932,6 +2991,34 @@ module pae_tb;
     check_tables(8'hFF);
     check_sequence(8'hFF, SA_RX, 0);
     queue_traffic(2);
+    drain();
+    check_counters(8'hFF);
+
+    // a core reset inside BIST
+    stop();
+    ahb_access(1, REG_CMD, {16'h0000, 8'hFF, 4'h0, 4'(OP_BIST)}, 3'd2, rdata, error);
+    wait_cycles(BIST_CUT);
+    core_reset_pulse(16);
+    wait_core_ready();
+    check_status(ST_CMD_ERROR, 1, "cmd_error after BIST cut short by a core reset");
+    sa_reset(8'hFF, SA_CUT, sa_word(1, 1, ID_CUT, SLOT_CUT, 1, 16'h0000, 0, 0), 64'h0000_0000_0000_0900);
+    start(0);
+    for (int p = 0; p < port_count; p++) begin
+      frame_item sent;
+      frame_item expected;
+      sent = tx_frame(p, SA_CUT, p % 8, 10);
+      sent.vector = 1;
+      queue_item(sent);
+      expected = new;
+      expected.id = frame_serial++;
+      expected.port = p;
+      expected.number = sent.number;
+      expected.vector = 1;
+      expected.versions = 1;
+      expected.version_bytes[0] = tag_frame_midstates(sent.bytes, parse_frame(sent.bytes), ID_CUT, 32'h900, '1, '1);
+      expected.version_code[0] = PASS;
+      expect_queue[2 * p].push_back(expected);
+    end
     drain();
     check_counters(8'hFF);
   endtask

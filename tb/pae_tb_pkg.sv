@@ -285,13 +285,40 @@ package pae_tb_pkg;
   endfunction
 
   // HMAC over the message up to the ICV, correctionField as zero
-  function automatic logic [127:0] icv_of(bytes_t b, int ptp, int length, logic [511:0] key);
+  function automatic bytes_t hashed_bytes(bytes_t b, int ptp, int length);
     /* verilator no_inline_task */
     bytes_t hashed;
-    logic [255:0] mac;
     for (int i = 0; i < length - 16; i++) hashed.push_back((i >= 8 && i < 16) ? 8'h00 : b[ptp + i]);
-    mac = hmac_sha256(key, hashed);
+    return hashed;
+  endfunction
+
+  function automatic logic [127:0] icv_of(bytes_t b, int ptp, int length, logic [511:0] key);
+    /* verilator no_inline_task */
+    logic [255:0] mac;
+    mac = hmac_sha256(key, hashed_bytes(b, ptp, length));
     return mac[255:128];
+  endfunction
+
+  // the same from the two midstates of a key slot, for slots that hold no derived key
+  function automatic logic [127:0] icv_midstates(bytes_t b, int ptp, int length, logic [255:0] inner_mid,
+                                                 logic [255:0] outer_mid);
+    /* verilator no_inline_task */
+    bytes_t padded;
+    logic [255:0] state;
+    logic [511:0] block;
+    longint unsigned bits;
+    padded = hashed_bytes(b, ptp, length);
+    bits = 64'(64 + padded.size()) * 8;
+    padded.push_back(8'h80);
+    while (padded.size() % 64 != 56) padded.push_back(8'h00);
+    for (int i = 7; i >= 0; i--) padded.push_back(8'(bits >> (8 * i)));
+    state = inner_mid;
+    for (int offset = 0; offset < padded.size(); offset += 64) begin
+      for (int i = 0; i < 64; i++) block[511 - 8 * i -: 8] = padded[offset + i];
+      state = sha256_compress(state, block);
+    end
+    state = sha256_compress(outer_mid, {state, 8'h80, 184'h0, 64'd768});
+    return state[255:128];
   endfunction
 
   function automatic logic [127:0] icv_field(bytes_t b, int tlv);
@@ -350,17 +377,25 @@ package pae_tb_pkg;
   endfunction
 
   // transmit frame as the engine leaves it with PASS
-  function automatic bytes_t tag_frame(bytes_t b, parse_t p, logic [15:0] key_id, logic [31:0] sequence_number,
-                                       logic [511:0] key);
+  function automatic bytes_t tag_frame_midstates(bytes_t b, parse_t p, logic [15:0] key_id,
+                                                 logic [31:0] sequence_number, logic [255:0] inner_mid,
+                                                 logic [255:0] outer_mid);
     /* verilator no_inline_task */
     bytes_t out;
     out = b;
     put32(out, p.tlv + 6, {16'h0000, key_id});
     put32(out, p.tlv + 10, sequence_number);
-    put_icv(out, p.tlv, icv_of(out, p.ptp, p.length, key));
+    put_icv(out, p.tlv, icv_midstates(out, p.ptp, p.length, inner_mid, outer_mid));
     if (p.udp >= 0 && !(p.ipv4 && get16(b, p.udp + 6) == 0))
       put16(out, p.udp + 6, udp_checksum(out, p.l3, p.udp, p.ipv6));
     return out;
+  endfunction
+
+  function automatic bytes_t tag_frame(bytes_t b, parse_t p, logic [15:0] key_id, logic [31:0] sequence_number,
+                                       logic [511:0] key);
+    /* verilator no_inline_task */
+    return tag_frame_midstates(b, p, key_id, sequence_number, sha256_compress(SHA_INIT, key ^ {64{8'h36}}),
+                               sha256_compress(SHA_INIT, key ^ {64{8'h5C}}));
   endfunction
 
   // receive sequence_number judgement; returns 1 and updates the word when accepted
