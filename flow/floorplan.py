@@ -33,6 +33,12 @@ PIN_GAP = 1.0
 # from the die's. A macro whose origin is off that grid has no pin on a track.
 SRAM_Y_STEP = 0.048
 
+# An SRAM's lowest pin lies 0.012 um above its edge, so a macro stacked
+# directly on another leaves its rdata[0] wire too close to the obstruction
+# below (M4 spacing at the router). Two M4 pitches apart, with no room for a
+# row between them.
+STACK_GAP = 0.096
+
 # role, master, instance pattern, column (west stack south to north, east stack south to north)
 SRAMS = [
     ("sa_table", "fakeram7_128x64", "*sa_table*", "west"),
@@ -105,7 +111,7 @@ def partition_plan(db, block):
     for role, master, pattern, column in SRAMS:
         macro_width, macro_height = sizes[role]
         y = round_up(stack[column], SRAM_Y_STEP)
-        stack[column] = y + macro_height
+        stack[column] = y + macro_height + STACK_GAP
         if column == "west":
             x = left
             orientation = "MY"

@@ -117,11 +117,13 @@ module pae_emit #(
   logic [5:0]  field_beat;
   logic [3:0]  field_shift;
   logic [0:15] field_ge;
+  logic [0:14] field_ge_low;
   logic [2:0]  csum_beat;
   logic [2:0]  csum_word;
   logic        csum_update;
 
   assign field_calc = info_tlv_off + 10'd6;
+  assign field_ge = {field_ge_low, 1'b1};
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -130,8 +132,8 @@ module pae_emit #(
       csum_beat <= info_csum_off[6:4];
       csum_word <= info_csum_off[3:1];
       csum_update <= info_csum_update;
-      for (int j = 0; j < 16; j++) begin
-        field_ge[j] <= 4'(j) >= field_calc[3:0];
+      for (int j = 0; j < 15; j++) begin
+        field_ge_low[j] <= 4'(j) >= field_calc[3:0];
       end
     end
   end

@@ -313,17 +313,29 @@ module pae_parser #(
   logic       is_v4;
   logic [6:0] ptp_off;
   logic [6:0] need_len;
+  logic [6:0] ptp_calc;
+  logic [6:0] need_calc;
+  logic [4:0] ptp_upper;
+  logic [4:0] need_upper;
   logic [6:0] port_pos;
   logic [6:0] csum_pos;
   logic [6:0] len_pos;
+
+  // Every header length is 2 modulo 4, so the two offsets keep only their
+  // upper bits. Stored whole, the constant low bits were trimmed by synthesis
+  // and left without a partner in the register comparison with the RTL.
+  assign ptp_calc = l2_ptp ? {2'd0, l2_len} : udp_sel + 7'd8;
+  assign need_calc = l2_ptp ? {2'd0, l2_len} : udp_sel + 7'd4;
+  assign ptp_off = {ptp_upper, 2'b10};
+  assign need_len = {need_upper, 2'b10};
 
   always_ff @(posedge clk) begin
     if (second) begin
       header_ok <= l2_ptp | (ipv4 & ipv4_ok) | (ipv6 & (next_header == 8'd17));
       is_l2 <= l2_ptp;
       is_v4 <= ipv4;
-      ptp_off <= l2_ptp ? {2'd0, l2_len} : udp_sel + 7'd8;
-      need_len <= l2_ptp ? {2'd0, l2_len} : udp_sel + 7'd4;
+      ptp_upper <= ptp_calc[6:2];
+      need_upper <= need_calc[6:2];
       port_pos <= udp_sel + 7'd2;
       csum_pos <= udp_sel + 7'd6;
       len_pos <= udp_sel + 7'd10;
@@ -600,7 +612,7 @@ module pae_parser #(
   // by the buffer, so no read that it triggers can overtake that write.
   logic [3:0]  desc_q_status [DESC_DEPTH];
   logic [6:0]  desc_q_addr [DESC_DEPTH];
-  logic [6:0]  desc_q_ptp_off [DESC_DEPTH];
+  logic [4:0]  desc_q_ptp_word [DESC_DEPTH];
   logic [9:0]  desc_q_msg_len [DESC_DEPTH];
   logic [7:0]  desc_q_spp [DESC_DEPTH];
   logic [31:0] desc_q_key_id [DESC_DEPTH];
@@ -616,7 +628,7 @@ module pae_parser #(
   assign desc_pop = desc_valid & desc_ready;
   assign desc_status = desc_q_status[desc_head];
   assign desc_addr = {RECEIVE, desc_q_addr[desc_head]};
-  assign desc_ptp_off = desc_q_ptp_off[desc_head];
+  assign desc_ptp_off = {desc_q_ptp_word[desc_head], 2'b10};
   assign desc_msg_len = desc_q_msg_len[desc_head];
   assign desc_spp = desc_q_spp[desc_head];
   assign desc_key_id = desc_q_key_id[desc_head];
@@ -627,7 +639,7 @@ module pae_parser #(
     if (late_end) begin
       desc_q_status[desc_tail] <= status;
       desc_q_addr[desc_tail] <= frame_start[6:0];
-      desc_q_ptp_off[desc_tail] <= ptp_off;
+      desc_q_ptp_word[desc_tail] <= ptp_upper;
       desc_q_msg_len[desc_tail] <= msg_len;
       desc_q_spp[desc_tail] <= tlv_spp;
       desc_q_key_id[desc_tail] <= RECEIVE ? tlv_key_id : 32'd0;

@@ -13,6 +13,10 @@ include $(FLOW_ROOT)/asap7.mk
 export ADDITIONAL_LEFS = $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 
+# Register arrays become flip-flops before synthesis trims their constant
+# bits, so that each flip-flop keeps its bit index from the RTL.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/tcl/synth_canonicalize.tcl
+
 # floorplan
 -include $(FLOORPLAN_DIR)/size.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
@@ -35,6 +39,7 @@ export PAE_SCAN_REPORT = $(PAE_ROOT)/build/flow/pae_port/scan_chains.txt
 # clock tree: SLVT buffers, SRAM clock pins held off and tapped early after
 export PRE_CTS_TCL = $(FLOW_ROOT)/tcl/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/tcl/post_cts.tcl
+export PAE_SRAM_TAP_LEVELS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SKIP_REPORT_METRICS = 1

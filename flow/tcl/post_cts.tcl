@@ -1,13 +1,13 @@
-# After the tree: SRAM clock pins tapped one level early, port budgets that
-# follow the tree, then setup and hold repair.
+# After the tree: SRAM clock pins tapped early, port budgets that follow the
+# tree, then setup and hold repair.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Leaf buffers are the tree's buffers that drive register clock pins, found
 # by walking down from the SRAM's own clock net. The walk stops at clock
 # gates, so that an SRAM is never clocked from a gated branch. Each SRAM clock
-# pin gets a buffer of its own on the input net of the leaf buffer nearest to
-# it, which puts it ahead of the registers, as the clock plan asks.
+# pin gets a buffer of its own, fed from the tree above the leaf buffer
+# nearest to it, which puts it ahead of the registers, as the clock plan asks.
 proc pae_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -69,6 +69,17 @@ foreach entry $::pae_sram_clocks {
     }
   }
   set tap [[$best findITerm A] getNet]
+
+  # Each level of the tree is about 25 ps at SS, and the SRAM's own buffer
+  # about as much as a leaf, so the tap climbs the tree to land ahead of the
+  # registers by the clock plan's 50 ps. It never climbs past a clock gate.
+  for {set level 0} {$level < $::env(PAE_SRAM_TAP_LEVELS)} {incr level} {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tap [[[$driver getInst] findITerm A] getNet]
+  }
 
   # A buffer beside the pin keeps the SRAM's clock pin and its wire off the
   # tree's upper net, whose slew they raised to 110 ps.

@@ -1,0 +1,2 @@
+memory_collect
+memory_map
