@@ -83,6 +83,13 @@ at SS and FF, with a 5% on-chip variation derate early and late on cells and
 nets and 10% on the SRAM macros, whose Liberty is typical only. In ``func``
 ``scan_en`` and ``test_mode`` are 0, in ``shift`` both are 1.
 
+The top's flow repairs hold against larger uncertainties than sign-off
+judges: 25 ps on ``core_clk`` and 88 ps at the partitions' clock pins. In
+run 13 the flow's estimate read hold at the partitions' inputs 77 ps better
+than sign-off's extraction at FF, because its estimate of the trunk's
+double-width wires is faster than the extraction (a partition's clock pin at
+287 ps at FF in run 14's global route, 357 ps in run 13's sign-off).
+
 Flip-flops use synchronous resets, because ASAP7 scan flip-flops have no
 asynchronous reset. Datapath registers that are always written before they
 are read have no reset.
@@ -531,22 +538,25 @@ mirrored about the x axis (MX), so the stream pins face the block's edge and
 the configuration pins face the spine. A 24 um strip along the west edge holds
 the top's logic. During global placement the key derivation core is fenced
 across the spine's west end, from 60 um below the spine's middle to 120 um
-above it, and the register block, clock crossing and scheduler are fenced
-south of it, so that the spine's tracks stay free for the buses to the
-partitions. A horizontal
-spine of 16 um between the rows carries the clock trunk, the distribution
-registers and the reset pipeline. Plain channels between partition columns
-are 8 um, within the limit of 12 um. A 6 um band along the north and south
-edges holds the port buffers.
+above it, together with the key beat multiplexer that selects 64 of the 512
+midstate bits for each configuration beat, and the register block, clock
+crossing and scheduler are fenced south of it, so that the spine's tracks stay
+free for the buses to the partitions and only the 64-bit beat leaves the
+strip. A horizontal spine of 16 um between the rows carries the clock trunk,
+the distribution registers and the reset pipeline. Plain channels between
+partition columns are 8 um, within the limit of 12 um. A 6 um band along the
+north and south edges holds the port buffers.
 
 Inside a partition (in R0) the message buffer, association table and replay
 window stand on the west edge, pins facing east, and the two midstate SRAMs
-are stacked on the east edge, pins facing west. Macros sit flush with the core
-edge, unrotated (R0 or MY), with a halo for about five hold buffers on each
-input. Stream registers, parsers and formatters run along the north edge,
-transmit in the west half and receive in the east half. The hash cores sit in
-the middle, between the midstates and the buffer. Configuration, BIST and the
-clock pin are on the south edge centre.
+are stacked on the east edge, pins facing west. Stacked SRAMs stand 0.096 um
+(two M4 pitches) apart, because an SRAM's lowest pin lies 0.012 um above its
+edge and a wire on it is too close to the macro below (run 12). Macros sit
+flush with the core edge, unrotated (R0 or MY), with a halo for about five
+hold buffers on each input. Stream registers, parsers and formatters run along
+the north edge, transmit in the west half and receive in the east half. The
+hash cores sit in the middle, between the midstates and the buffer.
+Configuration, BIST and the clock pin are on the south edge centre.
 
 The macros of a partition cover 5,239 um2 (two 33.25 x 46.8 um, two
 16.72 x 21.6 um and one 16.72 x 84 um). The partition's core area is
@@ -559,16 +569,19 @@ are kept on the 0.048 um M5 track pitch, because the partitions' origins are
 placed on it.
 
 Run 10 grew 1.19 times from its synthesized cells to its routed cells and
-taps, so the generator now uses 1.21. With the 8,729 um2 of cells of the
-frozen RTL the core of run 12 is 172.800 x 172.800 um and the partition
-174.960 x 174.960 um. Routed, it holds 10,271 um2 of cells and 84 um2 of taps
-besides its 5,239 um2 of macros, 52.22% of its core. At 53% the core is
-(10,271 + 84 + 5,239) / 0.53 = 29,422 um2, which on the floorplan's steps is
-171.936 x 172.800 um, and the partition with its ring 174.096 x 174.960 um.
-The block is then 4 x 174.096 + 3 x 8.016 + 24 = 744.432 um wide and
-2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high, 0.282 mm2. Run 12 is built
-two width steps (0.864 um) wider than that, and with its partitions the
-top's die is 748.98 x 378.54 um.
+taps, so the generator now uses 1.21. Synthesis maps the register arrays to
+flip-flops before it optimizes them, so that every flip-flop keeps its index
+from the RTL, which adds 0.4% of cell area (8,772.5 um2 for commit 7a828ba).
+The generator then gives a core of 173.232 x 174.960 um, a step wider and a
+step higher than run 12's. With the 8,729 um2 of cells of the frozen RTL the
+core of run 12 is 172.800 x 172.800 um and the partition 174.960 x 174.960 um.
+Routed, it holds 10,271 um2 of cells and 84 um2 of taps besides its 5,239 um2
+of macros, 52.22% of its core. At 53% the core is (10,271 + 84 + 5,239) / 0.53
+= 29,422 um2, which on the floorplan's steps is 171.936 x 172.800 um, and the
+partition with its ring 174.096 x 174.960 um. The block is then 4 x 174.096 +
+3 x 8.016 + 24 = 744.432 um wide and 2 x 174.960 + 16.2 + 2 x 6.21 = 378.540
+um high, 0.282 mm2. Run 12 is built two width steps (0.864 um) wider than
+that, and with its partitions the top's die is 748.98 x 378.54 um.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -633,16 +646,24 @@ The partition's tree as built (run 12) uses SLVT buffers (``BUFx12f``,
 The SRAM clock pins are taken off the clock net before the tree is built.
 Afterwards each gets a ``BUFx8`` of its own beside the macro, driven from the
 input net of the nearest leaf buffer of the ungated tree, so that no SRAM is
-clocked behind a clock gate and the SRAM pins keep a sharp edge (33 ps of
-slew at SS). From sign-off's extraction at SS, with the port's driver
-counted, the registers' clock arrives 224 to 272 ps after the partition's
-clock pin (median 243 ps), against the 220 ps and 40 ps budgeted. The SRAMs
-are not early as planned. Their clocks arrive 263 to 302 ps after the pin,
-because the SRAM buffer (46 ps with the macro's clock pin as load) is slower
-than the leaf stage that it stands in for. The estimate after the tree had
-put them at 177 to 204 ps. Hold repair added 9,100 buffers, 4,084 of the
-5,844 after the tree on scan inputs, where chains stitched by location cross
-from one clock-gate branch to another.
+clocked behind a clock gate and the SRAM pins keep a sharp edge (33 ps of slew
+at SS). From sign-off's extraction at SS, with the port's driver counted, the
+registers' clock arrives 224 to 272 ps after the partition's clock pin (median
+243 ps), against the 220 ps and 40 ps budgeted. The SRAMs are not early as
+planned. Their clocks arrive 263 to 302 ps after the pin, because the SRAM
+buffer (46 ps with the macro's clock pin as load) is slower than the leaf
+stage that it stands in for. An earlier figure of 177 to 204 ps came from the
+tree stage's hold reports, which are at FF. Hold repair added 9,100 buffers,
+4,084 of the 5,844 after the tree on scan inputs, where chains stitched by
+location cross from one clock-gate branch to another.
+
+The SRAM buffers now take their input two levels of the tree above the
+nearest leaf buffer (``PAE_SRAM_TAP_LEVELS``). Measured the same way on the
+tree's database with estimated wires at SS, run 12 had its SRAM clocks at 272
+to 305 ps against a register median of 260 ps, and the partition built from
+commit 7a828ba has them at 228 to 247 ps against 267 ps, with 6,812 hold
+buffers after the tree instead of 8,714. That partition has not been routed
+yet, so these figures are estimates.
 
 Power plan
 ----------
@@ -706,4 +727,27 @@ The RTL is frozen at commit 9c008be. Its last change resets the formatter's
 framing and outcome bits and loads them only with a beat, which the
 four-state reset simulation called for. After the freeze an RTL change needs
 a reason from a report, a review or a failing test, and the reason is given
-with the change.
+with the change. The changes since the freeze are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 02f9481
+     - The key derivation core's held key follows the key input while the
+       core is idle, instead of loading in the launch cycle alone. It holds
+       the same value whenever it is read, since the outer block is pending
+       only inside ``busy``.
+     - Sign-off of run 13: setup missed by 113 ps at SS on 248 paths from
+       the hash core's ``busy`` through ``ready`` and the launch condition to
+       the 512 enables of the held key.
+   * - 7a828ba
+     - The parsers keep only the upper five bits of ``ptp_off``,
+       ``need_len`` and the descriptor queue's PTP offset, whose low bits are
+       always ``2'b10``, and the formatter wires ``field_ge[15]``, which is
+       always 1. The hardware is unchanged.
+     - Sign-off's rtl check of run 12: synthesis had replaced these
+       registers by constants, while the check starts unreset registers at
+       0, so 11 of them had no partner and left 603 registers unproved.

@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11 and 13 used 4 threads and the others 8.
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8.
 The picture is drawn from the placed database by
 ``make -f flow/flow.mk port-picture``.
 
@@ -152,6 +152,34 @@ The picture is drawn from the placed database by
      - 3,068 router violations
      - 4,690
      - pae_top, routed with the strip's logic fenced
+   * - 14
+     - ``pae_top``
+     - detailed route, sign-off
+     - -61.4 (sign-off)
+     - -7,894 (sign-off)
+     - -52.2 (sign-off, FF)
+     - none
+     - 0
+     - 5,778
+     - pae_top, routed clean with the key beat multiplexer in the strip
+   * - 15
+     - ``pae_port``
+     - global route
+     - 0 (+80.1 after the tree)
+     - 0
+     - +10.0
+     - none
+     - not run
+     - not read
+     - pae_port, global route of the mended partition
+
+.. image:: pae_top_route.png
+   :width: 400
+   :alt: pae_top after the fourteenth run's routing, with fill, drawn by flow/pae_top/picture.py
+
+.. image:: ir_block_vdd.png
+   :width: 400
+   :alt: VDD drop over both levels in run 14, drawn by make check-ir-maps
 
 .. image:: pae_port_route.png
    :width: 400

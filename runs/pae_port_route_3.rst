@@ -20,7 +20,9 @@ only the ratio does).
 Each SRAM clock pin has a buffer of its own on the tree's upper net, since
 in run 10 the pins hung on those nets with 55 to 110 ps of slew. After the
 tree the SRAM clocks arrive 177 to 204 ps after the pin at SS (estimated
-wires), against 244 to 305 ps (median 260 ps) at the registers.
+wires), against 244 to 305 ps (median 260 ps) at the registers. The SRAM
+figures were read from the tree stage's hold reports, which are at FF; at
+SS the same database gives 272 to 305 ps (record of run 15).
 
 Global routing then got layer adjustments of 0.5 on M2, 0.4 on M3, 0.25 on
 M4 and 0.15 on M5 and M6, in place of the platform's flat 0.25, because run

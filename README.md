@@ -17,67 +17,72 @@ table.
 ## Targets and results
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
-testbench run that printed them. Nothing is signed off. The partition was
-rebuilt from the frozen RTL (run 12) and routed; its `signoff run` is
-recorded in `runs/pae_port_signoff_2.rst` and ends in `SIGNOFF FAIL` (rtl
-and routing fail, the VSS drop is open). The top was routed once (run 13)
-with its detailed route stopped after two iterations, and its `signoff run`
-had not finished when these figures were taken (`runs/pae_top_route_1.rst`).
+testbench run that printed them. Nothing is signed off. The partition's
+`signoff run` on run 12 is recorded in `runs/pae_port_signoff_2.rst` and ends
+in `SIGNOFF FAIL` (rtl and routing fail, the VSS drop is open). The top was
+routed clean in run 14 and its `signoff run` is recorded in
+`runs/pae_top_route_2.rst`. The partition changes of commit 7a828ba, which
+mend the rtl and routing misses, have been built only to global routing.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +56.8 ps at SS, extracted, met in both modes at every corner | sign-off of run 12 |
-| hold slack | not negative | `pae_port` +1.3 ps at FF, +8.9 ps at SS | sign-off of run 12 |
+| core clock, setup slack | 850 MHz | `pae_port` +56.8 ps at SS; `pae_top` -61.4 ps at SS (237 endpoints); over the hierarchy -183.8 ps at SS | sign-off of runs 12 and 14, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +1.3 ps at FF; `pae_top` -52.2 ps at FF (16 endpoints); over the hierarchy +1.3 ps at FF | sign-off of runs 12 and 14, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | partition instances | about 26,000 | 77,661 cells and 2,862 taps, routed | run 12 |
-| SLVT share | at most 28% of cells | 9.79% in the partition, 16.64% of the top's own cells, 10.16% over the design | run 12 with the top's global route of run 13, `make check-slvt` |
+| SLVT share | at most 28% of cells | 9.79% in the partition, 12.38% of the top's own cells, 9.96% over the design | runs 12 and 14, `make check-slvt` |
 | partition utilization | 53% | 52.22%, routed | run 12, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 4 |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | partition pin to register 224 to 272 ps at SS (extracted); flat timing not run | sign-off of run 12 |
-| static IR drop | 0.4% in a partition at peak load (3% in all at 1.25 times) | `pae_port` VDD within 0.4%, VSS 0.469%; first figures before any fix (run 10) VDD 0.654%, VSS 0.591% | sign-off of run 12 |
-| routing | clean | `pae_port` 3 violations left by the router, at stacked SRAM pins | run 12 |
-| equivalence, LVS, crossings | pass | `pae_port` passes all three | sign-off of run 12 |
-| DRC | clean | `pae_port` see the sign-off record | sign-off of run 12 |
+| plain channels | at most 12 um | 8.016 um | run 14, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 643.4 ps and 83.1 ps at SS, 497.2 ps and 160.2 ps at FF | runs 12 and 14, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.336%, VSS 0.469%; `pae_top` VDD 3.185%, VSS 1.747% (first figures at the top); both levels at 1.25 times up to 3.355% (`u_port1`, VDD) | sign-off of runs 12 and 14, `make check-ir-maps` |
+| routing | clean | `pae_port` 3 violations at stacked SRAM pins; `pae_top` clean | runs 12 and 14 |
+| equivalence, LVS, crossings | pass | pass at both levels; the top's lvs check failed only on its pending row for run 13's shorts, since removed | sign-off of runs 12 and 14 |
+| DRC | clean | `pae_port` passes; `pae_top` see its record | sign-off of runs 12 and 14 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains of 1,341 and 1,342 flip-flops flushed on the routed netlist | run 12, `make scan-sim-port` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,924 flip-flops, with the partitions' netlists | runs 12 and 14, `make scan-sim-port`, `make scan-sim-top` |
+
+<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 14, drawn by make check-ir-maps">
 
 Open items, at the commit of this table:
 
-- The partition's sign-off run on run 12 and its misses are in
-  `runs/pae_port_signoff_2.rst` and `signoff/pending`. VSS drop is 0.469%
-  against 0.4% at a clock buffer.
-- The router left 3 violations in run 12, M4 spacing at the `rdata[0]` pin
-  of each SRAM that is stacked directly on another. The floorplan generator
-  needs a gap of a few tracks between stacked SRAMs.
-- The SRAM clocks are not early as the clock plan asks: 263 to 302 ps after
-  the partition pin at SS against 224 to 272 ps at the registers. Hold is
-  met with buffers (9,100 in the partition, 4,084 of them on scan inputs).
-- Hold at FF is +1.3 ps inside the partition, less than the 4 to 6 ps by
-  which flat timing over a hierarchy can read worse.
-- The partitions and the top are about three and two times their planned
-  instance counts (specification, Sizing).
-- The rtl check fails on run 12: 41 registers (the transmit parser's
-  checksum offsets and one formatter bit) with a counterexample against the
-  RTL, 1,999 registers and 93 SRAM inputs unproved, while equivalence with
-  synthesis and the gate-level bench pass. The cause is not found yet.
-- The top (run 13) is routed but not clean: its detailed route was stopped
-  after two iterations with 3,068 violations, setup misses by 113 ps at SS
-  and hold by 67 ps at FF, 2,258 pins miss the slew limit, and 876 crossings
-  have no `[[crossing]]` entry. Its misses seen so far stand in
-  `signoff/pending`; its sign-off run did not finish.
-- Flat timing, the IR maps, the channel widths on routed data and the top's
-  scan shift were not run, since they read the top's full sign-off outputs.
-- CI took 36 minutes on a clean checkout of commit 448a6f5 while other jobs
+- Top setup misses by 61.4 ps at SS on 237 paths from one register through
+  a chain of about twenty buffers to the 512 enables of the handshake's key
+  register. Slew repair strings such buffers along a high-fanout net's route;
+  a tree built first (`repair_design -buffer_gain`) is the next step.
+- Top hold misses by 52.2 ps at FF on the 16 flow-control inputs of the
+  partitions. The flow's estimate puts a partition's clock pin 70 ps earlier
+  at FF than the extraction does, so it saw no setup room for more delay
+  there. The trunk's wire estimate (`PAE_TRUNK_WIRE_RC`) must follow the
+  extraction, after which the flow's extra hold uncertainties can go.
+- 2,069 pins over the slew limit at the top are on two constant nets inside
+  the key derivation core (a TIEHI cell on 506 pins, an inverter on 764),
+  which the removal of synthesis buffers ahead of global placement joined
+  after the tie fanout repair had split them. 7 pins are over their
+  capacitance limit.
+- Over the hierarchy the insertion delay is 643.4 ps at SS against 595, and
+  the skew 160.2 ps at FF against 100: the trunk is slower than planned, and
+  the top's delay chains, balanced at SS, leave its registers early at FF.
+- The top's VDD drops 3.185% at peak load against 2%, at the delay chain
+  buffers of the spine's west tap; VSS 1.747%. With the partitions' own drop
+  the worst partition reaches 3.355% at 1.25 times peak load.
+- The partition built from commit 7a828ba (rtl names, constant bits, SRAM
+  gap, SRAM clocks two levels higher) has been judged at global routing
+  only; its routing, sign-off and views, and the top built on them, are the
+  next run. The VSS drop of 0.469% in the partition is still open.
+- Mutants 19 and 104 of the partition survive; neither changes anything
+  reachable after reset (`tb/README.rst`).
+- CI took 35 minutes on a clean checkout of commit f7fffda while other jobs
   ran, over the 20 minutes aimed at.
 
 ## RTL freeze
 
 The RTL is frozen at commit 9c008be. A later RTL change needs a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. The specification (RTL freeze) lists
+each change since then with its reason.
 
 ## Tools
 
