@@ -92,6 +92,28 @@ Sign-off of this database (``signoff run signoff/pae_top.toml -j 10
    PASS  bench        14 of 14 items passed, 1990 s
    PASS  rtl          6 of 6 items passed, 2006 s
    PASS  routing      6 of 6 items passed, 2090 s
+   PASS  gatesim      20 of 20 items passed, 2252 s
+   FAIL  ir           1 of 2 items passed, 2344 s
+           fail drop/VDD: 3.1854 % (at most 2), 22.3 mV at clkbuf_3_4_0_clock_tap_spine0 (68.202, 181.71)
+   PASS  mutants      2 of 2 items passed, 3082 s
+   FAIL  drc          3 of 5 items passed, 6718 s
+           fail rule/M4.W.3: 16869 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (27.94, 179.63) in pae_top, ...
+           fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (433.81, 186.42) in pae_top, ...
+           note: the deck ran on 570 of the die's 2850 windows; --seed draws others
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pae_port: build/signoff/pae_port/report.json says FAIL, but changed since: rtl/pae_parser.sv, rtl/pae_emit.sv, rtl/pae_keygen.sv
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL pae_top (not signed off): 23 passed; failed: ir, drc, lvs, levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The VDD drop is the top's first IR figure. Its worst point is a clock buffer
+among the delay chains of the spine's west tap, which stand in one row
+along the spine's south edge (picture in ``runs/``). The DRC markers on M7
+lie on the trunk's double-width wires. Those on M4 are top-level shapes four
+minimum widths high, about 1.5 um inside the partitions' spine-side edges,
+and their source has not been traced. The levels check fails because the
+partition's own sign-off failed and its RTL has changed since (commit
+7a828ba, after this run was built). The lvs check failed only on the pending
+row of run 13's shorts, which has been removed.
 
 Three causes stand behind the misses, and each is for the flow to mend in
 the next run rather than by hand.
