@@ -21,8 +21,10 @@ testbench run that printed them. Nothing is signed off. The partition's
 `signoff run` on run 12 is recorded in `runs/pae_port_signoff_2.rst` and ends
 in `SIGNOFF FAIL` (rtl and routing fail, the VSS drop is open). The top was
 routed clean in run 14 and its `signoff run` is recorded in
-`runs/pae_top_route_2.rst`. The partition changes of commit 7a828ba, which
-mend the rtl and routing misses, have been built only to global routing.
+`runs/pae_top_route_2.rst`. It ends in `SIGNOFF FAIL`: ir, drc and levels
+fail, lvs failed only on a stale pending row, and setup, hold, slew and
+capacitance are open. The partition changes of commit 7a828ba, meant to mend
+its rtl and routing misses, have been built only to global routing.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -41,7 +43,7 @@ mend the rtl and routing misses, have been built only to global routing.
 | static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.336%, VSS 0.469%; `pae_top` VDD 3.185%, VSS 1.747% (first figures at the top); both levels at 1.25 times up to 3.355% (`u_port1`, VDD) | sign-off of runs 12 and 14, `make check-ir-maps` |
 | routing | clean | `pae_port` 3 violations at stacked SRAM pins; `pae_top` clean | runs 12 and 14 |
 | equivalence, LVS, crossings | pass | pass at both levels; the top's lvs check failed only on its pending row for run 13's shorts, since removed | sign-off of runs 12 and 14 |
-| DRC | clean | `pae_port` passes; `pae_top` see its record | sign-off of runs 12 and 14 |
+| DRC | clean | `pae_port` passes; `pae_top` fails, 16,869 M4.W.3 and 6 M7.W.3 markers in 570 of 2,850 windows | sign-off of runs 12 and 14 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,924 flip-flops, with the partitions' netlists | runs 12 and 14, `make scan-sim-port`, `make scan-sim-top` |
 
@@ -69,14 +71,19 @@ Open items, at the commit of this table:
 - The top's VDD drops 3.185% at peak load against 2%, at the delay chain
   buffers of the spine's west tap; VSS 1.747%. With the partitions' own drop
   the worst partition reaches 3.355% at 1.25 times peak load.
+- DRC fails at the top: M4.W.3 on top-level M4 shapes four minimum widths
+  high about 1.5 um inside the partitions' spine-side edges (source not
+  traced), and M7.W.3 where the trunk's double-width M7 wires run.
+- The top's levels check fails, since the partition's own sign-off (run 12)
+  fails and its RTL has changed since.
 - The partition built from commit 7a828ba (rtl names, constant bits, SRAM
   gap, SRAM clocks two levels higher) has been judged at global routing
   only; its routing, sign-off and views, and the top built on them, are the
   next run. The VSS drop of 0.469% in the partition is still open.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- CI took 35 minutes on a clean checkout of commit f7fffda while other jobs
-  ran, over the 20 minutes aimed at.
+- CI took 38 minutes on a clean checkout of commit 7a828ba while the top's
+  sign-off ran, over the 20 minutes aimed at.
 
 ## RTL freeze
 
