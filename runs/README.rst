@@ -160,7 +160,7 @@ The picture is drawn from the placed database by
      - -52.2 (sign-off, FF)
      - none
      - 0
-     - 5,778
+     - 5,655
      - pae_top, routed clean with the key beat multiplexer in the strip
    * - 15
      - ``pae_port``
