@@ -68,7 +68,10 @@ sign-off.
    [INFO DRT-0199]   Number of violations = 0.
 
 Sign-off of this database (``signoff run signoff/pae_top.toml -j 10
---record``, the command's own lines, shortened):
+--record``, the command's own lines, shortened) ran on the files of commit
+7d747b1 with the patience of 2 that commit 7a828ba added. The partition RTL
+of commit 7a828ba entered the working tree after the mutant check had
+finished, while only drc was still running, and the levels check read it.
 
 .. code-block:: text
 
