@@ -111,9 +111,11 @@ finished, while only drc was still running, and the levels check read it.
 The VDD drop is the top's first IR figure. Its worst point is a clock buffer
 among the delay chains of the spine's west tap, which stand in one row
 along the spine's south edge (picture in ``runs/``). The DRC markers on M7
-lie on the trunk's double-width wires. Those on M4 are top-level shapes four
-minimum widths high, about 1.5 um inside the partitions' spine-side edges,
-and their source has not been traced. The levels check fails because the
+lie on the trunk's double-width wires. Those on M4 are the M4 enclosures,
+0.216 x 0.096 um, of the via4-5 arrays that join each partition's M5 straps
+to the SRAMs' M4 rails (``VIA_via4_5_216_96_2_1_250_58``, 6,376 of them in
+the partition's GDS), so they come from the partition's SRAM grid. The
+partition's own DRC run, on 65 of its 324 windows, reported none. The levels check fails because the
 partition's own sign-off failed and its RTL has changed since (commit
 7a828ba, after this run was built). The lvs check failed only on the pending
 row of run 13's shorts, which has been removed.

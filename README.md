@@ -71,9 +71,10 @@ Open items, at the commit of this table:
 - The top's VDD drops 3.185% at peak load against 2%, at the delay chain
   buffers of the spine's west tap; VSS 1.747%. With the partitions' own drop
   the worst partition reaches 3.355% at 1.25 times peak load.
-- DRC fails at the top: M4.W.3 on top-level M4 shapes four minimum widths
-  high about 1.5 um inside the partitions' spine-side edges (source not
-  traced), and M7.W.3 where the trunk's double-width M7 wires run.
+- DRC fails at the top: M4.W.3 on the M4 enclosures (0.096 um high, four
+  minimum widths) of the via arrays that join the partition's M5 straps to
+  the SRAMs' M4 rails, which the partition's own sampled DRC run did not
+  hit, and M7.W.3 where the trunk's double-width M7 wires run.
 - The top's levels check fails, since the partition's own sign-off (run 12)
   fails and its RTL has changed since.
 - The partition built from commit 7a828ba (rtl names, constant bits, SRAM
