@@ -140,9 +140,13 @@ the next run rather than by hand.
   (``p*_rxo_ready``, ``p*_txo_ready``). The flow's estimate of the trunk
   puts a partition's clock pin 70 ps earlier at FF than the extraction
   (287 ps at global routing against 357 ps in run 13's sign-off), so at SS
-  it saw no setup room for more delay on these inputs. The trunk's wire
-  estimate (``PAE_TRUNK_WIRE_RC``) wants the extraction's figure, after
-  which the two uncertainties above can go.
+  it saw no setup room for more delay on these inputs. Sign-off's SPEF
+  gives the trunk's east runs 13.3 to 14.9 ohm/um and about 0.11 fF/um
+  (``clock_trunk_middle_net``: 2,782 ohm and 23.7 fF over 187 um with its
+  pins), against the 5.93 ohm/um and 0.176 fF/um of
+  ``PAE_TRUNK_WIRE_RC``, so the extracted wire is about 1.6 times slower.
+  The estimate wants the extraction's figures, after which the two
+  uncertainties above can go.
 
 The extracted SPEF of the flow and of sign-off are the same size here
 (69.7 MB), so an ECO stage on the routed database that reads the flow's own

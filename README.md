@@ -58,8 +58,10 @@ Open items, at the commit of this table:
 - Top hold misses by 52.2 ps at FF on the 16 flow-control inputs of the
   partitions. The flow's estimate puts a partition's clock pin 70 ps earlier
   at FF than the extraction does, so it saw no setup room for more delay
-  there. The trunk's wire estimate (`PAE_TRUNK_WIRE_RC`) must follow the
-  extraction, after which the flow's extra hold uncertainties can go.
+  there. The trunk's wire estimate (`PAE_TRUNK_WIRE_RC`, 5.93 ohm/um and
+  0.176 fF/um) must follow the extraction (13.3 to 14.9 ohm/um and about
+  0.11 fF/um on its east runs), after which the flow's extra hold
+  uncertainties can go.
 - 2,069 pins over the slew limit at the top are on two constant nets inside
   the key derivation core (a TIEHI cell on 506 pins, an inverter on 764),
   which the removal of synthesis buffers ahead of global placement joined
