@@ -109,8 +109,8 @@ finished, while only drc was still running, and the levels check read it.
    SIGNOFF FAIL pae_top (not signed off): 23 passed; failed: ir, drc, lvs, levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The VDD drop is the top's first IR figure. Its worst point is a clock buffer
-among the delay chains of the spine's west tap, which stand in one row
-along the spine's south edge (picture in ``runs/``). The DRC markers on M7
+of the spine's west tap in the spine's lowest row, where that tap's 45
+buffers and delay cells sit between x = 33 and 78 um. The DRC markers on M7
 lie on the trunk's double-width wires. Those on M4 are the M4 enclosures,
 0.216 x 0.096 um, of the via4-5 arrays that join each partition's M5 straps
 to the SRAMs' M4 rails (``VIA_via4_5_216_96_2_1_250_58``, 6,376 of them in

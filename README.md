@@ -70,8 +70,9 @@ Open items, at the commit of this table:
 - Over the hierarchy the insertion delay is 643.4 ps at SS against 595, and
   the skew 160.2 ps at FF against 100: the trunk is slower than planned, and
   the top's delay chains, balanced at SS, leave its registers early at FF.
-- The top's VDD drops 3.185% at peak load against 2%, at the delay chain
-  buffers of the spine's west tap; VSS 1.747%. With the partitions' own drop
+- The top's VDD drops 3.185% at peak load against 2%, at a clock buffer
+  of the spine's west tap, whose 45 buffers and delay cells sit in the
+  spine between x = 33 and 78 um; VSS 1.747%. With the partitions' own drop
   the worst partition reaches 3.355% at 1.25 times peak load.
 - DRC fails at the top: M4.W.3 on the M4 enclosures (0.096 um high, four
   minimum widths) of the via arrays that join the partition's M5 straps to
