@@ -83,12 +83,14 @@ at SS and FF, with a 5% on-chip variation derate early and late on cells and
 nets and 10% on the SRAM macros, whose Liberty is typical only. In ``func``
 ``scan_en`` and ``test_mode`` are 0, in ``shift`` both are 1.
 
-The top's flow repairs hold against larger uncertainties than sign-off
-judges: 25 ps on ``core_clk`` and 88 ps at the partitions' clock pins. In
-run 13 the flow's estimate read hold at the partitions' inputs 77 ps better
-than sign-off's extraction at FF, because its estimate of the trunk's
-double-width wires is faster than the extraction (a partition's clock pin at
-287 ps at FF in run 14's global route, 357 ps in run 13's sign-off).
+The top's flow repairs hold against a larger uncertainty than sign-off
+judges, 25 ps on ``core_clk``, because its estimate read hold up to 20 ps
+better than sign-off's extraction on the top's own paths in run 13. Runs 13
+and 14 also needed 88 ps at the partitions' clock pins, since the flow then
+estimated the trunk's wire at 5.93 ohm/um where the extraction read 13.3 to
+14.9 ohm/um (a partition's clock pin at 287 ps at FF in run 14's global
+route, 357 ps in its sign-off). The trunk's estimate now follows the
+extraction, and the extra uncertainty at the partitions' pins is gone.
 
 Flip-flops use synchronous resets, because ASAP7 scan flip-flops have no
 asynchronous reset. Datapath registers that are always written before they
@@ -605,7 +607,7 @@ Clock plan
 ----------
 
 ``core_clk`` enters at the southwest corner. A designed trunk with
-double-width, double-spaced wires runs north on M7 along the west strip to
+triple-width, double-spaced wires runs north on M7 along the west strip to
 the spine, then east on M6 to the spine centre, where an H-tree splits to the
 quarter points and to the eight partition clock pins at the centre of each
 inner edge. Every partition then sees the same trunk length, about 650 um. The
@@ -676,7 +678,9 @@ covered with VDD and VSS strap pairs, a pair under every pad row (M8) and
 column (M9) and further pairs between them. M7 straps are sized for drop, and
 the top's grid reaches each partition's M6 pins through a macro grid.
 Partitions use M1 and M2 rails with M5 and M6 straps, and M5 straps over the
-macros reach their M4 pins.
+macros reach their M4 pins. The vias there are drawn with an M4 enclosure
+five minimum widths high (0.120 um), since the kit forbids M4 an even number
+of minimum widths high and the macros' M4 rails are four.
 
 The limit is 3% per rail at 1.25 times peak-load power. Static drop scales
 with current, so that is 2.4% at peak-load power, which sign-off measures. The

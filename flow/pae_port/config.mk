@@ -22,6 +22,7 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/tcl/synth_canonicalize.tcl
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_ROOT)/tcl/pdn_port.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/tcl/post_pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement

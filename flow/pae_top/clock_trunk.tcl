@@ -121,12 +121,13 @@ foreach pin [$clock_net getITerms] {
 
 global_connect
 
-# Double spacing on the trunk's wires, and double width on M6 and M7, where
-# its long runs lie. A wide wire on M2 to M5, where its vias reach down to the
+# Double spacing on the trunk's wires, and triple width on M6 and M7, where
+# its long runs lie. A width of an even number of minimum widths breaks the
+# kit's M6.W.3 and M7.W.3 on short pieces. A wide wire on M2 to M5, where its vias reach down to the
 # buffers, breaks the kit's rule of rectangles only at every via. The trunk is
 # then held from repair, after its supplies are connected, since
 # global_connect skips cells that are marked so.
-create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M6:M7 *2}
+create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M6:M7 *3}
 set rule [$block findNonDefaultRule clock_trunk]
 set leaves {}
 foreach sink $trunk_sinks {

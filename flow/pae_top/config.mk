@@ -48,6 +48,10 @@ export GPL_KEEP_OVERFLOW = 0
 
 export POST_RESIZE_TCL = $(FLOW_ROOT)/pae_top/post_resize.tcl
 
+# Detailed routing adds a few femtofarads to what repair saw at global
+# routing, and seven pins then broke their limit in run 14.
+export CAP_MARGIN = 20
+
 # Timing-driven placement drops a few buffers into the channels, which are
 # blocked from the spine to the port band. Legalization may move a cell
 # 100 um, which is enough to reach the spine from the middle of a channel.
@@ -58,6 +62,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 # after it.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/pae_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/pae_top/post_global_place.tcl
+
+# the tie cells for the constant nets' repair after global placement, where
+# the flow no longer passes its own settings
+export PAE_TIE_CELLS = $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT)
 
 # The flow times scan_en and test_mode free, so that shift paths get hold
 # repair too. Sign-off holds them by case analysis.
@@ -82,10 +90,12 @@ export PAE_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export PAE_CLOCK_TAP_CELL = BUFx8_ASAP7_75t_SL
 
 # Clock nets route on M5 to M7, so the trunk's long runs east take M6. The
-# trunk's wire is estimated as M6 at double width, half the platform's M6
-# resistance (kohm/um) at its capacitance (fF/um).
+# trunk's wire (kohm/um, fF/um) follows sign-off's extraction of run 14, which
+# read 13.3 to 14.9 ohm/um and 0.11 fF/um on the double-width runs east,
+# scaled to the triple width: two thirds of 14 ohm/um, and a tenth more
+# capacitance.
 export MIN_CLK_ROUTING_LAYER = M5
-export PAE_TRUNK_WIRE_RC = 5.93e-3 1.76e-1
+export PAE_TRUNK_WIRE_RC = 9.3e-3 1.2e-1
 export SKIP_REPORT_METRICS = 1
 
 # global routing

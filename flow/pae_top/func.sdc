@@ -10,13 +10,13 @@ create_clock -name fabric_clk -period 2352 [get_ports fabric_clk]
 set_clock_uncertainty -setup 70 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# The flow's own estimate read hold 77 ps better than sign-off's extraction at
-# FF at the partitions' inputs in run 13 (-67 ps at sign-off), and up to 20 ps
-# better on the top's own paths. The flow repairs against these larger
-# uncertainties, and sign-off sees the plain ones above.
+# The flow's own estimate read hold up to 20 ps better than sign-off's
+# extraction on the top's own paths in run 13. The flow repairs against this
+# larger uncertainty, and sign-off sees the plain one above. The partitions'
+# inputs needed 88 ps more while the trunk's estimated wire was too fast
+# (runs 13 and 14).
 if {[info exists ::env(PAE_FLOW_SDC)]} {
   set_clock_uncertainty -hold 25 [get_clocks core_clk]
-  set_clock_uncertainty -hold 88 [get_pins u_port*/core_clk]
 }
 
 # Scan shift and test mode are off in functional mode, so the reset

@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 
 # The estimate takes one wire for every clock net, but the trunk is routed at
-# double width on M6 and M7 and the branches on M5. Each side is measured with
+# triple width on M6 and M7 and the branches on M5. Each side is measured with
 # its own wire.
 lassign $::env(PAE_TRUNK_WIRE_RC) trunk_resistance trunk_capacitance
 set_wire_rc -clock -resistance $trunk_resistance -capacitance $trunk_capacitance
@@ -221,6 +221,17 @@ report_worst_slack -min
 # buffer limit (RSZ-0060). The delay cells are freed for this repair.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+
+# A tap's branch buffers and delay chain stood side by side in one row of
+# the spine in run 14, and the supply rail under them read the top's worst
+# drop (3.2% of VDD against 2%). Padding spreads them over the rows around.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf_|clock_delay_)} [$inst getName]]} {
+    lappend clock_cells [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $clock_cells] -left 4 -right 4
 detailed_placement
 global_connect
 estimate_parasitics -placement
