@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8.
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8).
 The picture is drawn from the placed database by
 ``make -f flow/flow.mk port-picture``.
 
@@ -172,6 +172,16 @@ The picture is drawn from the placed database by
      - not run
      - not read
      - pae_port, global route of the mended partition
+   * - 16
+     - ``pae_port``
+     - detailed route, sign-off
+     - 0 (+48.9 sign-off)
+     - 0
+     - -1.3 (sign-off, FF, 3 endpoints)
+     - none
+     - 0
+     - 10,165
+     - pae_port, routed and signed off after the RTL changes
 
 .. image:: pae_top_route.png
    :width: 400
