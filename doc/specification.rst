@@ -575,15 +575,15 @@ taps, so the generator now uses 1.21. Synthesis maps the register arrays to
 flip-flops before it optimizes them, so that every flip-flop keeps its index
 from the RTL, which adds 0.4% of cell area (8,772.5 um2 for commit 7a828ba).
 The generator then gives a core of 173.232 x 174.960 um, a step wider and a
-step higher than run 12's. With the 8,729 um2 of cells of the frozen RTL the
-core of run 12 is 172.800 x 172.800 um and the partition 174.960 x 174.960 um.
-Routed, it holds 10,271 um2 of cells and 84 um2 of taps besides its 5,239 um2
-of macros, 52.22% of its core. At 53% the core is (10,271 + 84 + 5,239) / 0.53
-= 29,422 um2, which on the floorplan's steps is 171.936 x 172.800 um, and the
-partition with its ring 174.096 x 174.960 um. The block is then 4 x 174.096 +
-3 x 8.016 + 24 = 744.432 um wide and 2 x 174.960 + 16.2 + 2 x 6.21 = 378.540
-um high, 0.282 mm2. Run 12 is built two width steps (0.864 um) wider than
-that, and with its partitions the top's die is 748.98 x 378.54 um.
+step higher than run 12's. Routed (run 16), the partition holds 10,164.9 um2
+of cells and 84.6 um2 of taps besides its 5,239 um2 of macros, 51.10% of its
+core. At 53% the core is (10,164.9 + 84.6 + 5,239) / 0.53 = 29,224 um2, which
+on the floorplan's steps is 171.072 x 172.800 um, and the partition with its
+ring 173.232 x 174.960 um. The block is then 4 x 173.232 + 3 x 8.016 + 24 =
+740.976 um wide and 2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high,
+0.280 mm2. Run 16 is built five width steps (2.160 um) wider and one height
+step (2.160 um) higher than that, and with its partitions the top's die is
+750.708 x 382.860 um (run 17).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -182,18 +182,28 @@ The picture is drawn from the placed database by
      - 0
      - 10,165
      - pae_port, routed and signed off after the RTL changes
+   * - 17
+     - ``pae_top``
+     - detailed route, sign-off
+     - -54.9 (sign-off)
+     - -3,877 (sign-off)
+     - -9.7 (sign-off, FF)
+     - none
+     - 0
+     - 5,502
+     - pae_top, routed with the trunk and constant-net changes
 
 .. image:: pae_top_route.png
    :width: 400
-   :alt: pae_top after the fourteenth run's routing, with fill, drawn by flow/pae_top/picture.py
+   :alt: pae_top after the seventeenth run's routing, with fill, drawn by flow/pae_top/picture.py
 
 .. image:: ir_block_vdd.png
    :width: 400
-   :alt: VDD drop over both levels in run 14, drawn by make check-ir-maps
+   :alt: VDD drop over both levels in runs 16 and 17, drawn by make check-ir-maps
 
 .. image:: pae_port_route.png
    :width: 400
-   :alt: pae_port after the twelfth run's routing, drawn by make -f flow/flow.mk port-picture-routed
+   :alt: pae_port after the sixteenth run's routing, drawn by make -f flow/flow.mk port-picture-routed
 
 .. image:: pae_port_place.png
    :width: 400

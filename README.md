@@ -17,77 +17,68 @@ table.
 ## Targets and results
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
-testbench run that printed them. Nothing is signed off. The partition's
-`signoff run` on run 12 is recorded in `runs/pae_port_signoff_2.rst` and ends
-in `SIGNOFF FAIL` (rtl and routing fail, the VSS drop is open). The top was
-routed clean in run 14 and its `signoff run` is recorded in
-`runs/pae_top_route_2.rst`. It ends in `SIGNOFF FAIL`: ir, drc and levels
-fail, lvs failed only on a stale pending row, and setup, hold, slew and
-capacitance are open. The partition changes of commit 7a828ba, meant to mend
-its rtl and routing misses, have been built only to global routing.
+testbench run that printed them. Nothing is signed off. The partition of
+run 16 (`runs/pae_port_signoff_3.rst`) fails sign-off only on hold at FF, by
+1.3 ps on three scan inputs. The top of run 17 (`runs/pae_top_route_3.rst`)
+was routed clean on it. Its sign-off ends in `SIGNOFF FAIL`, with setup,
+hold, slew, capacitance and the VDD drop open, and its ir check was run
+again on its own after the bump points had been regenerated for the new die.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +56.8 ps at SS; `pae_top` -61.4 ps at SS (237 endpoints); over the hierarchy -183.8 ps at SS | sign-off of runs 12 and 14, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +1.3 ps at FF; `pae_top` -52.2 ps at FF (16 endpoints); over the hierarchy +1.3 ps at FF | sign-off of runs 12 and 14, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +48.9 ps at SS; `pae_top` -54.9 ps at SS (159 endpoints); over the hierarchy -203.7 ps at SS | sign-off of runs 16 and 17, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` -1.3 ps at FF (3 endpoints); `pae_top` -9.7 ps at FF (6 endpoints); over the hierarchy +0.6 ps at FF and -26.3 ps at SS | sign-off of runs 16 and 17, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| partition instances | about 26,000 | 77,661 cells and 2,862 taps, routed | run 12 |
-| SLVT share | at most 28% of cells | 9.79% in the partition, 12.38% of the top's own cells, 9.96% over the design | runs 12 and 14, `make check-slvt` |
-| partition utilization | 53% | 52.22%, routed | run 12, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 14, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 643.4 ps and 83.1 ps at SS, 497.2 ps and 160.2 ps at FF | runs 12 and 14, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.336%, VSS 0.469%; `pae_top` VDD 3.185%, VSS 1.747% (first figures at the top); both levels at 1.25 times up to 3.355% (`u_port1`, VDD) | sign-off of runs 12 and 14, `make check-ir-maps` |
-| routing | clean | `pae_port` 3 violations at stacked SRAM pins; `pae_top` clean | runs 12 and 14 |
-| equivalence, LVS, crossings | pass | pass at both levels; the top's lvs check failed only on its pending row for run 13's shorts, since removed | sign-off of runs 12 and 14 |
-| DRC | clean | `pae_port` passes; `pae_top` fails, 16,869 M4.W.3 and 6 M7.W.3 markers in 570 of 2,850 windows | sign-off of runs 12 and 14 |
+| partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 16 |
+| SLVT share | at most 28% of cells | 10.63% in the partition, 12.75% of the top's own cells, 10.77% over the design | runs 16 and 17, `make check-slvt` |
+| partition utilization | 53% | 51.10%, routed | run 16, `make check-utilization` |
+| plain channels | at most 12 um | 8.016 um | run 17, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 704.1 ps and 122.6 ps at SS, 511.0 ps and 132.3 ps at FF | runs 16 and 17, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 3.554%, VSS 1.557% (first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.368% (`u_port5`, VDD) | sign-off of runs 16 and 17, `make check-ir-maps` |
+| routing | clean | clean at both levels | runs 16 and 17 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 16 and 17 |
+| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows; run 14's M4.W.3 and M7.W.3 markers are gone) | sign-off of runs 16 and 17 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,924 flip-flops, with the partitions' netlists | runs 12 and 14, `make scan-sim-port`, `make scan-sim-top` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 16 and 17, `make scan-sim-port`, `make scan-sim-top` |
 
-<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 14, drawn by make check-ir-maps">
+<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 17, drawn by make check-ir-maps">
 
 Open items, at the commit of this table:
 
-- Top setup misses by 61.4 ps at SS on 237 paths from one register through
-  a chain of about twenty buffers to the 512 enables of the handshake's key
-  register. Slew repair strings such buffers along a high-fanout net's route;
-  a tree built first (`repair_design -buffer_gain`) is the next step.
-- Top hold misses by 52.2 ps at FF on the 16 flow-control inputs of the
-  partitions. The flow's estimate puts a partition's clock pin 70 ps earlier
-  at FF than the extraction does, so it saw no setup room for more delay
-  there. The trunk's wire estimate (`PAE_TRUNK_WIRE_RC`, 5.93 ohm/um and
-  0.176 fF/um) must follow the extraction (13.3 to 14.9 ohm/um and about
-  0.11 fF/um on its east runs), after which the flow's extra hold
-  uncertainties can go.
-- 2,069 pins over the slew limit at the top are on two constant nets inside
-  the key derivation core (a TIEHI cell on 506 pins, an inverter on 764),
-  which the removal of synthesis buffers ahead of global placement joined
-  after the tie fanout repair had split them. 7 pins are over their
+- Top setup misses by 54.9 ps at SS on 159 paths from the key derivation
+  core's busy register, through about fourteen large buffers in series, to
+  the enables of its window registers. Slew repair strings such buffers
+  along a high-fanout net's route, as it did on the handshake's key enables
+  in run 14. A fanout limit in the flow's SDC, so that repair builds a tree,
+  or a copy of the register is the next step.
+- Top hold misses by 9.7 ps at FF on 6 flow-control inputs of the partitions
+  (52.2 ps on 16 in run 14). The flow balanced the top's registers on views
+  written from the partition's global route. Over the hierarchy the top's
+  registers are clocked at 634 to 704 ps at SS and the partitions' at 582 to
+  667 ps, so the top's registers came out about 50 ps late.
+- The insertion delay over the hierarchy is 704.1 ps at SS against 595, and
+  the skew 122.6 ps at SS and 132.3 ps at FF against 100. Over the hierarchy
+  hold misses by 26.3 ps at SS on a scan input port. The top's tree is to be
+  balanced again on the routed partition's views.
+- 267 pins over the slew limit at the top, on long two-pin nets between
+  repair buffers and on partition outputs that run across a partition's
+  width (the constant nets of run 14 are gone), and 1 pin over its
   capacitance limit.
-- Over the hierarchy the insertion delay is 643.4 ps at SS against 595, and
-  the skew 160.2 ps at FF against 100: the trunk is slower than planned, and
-  the top's delay chains, balanced at SS, leave its registers early at FF.
-- The top's VDD drops 3.185% at peak load against 2%, at a clock buffer
-  of the spine's west tap, whose 45 buffers and delay cells sit in the
-  spine between x = 33 and 78 um; VSS 1.747%. With the partitions' own drop
-  the worst partition reaches 3.355% at 1.25 times peak load.
-- DRC fails at the top: M4.W.3 on the M4 enclosures (0.096 um high, four
-  minimum widths) of the via arrays that join the partition's M5 straps to
-  the SRAMs' M4 rails, which the partition's own sampled DRC run did not
-  hit, and M7.W.3 where the trunk's double-width M7 wires run.
-- The top's levels check fails, since the partition's own sign-off (run 12)
-  fails and its RTL has changed since.
-- The partition built from commit 7a828ba (rtl names, constant bits, SRAM
-  gap, SRAM clocks two levels higher) has been judged at global routing
-  only; its routing, sign-off and views, and the top built on them, are the
-  next run. The VSS drop of 0.469% in the partition is still open.
+- The top's VDD drops 3.554% at peak load against 2%, at the same clock
+  buffer of the spine's west tap as in run 14 (3.185%); the padding of the
+  clock buffers did not lower it. VSS 1.557%. With the partitions' own drop,
+  seven partitions exceed 3% at 1.25 times peak load (worst 3.368%).
+- The partition misses hold by 1.3 ps at FF on three scan inputs, which
+  also holds the top's levels check open; an ECO on its routed database is
+  the next step.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- CI took 38 minutes on a clean checkout of commit 7a828ba while the top's
-  sign-off ran, over the 20 minutes aimed at.
+- CI took 34 minutes on a clean checkout of commit 0bbc388 while the top's
+  flow ran, over the 20 minutes aimed at.
 
 ## RTL freeze
 
