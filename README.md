@@ -18,8 +18,9 @@ table.
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
 testbench run that printed them. Nothing is signed off. The partition of
-run 16 (`runs/pae_port_signoff_3.rst`) fails sign-off only on hold at FF, by
-1.3 ps on three scan inputs. The top of run 17 (`runs/pae_top_route_3.rst`)
+run 16 (`runs/pae_port_signoff_3.rst`) fails sign-off on hold at FF, by
+1.3 ps on three scan inputs, and otherwise only on four pending rows whose
+misses it showed to be gone, since removed. The top of run 17 (`runs/pae_top_route_3.rst`)
 was routed clean on it. Its sign-off ends in `SIGNOFF FAIL`, with setup,
 hold, slew, capacitance and the VDD drop open, and its ir check was run
 again on its own after the bump points had been regenerated for the new die.
