@@ -71,8 +71,14 @@ $(PORT_RESULTS)/5_eco.done: $(PORT_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/tc
 	$(PORT_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/scan_port_eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	touch $@
 
+# hold repair on the routed database, from its own extraction (see the script)
+$(PORT_RESULTS)/5_hold.done: $(PORT_RESULTS)/5_eco.done $(PAE_ROOT)/flow/tcl/hold_eco.tcl
+	$(PORT_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco run
+	touch $@
+
 port-eco: port-route
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_eco.done
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_hold.done
 
 port-final: port-eco
 	$(PORT_ORFS) finish

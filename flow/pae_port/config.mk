@@ -48,3 +48,8 @@ export SKIP_REPORT_METRICS = 1
 # routing: layer adjustments at global routing only, so that the placer's
 # congestion estimate keeps the platform's
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/tcl/pre_global_route.tcl
+
+# hold repair on the routed database by the threshold voltage of the clock
+# buffers that launch the failing paths (flow/tcl/hold_eco.tcl)
+export PAE_HOLD_ECO_MARGIN = 2
+export PAE_HOLD_ECO_SETUP = 40

@@ -46,11 +46,22 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # core alone). Its timing passes only weight the nets here.
 export GPL_KEEP_OVERFLOW = 0
 
+# High-fanout signal nets get buffer trees by location ahead of the design
+# repair, which otherwise chains its buffers (see the script).
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/pae_top/pre_resize.tcl
+export PAE_FANOUT_LIMIT = 48
+export PAE_FANOUT_GROUP = 24
+export PAE_FANOUT_CELL = BUFx4f_ASAP7_75t_L
 export POST_RESIZE_TCL = $(FLOW_ROOT)/pae_top/post_resize.tcl
 
 # Detailed routing adds a few femtofarads to what repair saw at global
 # routing, and seven pins then broke their limit in run 14.
 export CAP_MARGIN = 20
+
+# Sign-off's extraction reads 28 to 36% more capacitance a micron on M6 and
+# M7 than the platform's estimate (two-pin nets of run 17), and the long nets
+# of the top run there, so slew is repaired with a margin too.
+export SLEW_MARGIN = 20
 
 # Timing-driven placement drops a few buffers into the channels, which are
 # blocked from the spine to the port band. Legalization may move a cell
@@ -100,6 +111,7 @@ export SKIP_REPORT_METRICS = 1
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/post_global_route.tcl
 
 # final report: M8 and M9 carry the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/pae_top/pre_final_report.tcl

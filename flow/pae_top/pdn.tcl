@@ -23,6 +23,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions, reached from the M7 straps
-define_pdn_grid -name partition -macro -cells pae_port -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
+# partitions, reached from the M7 straps. The halo keeps the top's straps a
+# row's height from a partition's north and south edges: with 0.54 um, the
+# first rail of each row band beside a partition lay half inside the halo, got
+# no via to the M5 straps, and fed the spine's lowest row only from its ends
+# (run 17: VDD 3.554% at a clock buffer of that row).
+define_pdn_grid -name partition -macro -cells pae_port -voltage_domains CORE -halo {1.08 0.27 1.08 0.27}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
