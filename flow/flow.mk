@@ -74,6 +74,7 @@ $(PORT_RESULTS)/5_eco.done: $(PORT_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/tc
 # hold repair on the routed database, from its own extraction (see the script)
 $(PORT_RESULTS)/5_hold.done: $(PORT_RESULTS)/5_eco.done $(PAE_ROOT)/flow/tcl/hold_eco.tcl
 	$(PORT_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco run
+	$(PORT_ORFS) PAE_HOLD_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco_apply run
 	touch $@
 
 port-eco: port-route

@@ -10,9 +10,9 @@ pae_port,core_area_um2,30308.7
 pae_port,die_area_um2,31065.4
 pae_port,excepted_endpoints,0
 pae_port,exceptions,4
-pae_port,hold_slack_ns,-0.001335
+pae_port,hold_slack_ns,0.000366
 pae_port,period_ns,1.176
-pae_port,power_mw,50.5488
+pae_port,power_mw,50.5469
 pae_port,setup_slack_ns,0.048886
 pae_port,synth_cells,70140
 pae_port,timed_endpoints,45202

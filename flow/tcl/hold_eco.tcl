@@ -14,11 +14,36 @@
 # and the detailed router, started on it in a session of its own, took every
 # routed net as one to route (856,000 violations in its first pass).
 #
+# The extraction reorders the database's wires, and a database written after
+# it streamed to GDS with nine M2 paths joined by the GDS writer, which
+# sign-off's layout check then missed. So the swaps are chosen in one session
+# and written as a script, and a second session (PAE_HOLD_ECO_APPLY) applies
+# them to the database as routed and writes it.
+#
 # PAE_HOLD_ECO_MARGIN   hold slack to reach, ps
 # PAE_HOLD_ECO_SETUP    worst setup slack to keep, ps
 # PAE_HOLD_ECO_REPORT   only report the endpoints below the margin
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set swaps_file $::env(RESULTS_DIR)/5_hold_eco_swaps.tcl
+
+if {[info exists ::env(PAE_HOLD_ECO_APPLY)] && $::env(PAE_HOLD_ECO_APPLY) ne ""} {
+  set block [ord::get_db_block]
+  set applied 0
+  foreach {name master} [read [open $swaps_file]] {
+    set inst [$block findInst $name]
+    set new [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new eq "NULL" || ![$inst swapMaster $new]} {
+      error "hold ECO: cannot give $name the master $master"
+    }
+    incr applied
+  }
+  utl::info FLW 925 "hold ECO: $applied clock buffers swapped in the routed database"
+  if {$applied > 0} {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  }
+  exit
+}
 set_propagated_clock [all_clocks]
 
 set margin $::env(PAE_HOLD_ECO_MARGIN)
@@ -73,6 +98,7 @@ if {[info exists ::env(PAE_HOLD_ECO_REPORT)] && $::env(PAE_HOLD_ECO_REPORT) ne "
 
 set tried [dict create]
 set swapped 0
+set swaps {}
 for {set round 0} {$round < 4} {incr round} {
   set buffers {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
@@ -100,6 +126,7 @@ for {set round 0} {$round < 4} {incr round} {
       utl::info FLW 922 [format "hold ECO: %s kept as %s (hold %.2f ps, setup %.2f ps with the twin)" $buffer $master $hold_after $setup_after]
     } else {
       incr swapped
+      lappend swaps [get_full_name $cell] $twin
       utl::info FLW 923 [format "hold ECO: %s %s to %s, %s" $buffer $master $twin [pae_state]]
     }
   }
@@ -108,6 +135,6 @@ for {set round 0} {$round < 4} {incr round} {
 set state [pae_state]
 set left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]]
 utl::info FLW 924 "hold ECO: $swapped clock buffers swapped, $left endpoints below 0, $state"
-if {$swapped > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-}
+set out [open $swaps_file w]
+puts $out $swaps
+close $out
