@@ -583,7 +583,9 @@ ring 173.232 x 174.960 um. The block is then 4 x 173.232 + 3 x 8.016 + 24 =
 740.976 um wide and 2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high,
 0.280 mm2. Run 16 is built five width steps (2.160 um) wider and one height
 step (2.160 um) higher than that, and with its partitions the top's die is
-750.708 x 382.860 um (run 17).
+750.708 x 382.860 um (run 17). The signed-off partition of run 18 is run
+16 with one clock buffer's threshold voltage changed, so these figures stand
+for it, and the top of run 19 has the same die.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,69 +17,82 @@ table.
 ## Targets and results
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
-testbench run that printed them. Nothing is signed off. The partition of
-run 16 (`runs/pae_port_signoff_3.rst`) fails sign-off on hold at FF, by
-1.3 ps on three scan inputs, and otherwise only on four pending rows whose
-misses it showed to be gone, since removed. The top of run 17 (`runs/pae_top_route_3.rst`)
-was routed clean on it. Its sign-off ends in `SIGNOFF FAIL`, with setup,
-hold, slew, capacitance and the VDD drop open, and its ir check was run
-again on its own after the bump points had been regenerated for the new die.
+testbench run that printed them. The partition of run 18
+(`runs/pae_port_signoff_4.rst`) is signed off: `signoff run` ended in
+`SIGNOFF PASS pae_port`, with every check passed. It is run 16's routed
+database with one clock buffer swapped from SLVT to LVT by the flow's hold
+repair stage. The top of run 19 (`runs/pae_top_route_4.rst`) is not signed
+off: its sign-off ends in `SIGNOFF FAIL`, on hold at FF, with slew and
+capacitance open and setup passing (+25.4 ps at SS, where run 17 missed by
+54.9 ps). It ran while the partition's sign-off was still running, so its ir
+and levels checks did not yet see the partition's results; run again alone
+afterwards, ir reads VDD 2.351% against 2% and levels passes.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +48.9 ps at SS; `pae_top` -54.9 ps at SS (159 endpoints); over the hierarchy -203.7 ps at SS | sign-off of runs 16 and 17, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` -1.3 ps at FF (3 endpoints); `pae_top` -9.7 ps at FF (6 endpoints); over the hierarchy +0.6 ps at FF and -26.3 ps at SS | sign-off of runs 16 and 17, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +48.9 ps at SS; `pae_top` +25.4 ps at SS; over the hierarchy -181.1 ps at SS | sign-off of runs 18 and 19, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +0.37 ps at FF; `pae_top` -40.3 ps at FF (12 endpoints); over the hierarchy +15.9 ps at SS and +2.3 ps at FF | sign-off of runs 18 and 19, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 16 |
-| SLVT share | at most 28% of cells | 10.63% in the partition, 12.75% of the top's own cells, 10.77% over the design | runs 16 and 17, `make check-slvt` |
-| partition utilization | 53% | 51.10%, routed | run 16, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 17, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 704.1 ps and 122.6 ps at SS, 511.0 ps and 132.3 ps at FF | runs 16 and 17, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 3.554%, VSS 1.557% (first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.368% (`u_port5`, VDD) | sign-off of runs 16 and 17, `make check-ir-maps` |
-| routing | clean | clean at both levels | runs 16 and 17 |
-| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 16 and 17 |
-| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows; run 14's M4.W.3 and M7.W.3 markers are gone) | sign-off of runs 16 and 17 |
+| partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 18 |
+| SLVT share | at most 28% of cells | 10.63% in the partition, 11.84% of the top's own cells, 10.71% over the design | runs 18 and 19, `make check-slvt` |
+| partition utilization | 53% | 51.10%, routed | run 18, `make check-utilization` |
+| plain channels | at most 12 um | 8.016 um | run 19, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 667.5 ps and 86.0 ps at SS, 512.2 ps and 159.9 ps at FF | runs 18 and 19, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 2.351%, VSS 1.557% (run 17: VDD 3.554% at the spine's lowest row; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.367% (`u_port5`, VDD) | sign-off of runs 18 and 19, `make check-ir-maps` |
+| routing | clean | clean at both levels | runs 18 and 19 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 18 and 19 |
+| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 18 and 19 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 16 and 17, `make scan-sim-port`, `make scan-sim-top` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 18 and 19, `make scan-sim-port`, `make scan-sim-top` |
 
-<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 17, drawn by make check-ir-maps">
+<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 19, drawn by make check-ir-maps">
 
 Open items, at the commit of this table:
 
-- Top setup misses by 54.9 ps at SS on 159 paths from the key derivation
-  core's busy register, through about fourteen large buffers in series, to
-  the enables of its window registers. Slew repair strings such buffers
-  along a high-fanout net's route, as it did on the handshake's key enables
-  in run 14. A fanout limit in the flow's SDC, so that repair builds a tree,
-  or a copy of the register is the next step.
-- Top hold misses by 9.7 ps at FF on 6 flow-control inputs of the partitions
-  (52.2 ps on 16 in run 14). The flow balanced the top's registers on views
-  written from the partition's global route. Over the hierarchy the top's
-  registers are clocked at 634 to 704 ps at SS and the partitions' at 582 to
-  667 ps, so the top's registers came out about 50 ps late.
-- The insertion delay over the hierarchy is 704.1 ps at SS against 595, and
-  the skew 122.6 ps at SS and 132.3 ps at FF against 100. Over the hierarchy
-  hold misses by 26.3 ps at SS on a scan input port. The top's tree is to be
-  balanced again on the routed partition's views.
-- 267 pins over the slew limit at the top, on long two-pin nets between
-  repair buffers and on partition outputs that run across a partition's
-  width (the constant nets of run 14 are gone), and 1 pin over its
-  capacitance limit.
-- The top's VDD drops 3.554% at peak load against 2%, at the same clock
-  buffer of the spine's west tap as in run 14 (3.185%); the padding of the
-  clock buffers did not lower it. VSS 1.557%. With the partitions' own drop,
-  seven partitions exceed 3% at 1.25 times peak load (worst 3.368%).
-- The partition misses hold by 1.3 ps at FF on three scan inputs, which
-  also holds the top's levels check open; an ECO on its routed database is
-  the next step.
+- Top hold misses by 40.3 ps at FF on 12 flow-control inputs of the
+  partitions (p4_txo_ready into u_port4; 9.7 ps on 6 in run 17). The
+  top's tree was balanced on the routed partition's views, and the flow's
+  estimate of the trunk puts the partitions' clock pins earlier than the
+  extraction does: at FF sign-off reads u_port4's pin at 322.9 ps, where each
+  trunk stage after the first is 12 to 19 ps slower than the flow's estimate
+  of u_port2's branch (266.0 ps at its pin). The trunk's wire estimate is to
+  be set again from this run's extraction.
+- Over the hierarchy setup misses by 181.1 ps at SS: one INVx13 at
+  x = 82 um in the spine drives cfg_data[60] of all eight partitions, out to
+  u_port3's pin at x = 659 um, on one unbuffered net, and its wire with
+  u_port3's first buffer takes 961 ps. Neither the top's flow nor sign-off
+  holds a partition's input pin to a slew limit, so nothing repaired it, and
+  the top's own setup passes on the view's arc. A slew limit on the
+  partitions' inputs in the top's flow is the next step.
+- The insertion delay over the hierarchy is 667.5 ps at SS against 595, and
+  the skew 159.9 ps at FF against 100 (86.0 ps at SS passes). The top's
+  registers were balanced at SS with delay chains of LVT buffers; at FF they
+  come at 352 to 430 ps and the partitions' at 438 to 512 ps.
+- 33 pins over the slew limit at the top at SS (267 in run 17), worst
+  0.414 ns on about twenty inputs of the key derivation core, and 1 pin
+  over its capacitance limit (25.83 fF against 23.04 fF).
+- The top's VDD drops 2.351% at peak load against 2%, under u_port5, in
+  the top's M7 to M9 grid over the partitions; the spine's lowest row, where
+  run 17 read 3.554%, now reaches the straps. With the partitions' own drop,
+  seven partitions exceed 3% at 1.25 times peak load (worst 3.367%). The full
+  sign-off of run 19 ran its ir check before the partition's sign-off had
+  written its power, read the top's own cells alone (6.5 mW) and passed at
+  0.63%; the figures here come from `signoff run --only ir`, run again after
+  it (0.411 W).
+- The partition's hold margin is +0.37 ps at FF; flat timing reads hold
+  inside the partitions no worse than that (+2.3 ps over the hierarchy at
+  FF), but there is no margin for any later change.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- CI took 34 minutes on a clean checkout of commit 0bbc388 while the top's
-  flow ran, over the 20 minutes aimed at.
+- `make scan-sim-top` failed once to link (Verilator's hierarchical build,
+  undefined `pae_port_protectlib` symbols) and passed when run again; the
+  cause was not found.
+- CI took 36 minutes on a clean clone of this table's sources with an
+  empty HOME, over the 20 minutes aimed at.
 
 ## RTL freeze
 
@@ -106,8 +119,9 @@ levels, synthesizes, floorplans and globally places `pae_port` with its scan
 chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. It took
-36 minutes on a clean checkout of commit 448a6f5 with an empty HOME, while
-other jobs ran on the machine, over the 20 minutes aimed at.
+36 minutes on a clean clone of the sources of run 19's records with an
+empty HOME, while the top's sign-off ran on the machine, over the 20
+minutes aimed at.
 
 | target | what it does |
 |---|---|
