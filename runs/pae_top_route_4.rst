@@ -39,11 +39,12 @@ to 23. The flow's lines:
    [INFO FLW-0940] after global routing, a second design repair: 18 slew and 0 capacitance violations, setup 0.8 ps, hold -48.7 ps
    [INFO FLW-0940] after global routing, a second timing repair: 18 slew and 0 capacitance violations, setup 0.8 ps, hold -48.7 ps
 
-The flow's hold figure is not sign-off's: this build's flow SDC still held
-the 88 ps hold uncertainty on the partitions' clock pins that the functional
-SDC dropped in run 17, because the top's synthesis, which copies the SDC, was
-not run again, and the SDC read again after the tree leaves a pin's
-uncertainty in place. The worst path above (p2_txo_ready into u_port2) reads
+The flow's hold figure is not sign-off's: the flow's SDC of this build,
+written at the top's synthesis (kept from run 17, dated before the change),
+still holds the 88 ps hold uncertainty on the partitions' clock pins that the
+functional SDC no longer has, and the SDC read again after the tree leaves a
+pin's uncertainty in place. Whether run 17's own repair saw it too was not
+checked. The worst path above (p2_txo_ready into u_port2) reads
 -48.7 ps against 88 ps of uncertainty, where sign-off takes 8 ps. A build from
 a clean checkout copies the current SDC. The second repairs after global
 routing changed little: 21 slew violations became 18 and timing did not move.
