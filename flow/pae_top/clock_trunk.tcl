@@ -123,7 +123,10 @@ global_connect
 
 # Double spacing on the trunk's wires, and triple width on M6 and M7, where
 # its long runs lie. A width of an even number of minimum widths breaks the
-# kit's M6.W.3 and M7.W.3 on short pieces. A wide wire on M2 to M5, where its vias reach down to the
+# kit's M6.W.3 and M7.W.3 on short pieces. Sign-off's extraction takes a
+# layer's resistance per micron whatever the width (a run east of 184 um on
+# M6 read 2,405 ohm at triple width and 2,405 ohm at five times), so a wider
+# rule only adds capacitance there. A wide wire on M2 to M5, where its vias reach down to the
 # buffers, breaks the kit's rule of rectangles only at every via. The trunk is
 # then held from repair, after its supplies are connected, since
 # global_connect skips cells that are marked so.

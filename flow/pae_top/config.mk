@@ -62,6 +62,8 @@ export CAP_MARGIN = 20
 # M7 than the platform's estimate (two-pin nets of run 17), and the long nets
 # of the top run there, so slew is repaired with a margin too.
 export SLEW_MARGIN = 20
+export PAE_GRT_SLEW_MARGIN = 35
+export PAE_GRT_CAP_MARGIN = 30
 
 # Timing-driven placement drops a few buffers into the channels, which are
 # blocked from the spine to the port band. Legalization may move a cell
@@ -94,19 +96,29 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/pae_top/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/pae_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export PAE_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# The delay chains are of the same threshold voltage as the trunk and the
+# partitions' trees. Of LVT in run 19, they sped up more than those from SS
+# to FF, and the top's registers came about 80 ps ahead of the partitions'
+# at FF (159.9 ps of skew over the hierarchy, 86.0 ps at SS).
+export PAE_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_SL
 
 # Every tap's input hangs on an early trunk net, so the taps are a size below
 # the trunk's buffers (0.85 fF against 2.34 fF).
 export PAE_CLOCK_TAP_CELL = BUFx8_ASAP7_75t_SL
 
 # Clock nets route on M5 to M7, so the trunk's long runs east take M6. The
-# trunk's wire (kohm/um, fF/um) follows sign-off's extraction of run 14, which
-# read 13.3 to 14.9 ohm/um and 0.11 fF/um on the double-width runs east,
-# scaled to the triple width: two thirds of 14 ohm/um, and a tenth more
-# capacitance.
+# trunk's wire (kohm/um, fF/um) is set so that the estimate after placement
+# gives each stage the wire delay that sign-off's extraction of run 19 gave
+# it at SS. With run 19's figure (9.3e-3, 1.2e-1) the estimate of a run east
+# of 187 um took 22 to 25 ps where sign-off read 32 to 37 ps: the routed
+# runs step between tracks through vias, and their extracted resistance came
+# to 13.0 to 14.9 ohm/um with 0.094 fF/um (the platform's M6 and M7 are 11.9
+# and 12.5 ohm/um). The run north lay on M5 in run 19 (72 ps at SS; the
+# router's guides now keep the trunk's long runs on M6 and M7, see
+# post_global_route.tcl), and the partitions' clock pins came 78 to 96 ps
+# later in sign-off than the estimate.
 export MIN_CLK_ROUTING_LAYER = M5
-export PAE_TRUNK_WIRE_RC = 9.3e-3 1.2e-1
+export PAE_TRUNK_WIRE_RC = 1.55e-2 1.0e-1
 export SKIP_REPORT_METRICS = 1
 
 # global routing

@@ -1,11 +1,20 @@
-# A second design and timing repair after the flow's own at global routing.
-# The flow repairs, then legalizes, and routes the moved nets again; the
-# buffers that the repair put in a channel or over a partition, where no row
-# lies, are legalized up to 100 um away, and the nets between them were then
-# routed as they stood. In run 17 such a two-pin net ran 275 um on M2 and M3
-# from the north edge band down a channel to the spine, and sign-off read
-# 0.765 ns of slew on it against 0.32 (267 pins over the limit). This round
-# sees those nets as routed, repairs them, and repairs timing once more.
+# A second design repair after the flow's own at global routing. The flow
+# repairs, then legalizes, and routes the moved nets again; the buffers that
+# the repair put in a channel or over a partition, where no row lies, are
+# legalized up to 100 um away, and the nets between them were then routed as
+# they stood. In run 17 such a two-pin net ran 275 um on M2 and M3 from the
+# north edge band down a channel to the spine, and sign-off read 0.765 ns of
+# slew on it against 0.32 (267 pins over the limit). This round sees those
+# nets as routed and repairs them with wider margins than the flow's
+# (PAE_GRT_SLEW_MARGIN and PAE_GRT_CAP_MARGIN, in percent): sign-off's
+# extraction of run 19 read more than the estimate here, 33 pins over the
+# slew limit at SS where the flow saw 18, and one pin over its capacitance
+# limit (25.83 fF against 23.04).
+#
+# Run 19 repaired timing a second time here, to little effect. In run 20 that
+# repair's incremental global route stopped with GRT-0229 (an edge's usage
+# read 65535, below zero, at the spine's south edge beside u_port5's pins),
+# and it was dropped.
 proc pae_grt_state {label} {
   estimate_parasitics -global_routing
   utl::info FLW 940 "after global routing, $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
@@ -13,12 +22,158 @@ proc pae_grt_state {label} {
 
 pae_grt_state "the flow's repair"
 global_route -start_incremental
-repair_design_helper
+repair_design -verbose -slew_margin $::env(PAE_GRT_SLEW_MARGIN) -cap_margin $::env(PAE_GRT_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
-pae_grt_state "a second design repair"
+pae_grt_state "a second design repair at wider margins"
+
+# The design repair leaves nets that carry a constant alone. In run 19 an
+# OR3x1 in the key derivation core, with two inputs tied high, drove 18 loads
+# and 22 fF of wire to 0.37 ns at global routing, and 0.414 ns in sign-off,
+# against 0.32: sign-off's electrical check times the slew of every net. The
+# driver of each net still over its slew or capacitance limit here is sized
+# up within its family, one size at a time, until the net passes or the
+# family ends.
+proc pae_violators {} {
+  set file $::env(REPORTS_DIR)/5_1_grt_violators.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  foreach line [split [read [open $file]] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> pin]} {
+      error "size-up: cannot read the line '$line' of $file"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc pae_family {master} {
+  if {![regexp {^(.+?)x([0-9p]+)(f?)_ASAP7_75t_(L|SL|R)$} $master -> base size fast vt]} {
+    return {}
+  }
+  set members {}
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    set barred [get_property $cell dont_use]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred || ![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]} {
+      continue
+    }
+    lappend members [list [get_property $cell area] $name]
+  }
+  return [lmap member [lsort -real -index 0 -unique $members] {lindex $member 1}]
+}
+
+set sized 0
+set drivers {}
+foreach pin [pae_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [lindex [sta::net_driver_pins $net] 0]
+  set cell [get_cells -quiet -of_objects $driver]
+  if {$cell eq "" || [get_full_name $cell] in $drivers} {
+    continue
+  }
+  lappend drivers [get_full_name $cell]
+}
 global_route -start_incremental
-repair_timing_helper
+foreach name $drivers {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  set family [pae_family $master]
+  set at [lsearch $family $master]
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach bigger [lrange $family [expr {$at + 1}] end] {
+    if {$at < 0} {
+      break
+    }
+    replace_cell $cell $bigger
+    estimate_parasitics -global_routing
+    if {[expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] < $before} {
+      break
+    }
+  }
+  set after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$after < $before} {
+    incr sized
+    utl::info FLW 944 "size-up: $name $master to [get_property $cell ref_name], $before to $after pins over a limit"
+  } else {
+    replace_cell $cell $master
+    utl::info FLW 945 "size-up: $name kept as $master, no larger size in [llength $family] of its family brought it within its limit"
+  }
+}
 detailed_placement
 global_route -end_incremental
-pae_grt_state "a second timing repair"
+pae_grt_state "$sized drivers sized up"
+
+# The trunk's long runs are kept on M6 and M7. The global router put run
+# 19's run north on M5 (189 um at 25.6 ohm/um in sign-off's extraction),
+# since the trunk's rule widens only M6 and M7 and so costs more tracks
+# there, and that wire took 72 ps at SS, twice a run east on M6. Each guide
+# of a trunk net that runs at least 10 um on M5 moves to M7, and each on M4
+# to M6; its two end cells keep the layers between, so that the router
+# still reaches the run's neighbours. This comes last, since an incremental
+# global route writes the guides again.
+proc pae_trunk_guides {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set minimum [expr {10 * [$block getDbUnitsPerMicron]}]
+  set moves {M5 {M7 M6} M4 {M6 M5}}
+  set moved 0
+  set length 0
+  foreach net [$block getNets] {
+    if {![string match clock_trunk_* [$net getName]]} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set name [$layer getName]
+      if {![dict exists $moves $name] || [[$guide getViaLayer] getName] ne $name} {
+        continue
+      }
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set vertical [expr {($y1 - $y0) > ($x1 - $x0)}]
+      set run [expr {$vertical ? $y1 - $y0 : $x1 - $x0}]
+      if {$run < $minimum} {
+        continue
+      }
+      lassign [dict get $moves $name] target between
+      set target [$tech findLayer $target]
+      set between [$tech findLayer $between]
+      if {$vertical} {
+        set cell [expr {$x1 - $x0}]
+        set ends [list [list $x0 $y0 $x1 [expr {$y0 + $cell}]] [list $x0 [expr {$y1 - $cell}] $x1 $y1]]
+      } else {
+        set cell [expr {$y1 - $y0}]
+        set ends [list [list $x0 $y0 [expr {$x0 + $cell}] $y1] [list [expr {$x1 - $cell}] $y0 $x1 $y1]]
+      }
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      foreach end $ends {
+        set rect [odb::new_Rect {*}$end]
+        odb::dbGuide_create $net $layer $between $rect 0
+        odb::dbGuide_create $net $between $target $rect 0
+        odb::dbGuide_create $net $between $between $rect 0
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+      incr moved
+      incr length $run
+    }
+  }
+  utl::info FLW 943 [format "trunk guides: %d runs, %.1f um, moved up to M6 and M7" $moved [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+}
+pae_trunk_guides

@@ -56,6 +56,62 @@ proc pae_fanout_split {entries size} {
                  [pae_fanout_split [lrange $sorted $half end] $size]]
 }
 
+# Nets that reach several partitions get a buffer for each partition, at
+# that partition's pins, so that the wire along the spine ends on buffers
+# and not on the partitions' inputs. In run 19 one INVx13 in the spine drove
+# cfg_data[60] of all eight partitions over 577 um, with nothing in between:
+# the partitions' views hold no limit on an input's slew, so neither the
+# repair nor sign-off's electrical check saw it, and over the hierarchy the
+# wire and the first buffer inside u_port3 took 961 ps (setup -181.1 ps at
+# SS).
+proc pae_partition_loads {net} {
+  set byinst [dict create]
+  foreach it [$net getITerms] {
+    if {![$it isInputSignal]} {
+      continue
+    }
+    set inst [$it getInst]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend byinst [$inst getName] $it
+    }
+  }
+  return $byinst
+}
+
+set feeds 0
+set fed 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type eq "POWER" || $type eq "GROUND" || $type eq "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set byinst [pae_partition_loads $net]
+  if {[dict size $byinst] < 2 || [pae_fanout_is_clock [pae_fanout_loads $net]]} {
+    continue
+  }
+  dict for {inst its} $byinst {
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach it $its {
+      lappend pins [sta::find_pin "$inst/[[$it getMTerm] getName]"]
+      lassign [$it getAvgXY] found x y
+      if {!$found} {
+        error "partition feeds: no pin shape for $inst/[[$it getMTerm] getName]"
+      }
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {double($sx) / [llength $its] / $dbu}]
+    set y [expr {double($sy) / [llength $its] / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name "partition_feed_$feeds" -net_name "partition_feed_${feeds}_net"
+    incr feeds
+  }
+  incr fed
+}
+utl::info FLW 935 "partition feeds: $feeds buffers on $fed nets that reach more than one partition"
+
 set candidates {}
 foreach net [$block getNets] {
   set type [$net getSigType]

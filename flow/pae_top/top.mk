@@ -9,7 +9,7 @@ TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$
 PORT_VIEW_SOURCE ?= $(PORT_WORK)/views
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early
-.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt
+.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt top-eco top-redo-eco
 
 PORT_VIEW_FILES := pae_port.lef pae_port_slow.lib pae_port_typ.lib pae_port_fast.lib
 
@@ -50,7 +50,18 @@ top-grt: top-cts
 top-route: top-cts
 	$(TOP_ORFS) route
 
-top-final: top-route
+# slew, capacitance and hold repair on the routed top by threshold voltage,
+# from its own extraction (see the script)
+$(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_eco.tcl
+	$(TOP_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=0 \
+	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco run
+	$(TOP_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
+	touch $@
+
+top-eco: top-route
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
+
+top-final: top-eco
 	$(TOP_ORFS) finish
 
 # restart a stage from the saved database of the one before
@@ -68,6 +79,10 @@ top-redo-grt:
 
 top-redo-route:
 	$(TOP_ORFS) do-route
+
+top-redo-eco:
+	rm -f $(TOP_RESULTS)/5_drv.done
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
 
 top-redo-final:
 	$(TOP_ORFS) do-finish
