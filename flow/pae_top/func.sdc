@@ -33,6 +33,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Every pin is held to the kit's 320 ps of slew, also the partitions' inputs
+# and the top's ports, which no Liberty limit covers. Without it, run 20's
+# global route left cfg_valid[3] at 2.3 ns into u_port3 after about 600 um
+# of wire, and scan outputs at up to 4.0 ns at their ports.
+set_max_transition 320 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports -filter "direction == output" {p*_txi_* p*_txo_* p*_rxi_* p*_rxo_*}]

@@ -20,20 +20,8 @@ proc pae_grt_state {label} {
   utl::info FLW 940 "after global routing, $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 }
 
-pae_grt_state "the flow's repair"
-global_route -start_incremental
-repair_design -verbose -slew_margin $::env(PAE_GRT_SLEW_MARGIN) -cap_margin $::env(PAE_GRT_CAP_MARGIN)
-detailed_placement
-global_route -end_incremental
-pae_grt_state "a second design repair at wider margins"
-
-# The design repair leaves nets that carry a constant alone. In run 19 an
-# OR3x1 in the key derivation core, with two inputs tied high, drove 18 loads
-# and 22 fF of wire to 0.37 ns at global routing, and 0.414 ns in sign-off,
-# against 0.32: sign-off's electrical check times the slew of every net. The
-# driver of each net still over its slew or capacitance limit here is sized
-# up within its family, one size at a time, until the net passes or the
-# family ends.
+# pins over the slew or capacitance limit, from OpenSTA's own report; a line
+# of the report that is neither a header nor a violation stops the stage
 proc pae_violators {} {
   set file $::env(REPORTS_DIR)/5_1_grt_violators.rpt
   report_check_types -max_slew -max_capacitance -violators > $file
@@ -52,6 +40,50 @@ proc pae_violators {} {
   }
   return $pins
 }
+
+# Output ports whose wire runs far from their port buffer get a second buffer
+# at the port. The flow's port buffers stand by their drivers, and the design
+# repair leaves a net that ends on a port alone: in run 20 the scan outputs
+# ran up to 700 um from the partitions to the west edge and read up to 4.0 ns
+# of slew at their ports against the design's limit of 320 ps.
+proc pae_port_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name [pae_violators] {
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [get_property $port direction] ne "output"} {
+      continue
+    }
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    insert_buffer -buffer_cell $::env(PAE_FANOUT_CELL) -load_pins [list [sta::find_pin $name]] \
+      -location [list $x $y] -buffer_name "port_end_$count" -net_name "port_end_${count}_net"
+    incr count
+  }
+  utl::info FLW 947 "port ends: $count output ports got a buffer at the port"
+}
+
+pae_grt_state "the flow's repair"
+# The buffer's legalization needs the detailed placer set up first (without
+# it, insert_buffer stopped on a floating-point exception in run 20).
+global_route -start_incremental
+detailed_placement
+pae_port_buffers
+repair_design -verbose -slew_margin $::env(PAE_GRT_SLEW_MARGIN) -cap_margin $::env(PAE_GRT_CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
+pae_grt_state "a second design repair at wider margins"
+
+# The design repair leaves nets that carry a constant alone. In run 19 an
+# OR3x1 in the key derivation core, with two inputs tied high, drove 18 loads
+# and 22 fF of wire to 0.37 ns at global routing, and 0.414 ns in sign-off,
+# against 0.32: sign-off's electrical check times the slew of every net. The
+# driver of each net still over its slew or capacitance limit here is sized
+# up within its family, one size at a time, until the net passes or the
+# family ends.
 
 proc pae_family {master} {
   if {![regexp {^(.+?)x([0-9p]+)(f?)_ASAP7_75t_(L|SL|R)$} $master -> base size fast vt]} {

@@ -9,7 +9,7 @@ TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$
 PORT_VIEW_SOURCE ?= $(PORT_WORK)/views
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early
-.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt top-eco top-redo-eco
+.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt top-eco top-redo-eco top-redo-drt
 
 PORT_VIEW_FILES := pae_port.lef pae_port_slow.lib pae_port_typ.lib pae_port_fast.lib
 
@@ -79,6 +79,10 @@ top-redo-grt:
 
 top-redo-route:
 	$(TOP_ORFS) do-route
+
+# detailed routing alone, from the saved global route
+top-redo-drt:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-redo-eco:
 	rm -f $(TOP_RESULTS)/5_drv.done
