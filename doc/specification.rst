@@ -92,6 +92,16 @@ estimated the trunk's wire at 5.93 ohm/um where the extraction read 13.3 to
 route, 357 ps in its sign-off). The trunk's estimate now follows the
 extraction, and the extra uncertainty at the partitions' pins is gone.
 
+Both SDC files of the top hold every pin to the kit's 320 ps of slew
+(``set_max_transition`` on the design), also the partitions' inputs and the
+block's ports, which no Liberty limit covers. Before that limit, run 20's
+global route left ``cfg_valid[3]`` at 2.3 ns of slew into ``u_port3`` after
+about 600 um of unbuffered wire, and 61 scan outputs at up to 4.0 ns at their
+ports, and no check saw either. A net that reaches several partitions gets a
+buffer at each partition's pins, and an output port that lies far from its
+port buffer gets a second buffer at the port, since the flow's design repair
+leaves a net that ends on a port alone.
+
 Flip-flops use synchronous resets, because ASAP7 scan flip-flops have no
 asynchronous reset. Datapath registers that are always written before they
 are read have no reset.
@@ -644,6 +654,20 @@ midstate, message and result registers in the dispatcher, the assembler's
 previous-beat register and the configuration staging register, 22 in a
 partition with two cores. Every gate passes the clock while its domain's reset
 is asserted, so every flip-flop sees a clock edge in reset.
+
+The top's trunk (run 20) is 17 SLVT ``BUFx16f`` placed at the floorplan, with
+its long runs held on M7 and M6 by the global router's guides. The top's
+registers hang on taps of the early trunk nets and are balanced to the
+partitions' registers at SS by chains of SLVT ``BUFx4f`` (20 to 30 a tap,
+227 in all), at a target of the partitions' clock pins as estimated plus the
+views' 259.2 ps from pin to register. The estimate takes the trunk's wire
+at 15.5 ohm/um and 0.10 fF/um, which gives each stage the wire delay that
+sign-off's extraction gave it in run 19; it put the pins at 341.4 ps at SS,
+and sign-off of run 20 reads them at 360.6 to 375.0 ps, against the 300 ps
+budgeted. Over the hierarchy the registers' clock arrives at 565.7 to
+657.9 ps at SS, the top's at the late end: the insertion delay misses its
+limit of 595 ps, and the skew (92.2 ps at SS, 99.8 ps at FF) keeps to
+100 ps.
 
 The partition's tree as built (run 12) uses SLVT buffers (``BUFx12f``,
 ``BUFx8``, ``BUFx4f``), with clock wires estimated on M5 while it is built.

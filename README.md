@@ -21,77 +21,88 @@ testbench run that printed them. The partition of run 18
 (`runs/pae_port_signoff_4.rst`) is signed off: `signoff run` ended in
 `SIGNOFF PASS pae_port`, with every check passed. It is run 16's routed
 database with one clock buffer swapped from SLVT to LVT by the flow's hold
-repair stage. The top of run 19 (`runs/pae_top_route_4.rst`) is not signed
-off: its sign-off ends in `SIGNOFF FAIL`, on hold at FF, with slew and
-capacitance open and setup passing (+25.4 ps at SS, where run 17 missed by
-54.9 ps). It ran while the partition's sign-off was still running, so its ir
-and levels checks did not yet see the partition's results; run again alone
-afterwards, ir reads VDD 2.351% against 2% and levels passes.
+repair stage. The top of run 20 (`runs/pae_top_route_5.rst`) is not signed
+off: its sign-off ends in `SIGNOFF FAIL pae_top` (26 passed; failed:
+electrical; open: ir, slack), on hold at FF (-31.5 ps on 8 flow-control
+inputs of the partitions), slew (11 pins at SS) and VDD drop (2.351%), with
+setup passing (+38.4 ps at SS) and DRC, LVS and the rest passing. The
+electrical check failed rather than stood open because its pending row for
+run 19's capacitance miss found nothing to hold; that row is removed. Over
+the hierarchy setup, hold at SS and skew now pass; the insertion delay and
+hold at FF do not.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +48.9 ps at SS; `pae_top` +25.4 ps at SS; over the hierarchy -181.1 ps at SS | sign-off of runs 18 and 19, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +0.37 ps at FF; `pae_top` -40.3 ps at FF (12 endpoints); over the hierarchy +15.9 ps at SS and +2.3 ps at FF | sign-off of runs 18 and 19, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +48.9 ps at SS; `pae_top` +38.4 ps at SS; over the hierarchy +38.4 ps at SS | sign-off of runs 18 and 20, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +0.37 ps at FF; `pae_top` -31.5 ps at FF (8 endpoints), +32.4 ps at SS; over the hierarchy +13.8 ps at SS and -16.6 ps at FF | sign-off of runs 18 and 20, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 18 |
-| SLVT share | at most 28% of cells | 10.63% in the partition, 11.84% of the top's own cells, 10.71% over the design | runs 18 and 19, `make check-slvt` |
+| SLVT share | at most 28% of cells | 10.63% in the partition, 12.89% of the top's own cells, 10.78% over the design | runs 18 and 20, `make check-slvt` |
 | partition utilization | 53% | 51.10%, routed | run 18, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 19, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 667.5 ps and 86.0 ps at SS, 512.2 ps and 159.9 ps at FF | runs 18 and 19, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 2.351%, VSS 1.557% (run 17: VDD 3.554% at the spine's lowest row; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.367% (`u_port5`, VDD) | sign-off of runs 18 and 19, `make check-ir-maps` |
-| routing | clean | clean at both levels | runs 18 and 19 |
-| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 18 and 19 |
-| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 18 and 19 |
+| plain channels | at most 12 um | 8.016 um | run 20, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 657.9 ps and 92.2 ps at SS, 492.9 ps and 99.8 ps at FF | runs 18 and 20, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 2.351%, VSS 1.557% (run 17: VDD 3.554% at the spine's lowest row; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.367% (`u_port5`, VDD) | sign-off of runs 18 and 20, `make check-ir-maps` |
+| routing | clean | clean at both levels | runs 18 and 20 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 18 and 20 |
+| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 18 and 20 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 18 and 19, `make scan-sim-port`, `make scan-sim-top` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 18 and 20, `make scan-sim-port`, `make scan-sim-top` |
 
-<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 19, drawn by make check-ir-maps">
+<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 20, drawn by make check-ir-maps">
 
 Open items, at the commit of this table:
 
-- Top hold misses by 40.3 ps at FF on 12 flow-control inputs of the
-  partitions (p4_txo_ready into u_port4; 9.7 ps on 6 in run 17). The
-  top's tree was balanced on the routed partition's views, and the flow's
-  estimate of the trunk puts the partitions' clock pins earlier than the
-  extraction does: at FF sign-off reads u_port4's pin at 322.9 ps, where each
-  trunk stage after the first is 12 to 19 ps slower than the flow's estimate
-  of u_port2's branch (266.0 ps at its pin). The trunk's wire estimate is to
-  be set again from this run's extraction.
-- Over the hierarchy setup misses by 181.1 ps at SS: one INVx13 at
-  x = 82 um in the spine drives cfg_data[60] of all eight partitions, out to
-  u_port3's pin at x = 659 um, on one unbuffered net, and its wire with
-  u_port3's first buffer takes 961 ps. Neither the top's flow nor sign-off
-  holds a partition's input pin to a slew limit, so nothing repaired it, and
-  the top's own setup passes on the view's arc. A slew limit on the
-  partitions' inputs in the top's flow is the next step.
-- The insertion delay over the hierarchy is 667.5 ps at SS against 595, and
-  the skew 159.9 ps at FF against 100 (86.0 ps at SS passes). The top's
-  registers were balanced at SS with delay chains of LVT buffers; at FF they
-  come at 352 to 430 ps and the partitions' at 438 to 512 ps.
-- 33 pins over the slew limit at the top at SS (267 in run 17), worst
-  0.414 ns on about twenty inputs of the key derivation core, and 1 pin
-  over its capacitance limit (25.83 fF against 23.04 fF).
-- The top's VDD drops 2.351% at peak load against 2%, under u_port5, in
-  the top's M7 to M9 grid over the partitions; the spine's lowest row, where
-  run 17 read 3.554%, now reaches the straps. With the partitions' own drop,
-  seven partitions exceed 3% at 1.25 times peak load (worst 3.367%). The full
-  sign-off of run 19 ran its ir check before the partition's sign-off had
-  written its power, read the top's own cells alone (6.5 mW) and passed at
-  0.63%; the figures here come from `signoff run --only ir`, run again after
-  it (0.411 W).
-- The partition's hold margin is +0.37 ps at FF; flat timing reads hold
-  inside the partitions no worse than that (+2.3 ps over the hierarchy at
-  FF), but there is no margin for any later change.
+- Top hold misses by 31.5 ps at FF on 8 flow-control inputs of the
+  partitions (p4_txo_ready into u_port4; 40.3 ps on 12 in run 19), and over
+  the hierarchy by 16.6 ps at FF on the same inputs. Their input delay
+  counts from the register nearest the mean arrival of the top's clock
+  (363.9 ps at FF), u_port4's clock pin is at 303.6 ps, the view asks 99.6 ps
+  of hold there, and the path from the port holds one buffer. The flow's
+  repair after global routing did not see the miss (-1.9 ps against its
+  25 ps of uncertainty): its estimate from the global routes put the
+  partitions' clock pins at about 285 ps at SS, where sign-off reads 361 to
+  375 ps, so the pins' hold looked easier than it is. The trunk's estimate
+  is calibrated only for the placement stage.
+- The insertion delay over the hierarchy is 657.9 ps at SS against 595
+  (667.5 ps in run 19). The partitions' registers sit 205 to 273 ps behind
+  their clock pin, where the plan gave 220, and the trunk to the pins takes
+  361 to 375 ps at SS, where the plan gave 300; the top's registers, balanced
+  to the partitions' at SS, now come last (620.7 to 657.9 ps). Skew passes
+  at SS (92.2 ps) and just passes at FF (99.8 ps; 159.9 ps in run 19).
+- 11 pins over the slew limit at the top at SS (33 in run 19), worst
+  0.530 ns at the port scan_out[5] and 0.510 ns on a long net between two
+  repair buffers. Since run 20 the top's SDCs hold every pin to 320 ps, the
+  partitions' inputs and the block's ports too, which no Liberty limit
+  covered before: in run 20's first global route a partition input read
+  2.3 ns and 61 scan output ports up to 4.0 ns. The capacitance miss of run
+  19 is gone.
+- Run 20's global route was resumed twice, in sessions outside the make
+  targets, to apply the new slew limit and the port buffers; the routed
+  database's threshold-voltage ECO stage was not run on it, for time. A
+  build from a clean checkout runs both in the flow, and its figures will
+  differ from run 20's.
+- The top's VDD drops 2.351% at peak load against 2%, under the
+  partitions, in the top's M7 to M9 grid over them; the grid is the same as
+  in run 19, and so is the figure. With the partitions' own drop, seven
+  partitions exceed 3% at 1.25 times peak load (worst 3.367%, u_port5).
+- The key derivation core keeps constant logic across its SHA-256 core's
+  module boundary, which the hierarchical synthesis does not simplify: an
+  OR3 with two inputs tied high drove 18 loads at 0.414 ns of slew in run
+  19, since the design repair leaves constant nets alone; the flow now sizes
+  such drivers up after global routing.
+- The partition's hold margin is +0.37 ps at FF, with no margin for any
+  later change.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- `make scan-sim-top` failed once to link (Verilator's hierarchical build,
-  undefined `pae_port_protectlib` symbols) and passed when run again; the
-  cause was not found.
-- CI took 36 minutes on a clean clone of this table's sources with an
+- `make scan-sim-top` fails now and then to link (Verilator's hierarchical
+  build, undefined `pae_port` symbols: on run 19's netlist and again on run
+  20's first try) and passed each time it was run again; the cause was not
+  found.
+- CI took 38 minutes on a clean clone of this table's flow sources with an
   empty HOME, over the 20 minutes aimed at.
 
 ## RTL freeze
@@ -119,9 +130,9 @@ levels, synthesizes, floorplans and globally places `pae_port` with its scan
 chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. It took
-36 minutes on a clean clone of the sources of run 19's records with an
-empty HOME, while the top's sign-off ran on the machine, over the 20
-minutes aimed at.
+38 minutes on a clean clone of commit ba5b2b2 (run 20's flow) with an
+empty HOME, while run 20 routed on the machine, over the 20 minutes aimed
+at.
 
 | target | what it does |
 |---|---|
@@ -136,6 +147,8 @@ minutes aimed at.
 | `make -f flow/flow.mk port-final` | `pae_port` through routing and GDS |
 | `make -f flow/flow.mk port-views` | the routed partition's LEF and Liberty, one corner a session |
 | `make -f flow/flow.mk top-place` | `pae_top` through detailed placement |
+| `make -f flow/flow.mk top-final` | `pae_top` through routing, the threshold-voltage ECO on the routed database (`flow/tcl/drv_eco.tcl`) and GDS |
+| `make -f flow/flow.mk top-redo-drt` | `pae_top`'s detailed routing again from its saved global route |
 
 The own scripts that read sign-off's outputs (flat timing, IR maps) need a
 full `signoff run` of both levels first. `signoff` itself is the sign-off;
