@@ -669,6 +669,27 @@ budgeted. Over the hierarchy the registers' clock arrives at 565.7 to
 limit of 595 ps, and the skew (92.2 ps at SS, 99.8 ps at FF) keeps to
 100 ps.
 
+The trunk length of about 650 um given above does not hold in this
+floorplan. Run 20's trunk runs from the ``core_clk`` port at (2.16, 4.05) um
+north to the spine at (11.99, 191.43), east to the spine's middle at x =
+199.4 and its centre at x = 386.8, out to the quarter points at x = 203.4 and
+570.2, and on to the partition buffers at x = 111.7, 295.1, 478.5 and 661.9:
+197.2 + 187.4 + 187.4 + 183.4 + 91.7 um, about 847 um of wire to every
+partition clock pin. A balanced tree cannot give any pin less than the
+farthest pin's distance from the port, and the partition buffer at x = 661.9
+um in the spine lies about 847 um from the southwest corner along the
+shortest Manhattan path, so this trunk is already near the least length that
+the port's place allows. At the 13.3 to 14.9 ohm/um that sign-off's
+extraction reads on the trunk's wires, 300 ps from port to partition pin
+cannot be met with the port at the southwest corner, and with it the
+insertion delay limit of 595 ps over the hierarchy; the miss is listed in
+the README's open items. In that extraction the triple-width trunk wires read
+about the resistance per micron of single-width wires, so their width added
+capacitance without lowering resistance there; whether the extraction models
+width was not established. Meeting the budget needs the clock to enter nearer
+the spine's centre, which the plan's port placement fixes, or a trunk on
+lower-resistance layers, which the plan keeps for power.
+
 The partition's tree as built (run 12) uses SLVT buffers (``BUFx12f``,
 ``BUFx8``, ``BUFx4f``), with clock wires estimated on M5 while it is built.
 The SRAM clock pins are taken off the clock net before the tree is built.

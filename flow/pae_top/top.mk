@@ -50,9 +50,27 @@ top-grt: top-cts
 top-route: top-cts
 	$(TOP_ORFS) route
 
+# buffers for the slew limit and for hold on the routed top, from its own
+# extraction, with the touched nets routed again (see the script); it reads
+# the routed and filled database and writes 5_route.odb. It runs only with
+# TOP_ROUTE_ECO=1: on run 20's database its detailed route did not converge
+# (runs/pae_top_eco_1.rst).
+TOP_ROUTE_ECO ?= 0
+ifeq ($(TOP_ROUTE_ECO),1)
+TOP_DRV_INPUT := $(TOP_RESULTS)/5_eco.done
+else
+TOP_DRV_INPUT := $(TOP_RESULTS)/5_route.odb
+endif
+TOP_ECO := $(TOP_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SLEW_MARGIN=10 PAE_ECO_CAP_MARGIN=10 \
+  PAE_ECO_HOLD_MARGIN=5 RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/route_eco.tcl
+$(TOP_RESULTS)/5_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/pae_top/route_eco.tcl
+	$(TOP_ECO) PAE_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(TOP_ECO) PAE_ECO_STEP=apply RUN_LOG_NAME_STEM=5_4_eco_apply run
+	touch $@
+
 # slew, capacitance and hold repair on the routed top by threshold voltage,
 # from its own extraction (see the script)
-$(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_eco.tcl
+$(TOP_RESULTS)/5_drv.done: $(TOP_DRV_INPUT) $(PAE_ROOT)/flow/tcl/drv_eco.tcl
 	$(TOP_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=0 \
 	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco run
 	$(TOP_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
@@ -85,7 +103,7 @@ top-redo-drt:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-redo-eco:
-	rm -f $(TOP_RESULTS)/5_drv.done
+	rm -f $(TOP_RESULTS)/5_eco.done $(TOP_RESULTS)/5_drv.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
 
 top-redo-final:

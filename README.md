@@ -66,12 +66,23 @@ Open items, at the commit of this table:
   25 ps of uncertainty): its estimate from the global routes put the
   partitions' clock pins at about 285 ps at SS, where sign-off reads 361 to
   375 ps, so the pins' hold looked easier than it is. The trunk's estimate
-  is calibrated only for the placement stage.
+  is calibrated only for the placement stage. A flow-only minimum input
+  delay 55 ps lower on the stream inputs was tried and dropped: the repair
+  after the clock tree reached its limit on buffer count and left
+  `u_port4/txo_ready` at -75.7 ps. A buffer ECO on the routed top
+  (`flow/pae_top/route_eco.tcl`, `runs/pae_top_eco_1.rst`) took run 20's
+  hold to +5.09 ps and its slew pins to none in its own analysis, but its
+  detailed route stayed at 14 violations, so it is not in the default flow.
 - The insertion delay over the hierarchy is 657.9 ps at SS against 595
   (667.5 ps in run 19). The partitions' registers sit 205 to 273 ps behind
   their clock pin, where the plan gave 220, and the trunk to the pins takes
   361 to 375 ps at SS, where the plan gave 300; the top's registers, balanced
-  to the partitions' at SS, now come last (620.7 to 657.9 ps). Skew passes
+  to the partitions' at SS, now come last (620.7 to 657.9 ps). The trunk
+  is about 847 um to every partition pin, not the plan's 650 um, and no
+  balanced tree from the southwest corner can be much shorter, since the
+  farthest partition pin lies about 847 um from the port
+  (specification, Clock plan): the budget needs the clock to enter nearer
+  the spine's centre. Skew passes
   at SS (92.2 ps) and just passes at FF (99.8 ps; 159.9 ps in run 19).
 - 11 pins over the slew limit at the top at SS (33 in run 19), worst
   0.530 ns at the port scan_out[5] and 0.510 ns on a long net between two
