@@ -219,8 +219,12 @@ report_worst_slack -min
 # The platform bars the HB delay cells with the other *xp* cells, and hold
 # repair of the scan paths then strings plain buffers until it stops at its
 # buffer limit (RSZ-0060). The delay cells are freed for this repair.
+# The repair buffers some 2,500 stream inputs of the partitions, and a clean
+# build of the run 20 flow reached the default limit of 20% of the top's
+# instances at 7,925 hold buffers with 321 ps of hold TNS left (RSZ-0060,
+# which stops the flow), so the limit is 40% here.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 
 # A tap's branch buffers and delay chain stood side by side in one row of
 # the spine in run 14, and the supply rail under them read the top's worst
