@@ -77,9 +77,19 @@ $(PORT_RESULTS)/5_hold.done: $(PORT_RESULTS)/5_eco.done $(PAE_ROOT)/flow/tcl/hol
 	$(PORT_ORFS) PAE_HOLD_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco_apply run
 	touch $@
 
+# slew repair on the routed database by threshold voltage, held to 300 ps
+# where the Liberty allows 320 (see the script): a clean build of run 18's
+# flow had 11 pins up to 330.3 ps at sign-off
+$(PORT_RESULTS)/5_drv.done: $(PORT_RESULTS)/5_hold.done $(PAE_ROOT)/flow/tcl/drv_eco.tcl
+	$(PORT_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_port/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=0 PAE_ECO_SLEW_LIMIT=300 \
+	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco run
+	$(PORT_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
+	touch $@
+
 port-eco: port-route
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_eco.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_hold.done
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_drv.done
 
 port-final: port-eco
 	$(PORT_ORFS) finish

@@ -34,6 +34,9 @@
 # PAE_ECO_SETUP         worst setup slack to keep, ps
 # PAE_ECO_HOLD_MARGIN   hold slack to reach, ps
 # PAE_ECO_REPORT        only report what is over the limits
+# PAE_ECO_SLEW_LIMIT    if set, a slew limit for the whole design in ps,
+#                       tighter than the Liberty's, as a margin for
+#                       sign-off's own extraction
 source $::env(SCRIPTS_DIR)/load.tcl
 set none $::env(RESULTS_DIR)/5_drv_eco_none.sdc
 close [open $none w]
@@ -44,7 +47,10 @@ if {[info exists ::env(PAE_ECO_APPLY)] && $::env(PAE_ECO_APPLY) ne ""} {
   set block [ord::get_db_block]
   set applied 0
   foreach {name master} [read [open $swaps_file]] {
-    set inst [$block findInst $name]
+    # names as the timer gives them; the database escapes brackets in
+    # hierarchical names, so findInst would not find g_core[1].u_core/...
+    set cell [get_cells -quiet $name]
+    set inst [expr {[llength $cell] == 1 ? [sta::sta_to_db_inst $cell] : "NULL"}]
     set new [[ord::get_db] findMaster $master]
     if {$inst eq "NULL" || $new eq "NULL" || ![$inst swapMaster $new]} {
       error "ECO: cannot give $name the master $master"
@@ -86,6 +92,9 @@ foreach name {PAE_FLOW_SDC PAE_SCAN_FREE} {
 set ::clock_tree_built 1
 read_sdc $::env(PAE_ECO_SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(PAE_ECO_SLEW_LIMIT)] && $::env(PAE_ECO_SLEW_LIMIT) ne ""} {
+  set_max_transition $::env(PAE_ECO_SLEW_LIMIT) [current_design]
+}
 
 proc pae_electrical {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
