@@ -595,7 +595,10 @@ ring 173.232 x 174.960 um. The block is then 4 x 173.232 + 3 x 8.016 + 24 =
 step (2.160 um) higher than that, and with its partitions the top's die is
 750.708 x 382.860 um (run 17). The signed-off partition of run 18 is run
 16 with one clock buffer's threshold voltage changed, so these figures stand
-for it, and the top of run 19 has the same die.
+for it, and the top of run 19 has the same die. Run 21, the partition
+rebuilt by the make targets from a clean checkout and signed off, has the
+same cells and taps (51.10%), with three cells' threshold voltage changed by
+its routed-database stages.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads).
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine.
 The picture is drawn from the placed database by
 ``make -f flow/flow.mk port-picture``.
 
@@ -222,18 +222,38 @@ The picture is drawn from the placed database by
      - 0
      - 5,599
      - pae_top, with the trunk's runs held on M6 and M7, every pin held to the slew limit, and SLVT delay chains
+   * - 21
+     - ``pae_port``
+     - detailed route, sign-off
+     - 0 (+57.7 sign-off)
+     - 0
+     - +0.50 (sign-off, FF)
+     - none
+     - 0
+     - 10,165
+     - pae_port, rebuilt from a clean checkout and signed off
+   * - 22
+     - ``pae_top``
+     - detailed route, sign-off
+     - 0 (+51.9 sign-off)
+     - 0
+     - -35.4 (sign-off, FF, 10 endpoints)
+     - none
+     - 0
+     - 5,561
+     - pae_top, rebuilt from a clean checkout on the partition of run 21
 
 .. image:: pae_top_route.png
    :width: 400
-   :alt: pae_top after the twentieth run's routing, with fill, drawn by flow/pae_top/picture.py
+   :alt: pae_top after the twenty-second run's routing, with fill, drawn by flow/pae_top/picture.py
 
 .. image:: ir_block_vdd.png
    :width: 400
-   :alt: VDD drop over both levels in runs 18 and 20, drawn by make check-ir-maps
+   :alt: VDD drop over both levels in runs 21 and 22, drawn by make check-ir-maps
 
 .. image:: pae_port_route.png
    :width: 400
-   :alt: pae_port after the sixteenth run's routing, drawn by make -f flow/flow.mk port-picture-routed
+   :alt: pae_port after the twenty-first run's routing, drawn by make -f flow/flow.mk port-picture-routed
 
 .. image:: pae_port_place.png
    :width: 400

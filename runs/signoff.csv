@@ -10,29 +10,29 @@ pae_port,core_area_um2,30308.7
 pae_port,die_area_um2,31065.4
 pae_port,excepted_endpoints,0
 pae_port,exceptions,4
-pae_port,hold_slack_ns,0.000366
+pae_port,hold_slack_ns,0.000498
 pae_port,period_ns,1.176
-pae_port,power_mw,50.5469
-pae_port,setup_slack_ns,0.048886
+pae_port,power_mw,50.5448
+pae_port,setup_slack_ns,0.057652
 pae_port,synth_cells,70140
 pae_port,timed_endpoints,45202
-pae_port,wire_length_um,481210
+pae_port,wire_length_um,481227
 pae_top,bench_key_switch_cycles,4
 pae_top,bench_message_interval_cycles,95.41
 pae_top,bench_peak_end_ns,5873.53
 pae_top,bench_peak_start_ns,1394.15
 pae_top,bench_tag_latency_3block_cycles,288
 pae_top,bench_tag_latency_cycles,225
-pae_top,cell_area_um2,5599.2
+pae_top,cell_area_um2,5561.35
 pae_top,core_area_um2,284972
 pae_top,die_area_um2,287416
 pae_top,excepted_endpoints,5114
 pae_top,exceptions,22
-pae_top,hold_slack_ns,-0.031546
+pae_top,hold_slack_ns,-0.035381
 pae_top,max_delays_ns,1.176
 pae_top,period_ns,1.176
-pae_top,power_mw,411.023
-pae_top,setup_slack_ns,0.038413
+pae_top,power_mw,410.993
+pae_top,setup_slack_ns,0.051934
 pae_top,synth_cells,26867
 pae_top,timed_endpoints,26640
-pae_top,wire_length_um,500884
+pae_top,wire_length_um,497569
