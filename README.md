@@ -17,85 +17,82 @@ table.
 ## Targets and results
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
-testbench run that printed them. The partition of run 18
-(`runs/pae_port_signoff_4.rst`) is signed off: `signoff run` ended in
-`SIGNOFF PASS pae_port`, with every check passed. It is run 16's routed
-database with one clock buffer swapped from SLVT to LVT by the flow's hold
-repair stage. The top of run 20 (`runs/pae_top_route_5.rst`) is not signed
-off: its sign-off ends in `SIGNOFF FAIL pae_top` (26 passed; failed:
-electrical; open: ir, slack), on hold at FF (-31.5 ps on 8 flow-control
-inputs of the partitions), slew (11 pins at SS) and VDD drop (2.351%), with
-setup passing (+38.4 ps at SS) and DRC, LVS and the rest passing. The
-electrical check failed rather than stood open because its pending row for
-run 19's capacitance miss found nothing to hold; that row is removed. Over
-the hierarchy setup, hold at SS and skew now pass; the insertion delay and
-hold at FF do not.
+testbench run that printed them. Runs 21 and 22 are both levels built by
+the make targets from a clean checkout on an empty build folder. The
+partition of run 21 (`runs/pae_port_signoff_5.rst`) is signed off:
+`signoff run` ended in `SIGNOFF PASS pae_port`, with every check passed,
+after the flow's new slew stage on the routed database. The top of run 22
+(`runs/pae_top_route_6.rst`) is not signed off: its sign-off ends in
+`SIGNOFF OPEN pae_top` (26 passed; open: ir, slack, electrical), on hold at
+FF (-35.4 ps on 10 flow-control inputs of the partitions), slew (13 pins at
+SS) and VDD drop (2.351%), each under its pending row, with setup passing
+(+51.9 ps at SS) and DRC, LVS and the rest passing. Over the hierarchy
+setup, hold at SS and skew at SS pass; the insertion delay, hold at FF and
+now skew at FF do not.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +48.9 ps at SS; `pae_top` +38.4 ps at SS; over the hierarchy +38.4 ps at SS | sign-off of runs 18 and 20, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +0.37 ps at FF; `pae_top` -31.5 ps at FF (8 endpoints), +32.4 ps at SS; over the hierarchy +13.8 ps at SS and -16.6 ps at FF | sign-off of runs 18 and 20, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +57.7 ps at SS; `pae_top` +51.9 ps at SS; over the hierarchy +49.5 ps at SS | sign-off of runs 21 and 22, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +0.50 ps at FF; `pae_top` -35.4 ps at FF (10 endpoints), +35.5 ps at SS; over the hierarchy +16.3 ps at SS and -15.1 ps at FF | sign-off of runs 21 and 22, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 18 |
-| SLVT share | at most 28% of cells | 10.63% in the partition, 12.89% of the top's own cells, 10.78% over the design | runs 18 and 20, `make check-slvt` |
-| partition utilization | 53% | 51.10%, routed | run 18, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 20, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 657.9 ps and 92.2 ps at SS, 492.9 ps and 99.8 ps at FF | runs 18 and 20, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 2.351%, VSS 1.557% (run 17: VDD 3.554% at the spine's lowest row; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.367% (`u_port5`, VDD) | sign-off of runs 18 and 20, `make check-ir-maps` |
-| routing | clean | clean at both levels | runs 18 and 20 |
-| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 18 and 20 |
-| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 18 and 20 |
+| partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 21 |
+| SLVT share | at most 28% of cells | 10.63% in the partition, 12.76% of the top's own cells, 10.77% over the design | runs 21 and 22, `make check-slvt` |
+| partition utilization | 53% | 51.10%, routed | run 21, `make check-utilization` |
+| plain channels | at most 12 um | 8.016 um | run 22, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 659.4 ps and 86.0 ps at SS, 501.9 ps and 111.3 ps at FF | runs 21 and 22, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 2.351%, VSS 1.557% (run 17: VDD 3.554% at the spine's lowest row; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.367% (`u_port5`, VDD) | sign-off of runs 21 and 22, `make check-ir-maps` |
+| routing | clean | clean at both levels | runs 21 and 22 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 21 and 22 |
+| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 22 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 18 and 20, `make scan-sim-port`, `make scan-sim-top` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 22, `make scan-sim-port`, `make scan-sim-top` |
 
-<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 20, drawn by make check-ir-maps">
+<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 22, drawn by make check-ir-maps">
 
 Open items, at the commit of this table:
 
-- Top hold misses by 31.5 ps at FF on 8 flow-control inputs of the
-  partitions (p4_txo_ready into u_port4; 40.3 ps on 12 in run 19), and over
-  the hierarchy by 16.6 ps at FF on the same inputs. Their input delay
-  counts from the register nearest the mean arrival of the top's clock
-  (363.9 ps at FF), u_port4's clock pin is at 303.6 ps, the view asks 99.6 ps
-  of hold there, and the path from the port holds one buffer. The flow's
-  repair after global routing did not see the miss (-1.9 ps against its
-  25 ps of uncertainty): its estimate from the global routes put the
-  partitions' clock pins at about 285 ps at SS, where sign-off reads 361 to
-  375 ps, so the pins' hold looked easier than it is. The trunk's estimate
-  is calibrated only for the placement stage. A flow-only minimum input
-  delay 55 ps lower on the stream inputs was tried and dropped: the repair
-  after the clock tree reached its limit on buffer count and left
-  `u_port4/txo_ready` at -75.7 ps. A buffer ECO on the routed top
-  (`flow/pae_top/route_eco.tcl`, `runs/pae_top_eco_1.rst`) took run 20's
-  hold to +5.09 ps and its slew pins to none in its own analysis, but its
-  detailed route stayed at 14 violations, so it is not in the default flow.
-- The insertion delay over the hierarchy is 657.9 ps at SS against 595
-  (667.5 ps in run 19). The partitions' registers sit 205 to 273 ps behind
+- Top hold misses by 35.4 ps at FF on 10 flow-control inputs of the
+  partitions (p5_txo_ready into u_port5; 31.5 ps on 8 in run 20), and over
+  the hierarchy by 15.1 ps at FF on the same inputs. Their input delay
+  counts from the register nearest the mean arrival of the top's clock, the
+  partitions' clock pins are earlier at FF, their views ask about 100 ps of
+  hold at these pins, and the paths are held by setup as well: the repair
+  after the clock tree left u_port4/txo_ready at -20.8 ps in its own
+  estimate. A flow-only minimum input delay 55 ps lower on the stream
+  inputs was tried and dropped (the repair then left -75.7 ps). A buffer
+  ECO on the routed top (`flow/pae_top/route_eco.tcl`, outside the default
+  flow, `runs/pae_top_eco_1.rst`) read no miss in its own analysis, but on
+  run 22 sign-off read hold at -9.5 ps and slew worse (1.05 ns), and its
+  detailed route kept one violation at the trunk's root.
+- The insertion delay over the hierarchy is 659.4 ps at SS against 595
+  (657.9 ps in run 20). The partitions' registers sit 205 to 273 ps behind
   their clock pin, where the plan gave 220, and the trunk to the pins takes
   361 to 375 ps at SS, where the plan gave 300; the top's registers, balanced
-  to the partitions' at SS, now come last (620.7 to 657.9 ps). The trunk
-  is about 847 um to every partition pin, not the plan's 650 um, and no
+  to the partitions' at SS, come last (616.6 to 659.4 ps). The trunk is
+  about 847 um to every partition pin, not the plan's 650 um, and no
   balanced tree from the southwest corner can be much shorter, since the
-  farthest partition pin lies about 847 um from the port
-  (specification, Clock plan): the budget needs the clock to enter nearer
-  the spine's centre. Skew passes
-  at SS (92.2 ps) and just passes at FF (99.8 ps; 159.9 ps in run 19).
-- 11 pins over the slew limit at the top at SS (33 in run 19), worst
-  0.530 ns at the port scan_out[5] and 0.510 ns on a long net between two
-  repair buffers. Since run 20 the top's SDCs hold every pin to 320 ps, the
-  partitions' inputs and the block's ports too, which no Liberty limit
-  covered before: in run 20's first global route a partition input read
-  2.3 ns and 61 scan output ports up to 4.0 ns. The capacitance miss of run
-  19 is gone.
-- Run 20's global route was resumed twice, in sessions outside the make
-  targets, to apply the new slew limit and the port buffers; the routed
-  database's threshold-voltage ECO stage was not run on it, for time. A
-  build from a clean checkout runs both in the flow, and its figures will
-  differ from run 20's.
+  farthest partition pin lies about 847 um from the port (specification,
+  Clock plan): the budget needs the clock to enter nearer the spine's
+  centre. Skew passes at SS (86.0 ps) and now misses at FF (111.3 ps; 99.8
+  ps in run 20), since the top's registers, balanced at SS, are early at FF.
+- 13 pins over the slew limit at the top at SS (11 in run 20), worst
+  0.646 ns. Eleven are repeater inputs on the scan inputs of u_port6 and
+  u_port7, whose nets cross u_port1 or u_port2 on M7 between the north port
+  band and the spine, 179 um down with no row for a repeater on the way;
+  two are the ports scan_out[4] and scan_out[5]. The top's SDCs hold every
+  pin to 320 ps, the partitions' inputs and the block's ports too.
+- Both levels are now built by the make targets from a clean checkout
+  (runs 21 and 22). That build showed two faults that the runs before had
+  hidden, both fixed: the top's hold repair after the clock tree stopped the
+  flow at the resizer's buffer limit, and the partition missed slew on 11
+  pins by up to 3%, which the routed database's threshold-voltage stage now
+  mends. Run 22's final stage and sign-off were run on their own, since a
+  copy of the partition's new views made the flow's make synthesize and
+  place the top again; the databases were put back (`runs/pae_top_route_6.rst`).
 - The top's VDD drops 2.351% at peak load against 2%, under the
   partitions, in the top's M7 to M9 grid over them; the grid is the same as
   in run 19, and so is the figure. With the partitions' own drop, seven
@@ -103,18 +100,22 @@ Open items, at the commit of this table:
 - The key derivation core keeps constant logic across its SHA-256 core's
   module boundary, which the hierarchical synthesis does not simplify: an
   OR3 with two inputs tied high drove 18 loads at 0.414 ns of slew in run
-  19, since the design repair leaves constant nets alone; the flow now sizes
+  19, since the design repair leaves constant nets alone; the flow sizes
   such drivers up after global routing.
-- The partition's hold margin is +0.37 ps at FF, with no margin for any
+- The partition's hold margin is +0.50 ps at FF, with no margin for any
   later change.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- `make scan-sim-top` fails now and then to link (Verilator's hierarchical
-  build, undefined `pae_port` symbols: on run 19's netlist and again on run
-  20's first try) and passed each time it was run again; the cause was not
-  found.
-- CI took 38 minutes on a clean clone of this table's flow sources with an
-  empty HOME, over the 20 minutes aimed at.
+- `make scan-sim-top` fails now and then to build (Verilator's hierarchical
+  build: undefined `pae_port` symbols on run 19's netlist and run 20's first
+  try, a generated header cut short on run 22's first try, beside another
+  simulation's build) and passed when run again; the cause was not found.
+- The top's sign-off counts the partitions' power only when the
+  partition's sign-off has ended before it starts; started earlier, its IR
+  and power checks read the top's own cells alone (6.64 mW, run 22's first
+  try). `make signoff` runs them in that order.
+- CI took 25 minutes on a clean clone of commit 125dcc8 with an empty HOME,
+  over the 20 minutes aimed at.
 
 ## RTL freeze
 
@@ -141,8 +142,8 @@ levels, synthesizes, floorplans and globally places `pae_port` with its scan
 chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. It took
-38 minutes on a clean clone of commit ba5b2b2 (run 20's flow) with an
-empty HOME, while run 20 routed on the machine, over the 20 minutes aimed
+25 minutes on a clean clone of commit 125dcc8 with an empty HOME, while
+the partition of run 21 was built on the machine, over the 20 minutes aimed
 at.
 
 | target | what it does |
