@@ -134,3 +134,9 @@ the flip-flops' states, with every scan output right: the chain report had
 been written again by the placement of the stopped rebuild above, in another
 order. With the report of this run's own placement put back it passed: 67
 chains, 89,748 flip-flops, 1,753 cycles.
+
+``make -k metrics-fails reset-sim-fails scan-sim-port-fails`` then saw each
+of the project's own checks fail on its bad input, on the databases and
+sign-off outputs of runs 21 and 22, and the target ended without error.
+``make handoff`` then gathered the GDS, LEF, Liberty, netlists, SPEF and
+SDC of both levels into ``build/handoff``.
