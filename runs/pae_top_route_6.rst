@@ -94,11 +94,14 @@ result is open, not failed. Setup passes at +51.9 ps at SS (+38.4 ps in run
 The slew misses differ from run
 20's. Eleven of the 13 pins are inputs of repeaters on the scan inputs of
 ``u_port6`` and ``u_port7`` (``scan_in[52]`` to ``scan_in[62]``), which run
-from the west edge through the north port band and then cross ``u_port1``
-or ``u_port2`` on M7 to the spine: each crossing net runs from a
-``BUFx16f`` or ``BUFx24`` in the band at y = 377 um to a ``BUFx10`` in the
-spine at y = 198 um, 179 um down and up to 92 um along, with no row for a
-repeater on the way. The other two are the ports ``scan_out[4]`` and
+from the west edge through the north port band and then down to the spine:
+each such net runs from a ``BUFx16f`` or ``BUFx24`` in the band at x = 199
+to 209 um, y = 377 um, down the plain channel between the first two
+partition columns to a ``BUFx10`` in the spine at y = 198 um, up to 92 um
+further east. The routed wires (read from the final DEF) hold about 179 um
+of M3 each, the channel's whole height, with M2, M4 and M6 in the spine
+(``net26565``: 178.3 um of M3, 46.8 um of M4, 30.1 um of M6), and the
+plain channel holds no cell to repeat them. The other two are the ports ``scan_out[4]`` and
 ``scan_out[5]``. The threshold-voltage stage could not mend them: the drivers
 are already the strongest of their family. The hold misses are the
 flow-control inputs of the partitions, as in run 20.

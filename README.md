@@ -81,9 +81,10 @@ Open items, at the commit of this table:
   ps in run 20), since the top's registers, balanced at SS, are early at FF.
 - 13 pins over the slew limit at the top at SS (11 in run 20), worst
   0.646 ns. Eleven are repeater inputs on the scan inputs of u_port6 and
-  u_port7, whose nets cross u_port1 or u_port2 on M7 between the north port
-  band and the spine, 179 um down with no row for a repeater on the way;
-  two are the ports scan_out[4] and scan_out[5]. The top's SDCs hold every
+  u_port7, whose nets run from the north port band down the plain channel
+  between the first two partition columns on M3, about 179 um of M3 with
+  no cell in the channel to repeat them, and on along the spine; two are
+  the ports scan_out[4] and scan_out[5]. The top's SDCs hold every
   pin to 320 ps, the partitions' inputs and the block's ports too.
 - Both levels are now built by the make targets from a clean checkout
   (runs 21 and 22). That build showed two faults that the runs before had
