@@ -93,6 +93,10 @@ export PAE_SCAN_REPORT = $(TOP_BUILD)/scan_chains.txt
 # branches of the top's register groups and fabric_clk, and repair follows
 # the SDC read again
 export PRE_CTS_TCL = $(FLOW_ROOT)/pae_top/pre_cts.tcl
+# taps of the top's registers on the latest trunk net that every partition's
+# clock passes, for a path that scales from SS to FF as the partitions' does
+# (see pre_cts.tcl)
+export PAE_TAP_TRUNK = latest
 export POST_CTS_TCL = $(FLOW_ROOT)/pae_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
@@ -124,6 +128,17 @@ export SKIP_REPORT_METRICS = 1
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/post_global_route.tcl
+
+# output ports more than this far from their driver get a buffer at the port
+# at global routing (post_global_route.tcl)
+export PAE_PORT_END_DISTANCE = 100
+
+# The repair at global routing removed the hold buffers that the repair after
+# the clock tree had put on the partitions' flow-control inputs (RSZ-0059,
+# 10 buffers in run 22), for setup misses of its own estimate (-22.1 ps;
+# sign-off read +51.9 ps at worst), and sign-off then read -35.4 ps of hold
+# at FF on those inputs, with one buffer each. Buffers stay.
+export SKIP_BUFFER_REMOVAL = 1
 
 # final report: M8 and M9 carry the grid and have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/pae_top/pre_final_report.tcl

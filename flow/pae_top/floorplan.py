@@ -260,15 +260,20 @@ class Floorplan:
         return "\n".join(lines) + "\n"
 
     def sources(self, straps):
-        # points on each rail's M9 straps (centres as built) under that rail's pads
+        # points on each rail's M9 straps (centres as built) under that rail's
+        # pads, a strap's width apart along the strap, so that they cover the
+        # pad's whole height: a pad meets each strap under it along all of
+        # its 16 um, not at a few spots (three points a strap until run 22)
         points = {"VDD": [], "VSS": []}
         half = PAD_SIZE / 2
+        steps = int(round(PAD_SIZE / SUPPLY_WIDTH))
+        offsets = [-half + SUPPLY_WIDTH / 2 + k * SUPPLY_WIDTH for k in range(steps)]
         for i, bx in enumerate(self.bump_x):
             for j, by in enumerate(self.bump_y):
                 net = "VDD" if (i + j) % 2 == 0 else "VSS"
                 for sx in straps[net]:
                     if abs(sx - bx) <= half - SUPPLY_WIDTH / 2:
-                        for dy in (-half / 2, 0.0, half / 2):
+                        for dy in offsets:
                             points[net].append(["M9", sx, round(by + dy, 4)])
         return points
 

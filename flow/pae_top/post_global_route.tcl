@@ -46,11 +46,51 @@ proc pae_violators {} {
 # repair leaves a net that ends on a port alone: in run 20 the scan outputs
 # ran up to 700 um from the partitions to the west edge and read up to 4.0 ns
 # of slew at their ports against the design's limit of 320 ps.
+#
+# A port that the estimate reads within its limit can still be over it in
+# sign-off: in run 22 the scan outputs scan_out[4] and scan_out[5] were driven
+# by BUFx3 port buffers on the spine, about 200 um from their ports, and read
+# 0.356 and 0.332 ns. So every output port whose driver stands more than
+# PAE_PORT_END_DISTANCE um (Manhattan) away gets the buffer too.
+proc pae_far_outputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set at [$iterm getBBox]
+      set distance [expr {(abs(([$at xMin] + [$at xMax]) / 2 - $px) + abs(([$at yMin] + [$at yMax]) / 2 - $py)) / double($dbu)}]
+      if {$distance > $::env(PAE_PORT_END_DISTANCE)} {
+        lappend far [$bterm getName]
+      }
+    }
+  }
+  return $far
+}
+
 proc pae_port_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
-  foreach name [pae_violators] {
+  set names [pae_violators]
+  set far 0
+  foreach name [pae_far_outputs] {
+    if {$name ni $names} {
+      lappend names $name
+      incr far
+    }
+  }
+  utl::info FLW 949 "port ends: $far output ports within their limit but more than $::env(PAE_PORT_END_DISTANCE) um from their driver"
+  foreach name $names {
     set port [get_ports -quiet $name]
     if {$port eq "" || [get_property $port direction] ne "output"} {
       continue

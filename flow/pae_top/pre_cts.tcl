@@ -76,10 +76,33 @@ set trunk_nets [lsort -integer -index 0 $trunk_nets]
 set ::pae_trunk_nets $trunk_nets
 set ::pae_dbu $dbu
 
+# PAE_TAP_TRUNK = latest hangs every tap, the clock gates' too, on the
+# latest trunk net that all partitions' clocks pass (the output of
+# clock_trunk_middle), not on the earliest near them. The partitions' clock
+# comes down about 330 ps of trunk at SS, mostly wire, which is hardly faster
+# at FF (313 ps in run 22's sign-off), while the top's registers were reached
+# from the trunk's root through chains of 20 to 30 delay buffers, which are
+# about 1.6 times faster at FF. Balanced at SS, the top's registers were then
+# about 95 ps ahead of the partitions' at FF: 111.3 ps of skew over the
+# hierarchy, hold at -15.1 ps there, and -35.4 ps at the partitions'
+# flow-control inputs in sign-off, whose setup at SS left too little room
+# for the delay that hold wanted. From the later net, some 145 ps of the
+# top's path at SS is trunk wire in place of delay buffers.
+set ::pae_tap_trunk [expr {[info exists ::env(PAE_TAP_TRUNK)] ? $::env(PAE_TAP_TRUNK) : "earliest"}]
+if {$::pae_tap_trunk ni {earliest latest}} {
+  error "pre-CTS: PAE_TAP_TRUNK is '$::pae_tap_trunk', neither earliest nor latest"
+}
+utl::info FLW 935 "taps on the [expr {$::pae_tap_trunk eq "latest" ? "latest" : "earliest"}] trunk net that all partitions' clocks pass: [[lindex [lindex $trunk_nets [expr {$::pae_tap_trunk eq "latest" ? "end" : 0}]] 1] getName]"
+
 # The earliest trunk net within 30 um of a point, else the nearest one, with
 # the point on it nearest to the given one. A tap stands there, so that the
 # trunk carries only its input and the tap drives the wire to its registers.
 proc pae_trunk_net {x y} {
+  if {$::pae_tap_trunk eq "latest"} {
+    lassign [lindex $::pae_trunk_nets end] depth net extent
+    lassign $extent x0 y0 x1 y1
+    return [list $net [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+  }
   set best ""
   set best_distance 0
   foreach entry $::pae_trunk_nets {
@@ -176,10 +199,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each clock gate gets a tap of its own on the trunk's first net, so that its
-# deeper gated branch starts early and is balanced on its own.
+# Each clock gate gets a tap of its own on the trunk's first net (the latest
+# with PAE_TAP_TRUNK = latest), so that its deeper gated branch is balanced
+# on its own.
 set gates 0
-lassign [lindex $trunk_nets 0] depth trunk extent
+lassign [lindex $trunk_nets [expr {$::pae_tap_trunk eq "latest" ? "end" : 0}]] depth trunk extent
 lassign $extent x0 y0 x1 y1
 foreach tap $taps {
   foreach pin [[[$tap findITerm Y] getNet] getITerms] {

@@ -5,3 +5,49 @@
 # they are derated less.
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# The plain channels between partition columns carry only the nets between
+# the edge bands and the spine, and no cell can stand in them to repeat a
+# net. In run 22 the scan inputs of u_port6 and u_port7 ran about 179 um down
+# the channel between the first two columns on M3 (36 ohm/um in the
+# platform's figures, against 19 on M5 and 12.5 on M7), and sign-off read up
+# to 0.646 ns of slew against 0.32. The partitions' pins lie on their north
+# and south edges only, so no net needs M3 in a channel: its capacity there
+# is taken away, and the channels' runs go up to M5 and M7. The partitions'
+# obstructions stop 1.08 um inside their west and east edges, and run 23,
+# with the channels alone taken, routed the same nets down those strips at
+# the partitions' edges (x = 198.7 and 207.8 um), so each region reaches
+# 2.16 um into the partitions on both sides. There, run 24 put the nets on
+# M5, about 181 um of it (25.6 ohm/um in sign-off's extraction of run 19's
+# trunk), and its estimate still read three of them over the slew limit from
+# a BUFx24, so M5 is taken out of the channels too, and the runs go up to M7.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "pae_port"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set channels 0
+dict for {y0 boxes} $rows {
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes [expr {$i - 1}]] - west_end y1
+    lassign [lindex $boxes $i] east_start
+    if {$east_start <= $west_end} {
+      continue
+    }
+    set region [list [expr {double($west_end) / $dbu - 2.16}] [expr {double($y0) / $dbu}] \
+      [expr {double($east_start) / $dbu + 2.16}] [expr {double($y1) / $dbu}]]
+    foreach layer {M3 M5} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    incr channels
+  }
+}
+if {$channels != 6} {
+  error "pre-global-route: $channels channels between partitions found, 6 expected"
+}
+utl::info FLW 948 "pre-global-route: M3 and M5 taken out of $channels channels between partitions"

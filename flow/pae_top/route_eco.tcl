@@ -40,7 +40,37 @@ foreach net [$block getNets] {
 }
 
 if {$::env(PAE_ECO_STEP) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The technology LEF gives the cut layers no resistance, and the extraction
+# then counts none for a via. The platform's figures for the estimate
+# (set_layer_rc -via in its SET_RC_TCL) are the kit's, and sign-off's
+# extraction counts them too: in run 22 the trunk, which steps between
+# tracks through many vias, reached the partitions' clock pins about 40 ps
+# later in sign-off than in the flow's estimate.
+# The top sets PAE_ECO_VIA_RESISTANCE; the partition's run 21 was made
+# without it.
+set vias 0
+set via_lines {}
+if {[info exists ::env(PAE_ECO_VIA_RESISTANCE)] && $::env(PAE_ECO_VIA_RESISTANCE) eq "1"} {
+  set via_lines [split [read [open $::env(SET_RC_TCL)]] "\n"]
+  if {[llength $via_lines] == 0} {
+    error "ECO: $::env(SET_RC_TCL) is empty"
+  }
+}
+foreach line $via_lines {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
+    set layer [[ord::get_db_tech] findLayer $cut]
+    if {$layer eq "NULL"} {
+      error "ECO: no cut layer $cut in the technology"
+    }
+    $layer setResistance [expr {$kohms * 1000.0}]
+    incr vias
+  }
+}
+if {[llength $via_lines] > 0 && $vias == 0} {
+  error "ECO: no via resistance in $::env(SET_RC_TCL)"
+}
+utl::info FLW 966 "ECO: $vias cut layers given the platform's via resistance"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   exit
 }
@@ -103,11 +133,15 @@ remove_fillers
 global_route -start_incremental
 detailed_placement
 
+# PAE_ECO_DESIGN = 0 leaves the slew and capacitance repair out, for a top
+# whose only misses are hold
+set design_repair [expr {![info exists ::env(PAE_ECO_DESIGN)] || $::env(PAE_ECO_DESIGN) ne "0"}]
+
 # output ports over their limit get a buffer at the port, inside the core
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set ports 0
-foreach name [pae_eco_violators] {
+foreach name [expr {$design_repair ? [pae_eco_violators] : {}}] {
   set port [get_ports -quiet $name]
   if {$port eq "" || [get_property $port direction] ne "output"} {
     continue
@@ -121,9 +155,13 @@ foreach name [pae_eco_violators] {
 }
 utl::info FLW 972 "route ECO: $ports output ports got a buffer at the port"
 
-repair_design -slew_margin $::env(PAE_ECO_SLEW_MARGIN) -cap_margin $::env(PAE_ECO_CAP_MARGIN)
-pae_eco_state "after the design repair"
-repair_timing -hold -hold_margin $::env(PAE_ECO_HOLD_MARGIN) -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+if {$design_repair} {
+  repair_design -slew_margin $::env(PAE_ECO_SLEW_MARGIN) -cap_margin $::env(PAE_ECO_CAP_MARGIN)
+  pae_eco_state "after the design repair"
+}
+# the hold repair keeps PAE_ECO_SETUP_MARGIN ps of setup slack (0 if unset)
+set setup_margin [expr {[info exists ::env(PAE_ECO_SETUP_MARGIN)] ? $::env(PAE_ECO_SETUP_MARGIN) : 0}]
+repair_timing -hold -hold_margin $::env(PAE_ECO_HOLD_MARGIN) -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 pae_eco_state "after the hold repair"
 
 # Only new and resized cells move: the others are locked while the new ones
