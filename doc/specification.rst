@@ -672,6 +672,22 @@ budgeted. Over the hierarchy the registers' clock arrives at 565.7 to
 limit of 595 ps, and the skew (92.2 ps at SS, 99.8 ps at FF) keeps to
 100 ps.
 
+Since run 25 the top's taps hang on the latest trunk net that every
+partition's clock passes, the output of ``clock_trunk_middle``, and no longer
+on the trunk's root and its first stage. The partitions' clock comes down
+about 330 ps of trunk at SS, mostly wire, which is barely faster at FF (313
+ps in run 22), while chains of delay buffers are about 1.6 times faster at
+FF; from the root, the top's registers were balanced at SS and then about
+95 ps ahead of the partitions' at FF. From the later net the chains are 9 to
+22 buffers a tap (13 or 14 for the strip's taps, which were 26 to 30), and
+over the hierarchy run 25 reads 101.9 ps of skew at SS and 82.8 ps at FF
+(run 22: 86.0 and 111.3 ps), with the insertion delay at 649.5 ps at SS and
+476.0 ps at FF. The tree builder set the strip's taps by their registers in
+the west strip, so the middle stage's net reaches them through up to about
+330 um of wire, and their inputs miss the slew limit (0.337 to 0.394 ns at
+SS in run 25); a tap set on the trunk with its delay chain spread along the
+run to its registers, as repeaters, is the next step.
+
 The trunk length of about 650 um given above does not hold in this
 floorplan. Run 20's trunk runs from the ``core_clk`` port at (2.16, 4.05) um
 north to the spine at (11.99, 191.43), east to the spine's middle at x =
@@ -723,10 +739,16 @@ Power plan
 Power comes from a bump array at 50 um pitch over the whole block, VDD and
 VSS alternating as a checkerboard, so each rail's bumps are 100 um apart along
 a row or column. Each bump lands on a 16 um pad, and sign-off feeds each rail
-at points on its straps under the pad. M8 and M9 carry no signals and are
+at points on its straps under the pad, a strap's width apart along each strap
+over the pad's whole height (1,200 points a rail since run 24; three a strap
+before). M8 and M9 carry no signals and are
 covered with VDD and VSS strap pairs, a pair under every pad row (M8) and
-column (M9) and further pairs between them. M7 straps are sized for drop, and
-the top's grid reaches each partition's M6 pins through a macro grid.
+column (M9) and further pairs between them. M7 straps are sized for drop:
+0.544 um wide at a 5.4 um pair pitch since run 24 (10.8 um before). The
+partitions draw nearly all of the top's power through the top's grid above
+them, and at 10.8 um sign-off of run 22 read 2.351% of VDD drop at a
+partition's centre; run 25 reads 1.60% (VSS 1.44%). The top's grid reaches
+each partition's M6 pins through a macro grid.
 Partitions use M1 and M2 rails with M5 and M6 straps, and M5 straps over the
 macros reach their M4 pins. The vias there are drawn with an M4 enclosure
 five minimum widths high (0.120 um), since the kit forbids M4 an even number

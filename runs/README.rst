@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine.
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does.
 The picture is drawn from the placed database by
 ``make -f flow/flow.mk port-picture``.
 
@@ -242,10 +242,40 @@ The picture is drawn from the placed database by
      - 0
      - 5,561
      - pae_top, rebuilt from a clean checkout on the partition of run 21
+   * - 23
+     - ``pae_top``
+     - detailed route
+     - 0 (+46.3 routed stage)
+     - 0
+     - -27.4 (routed stage, FF, 10 endpoints)
+     - none
+     - 0
+     - 5,564
+     - pae_top, channels on M7, a denser M7 grid, and taps on the late trunk
+   * - 24
+     - ``pae_top``
+     - detailed route, sign-off of ir alone
+     - 0 (+35.5 routed stage)
+     - 0
+     - -16.0 (routed stage, FF, 8 endpoints)
+     - none
+     - 0
+     - 5,568
+     - pae_top, channels on M7, a denser M7 grid, and taps on the late trunk
+   * - 25
+     - ``pae_top``
+     - detailed route, sign-off
+     - 0 (SIGNOFF_SETUP sign-off)
+     - 0
+     - SIGNOFF_HOLD (sign-off, FF)
+     - none
+     - 0
+     - 5,339
+     - pae_top, channels on M7, a denser M7 grid, and taps on the late trunk
 
 .. image:: pae_top_route.png
    :width: 400
-   :alt: pae_top after the twenty-second run's routing, with fill, drawn by flow/pae_top/picture.py
+   :alt: pae_top after the twenty-fifth run's routing, with fill, drawn by flow/pae_top/picture.py
 
 .. image:: ir_block_vdd.png
    :width: 400

@@ -196,6 +196,10 @@ proc pae_endpoint_hold {endpoint} {
   return [get_property [get_pins $endpoint] slack_min]
 }
 
+proc pae_endpoint_setup {endpoint} {
+  return [get_property [get_pins $endpoint] slack_max]
+}
+
 proc pae_try {cell twin what {endpoint ""}} {
   global swaps floor
   set master [get_property $cell ref_name]
@@ -205,6 +209,7 @@ proc pae_try {cell twin what {endpoint ""}} {
   set slew [pae_net_slew $cell]
   if {$endpoint ne ""} {
     set end_hold [pae_endpoint_hold $endpoint]
+    set end_setup [pae_endpoint_setup $endpoint]
   }
   replace_cell $cell $twin
   set electrical_after [pae_electrical]
@@ -213,6 +218,8 @@ proc pae_try {cell twin what {endpoint ""}} {
   set slew_after [pae_net_slew $cell]
   if {$what eq "hold"} {
     set gain [expr {[pae_endpoint_hold $endpoint] > $end_hold + 0.001}]
+  } elseif {$what eq "setup"} {
+    set gain [expr {[pae_endpoint_setup $endpoint] > $end_setup + 0.001}]
   } else {
     set gain [expr {$electrical_after < $electrical || $slew_after < 0.99 * $slew}]
   }
@@ -297,6 +304,58 @@ for {set round 0} {$round < 3} {incr round} {
     set twin [pae_twin [get_property $cell ref_name] SL L]
     if {$twin ne "" && [get_pins -quiet $endpoint] ne ""} {
       pae_try $cell $twin "hold" $endpoint
+    }
+  }
+}
+
+# Cells on the paths below PAE_ECO_SETUP_TARGET (setup, ps), faster, from
+# the endpoint back: LVT to SLVT, where the swap raises that endpoint's setup
+# slack and neither lowers the worst hold slack nor adds a pin over a limit.
+# Run 25 of the top ended at -4.42 ps of setup in this stage's own analysis,
+# on the core reset's long run to the partitions in the east (u_port3 and
+# u_port7), through four LVT buffers. Without the variable the pass is left
+# out (the partition's stage).
+if {[info exists ::env(PAE_ECO_SETUP_TARGET)] && $::env(PAE_ECO_SETUP_TARGET) ne ""} {
+  set setup_target $::env(PAE_ECO_SETUP_TARGET)
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack]
+  utl::info FLW 967 "ECO: [llength $ends] setup endpoints below $setup_target ps"
+  for {set round 0} {$round < 3} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[get_pins -quiet $endpoint] eq ""} {
+        continue
+      }
+      set path_cells {}
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [string match clock_* $name] || [string match clkbuf_* $name]} {
+          continue
+        }
+        if {![dict exists $tried $name] && $name ni $path_cells} {
+          lappend path_cells $name
+        }
+      }
+      foreach name [lreverse $path_cells] {
+        dict set tried $name 1
+        lappend cells [list $name $endpoint]
+      }
+    }
+    if {[llength $cells] == 0} {
+      break
+    }
+    foreach entry $cells {
+      lassign $entry name endpoint
+      set cell [get_cells $name]
+      set twin [pae_twin [get_property $cell ref_name] L SL]
+      if {$twin ne ""} {
+        pae_try $cell $twin "setup" $endpoint
+      }
     }
   }
 }

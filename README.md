@@ -20,84 +20,72 @@ Figures are from the runs named, as in `runs/README.rst` (flow) or by the
 testbench run that printed them. Runs 21 and 22 are both levels built by
 the make targets from a clean checkout on an empty build folder. The
 partition of run 21 (`runs/pae_port_signoff_5.rst`) is signed off:
-`signoff run` ended in `SIGNOFF PASS pae_port`, with every check passed,
-after the flow's new slew stage on the routed database. The top of run 22
-(`runs/pae_top_route_6.rst`) is not signed off: its sign-off ends in
-`SIGNOFF OPEN pae_top` (26 passed; open: ir, slack, electrical), on hold at
-FF (-35.4 ps on 10 flow-control inputs of the partitions), slew (13 pins at
-SS) and VDD drop (2.351%), each under its pending row, with setup passing
-(+51.9 ps at SS) and DRC, LVS and the rest passing. Over the hierarchy
-setup, hold at SS and skew at SS pass; the insertion delay, hold at FF and
-now skew at FF do not.
+`signoff run` ended in `SIGNOFF PASS pae_port`, with every check passed.
+The top of run 25 (`runs/pae_top_route_7.rst`, on run 21's partition) is
+not signed off: its sign-off ends in `SIGNOFF OPEN pae_top` (28 passed;
+open: electrical), on slew (6 pins at SS) and capacitance (1 pin), each under
+its pending row. Setup (+10.5 ps at SS), hold (+1.1 ps at FF), the supply
+drop (VDD 1.60%), DRC, LVS and the rest pass. Over the hierarchy hold at SS,
+skew at FF and the insertion delay at FF pass; setup at SS, hold at FF, skew
+at SS and the insertion delay at SS do not.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +57.7 ps at SS; `pae_top` +51.9 ps at SS; over the hierarchy +49.5 ps at SS | sign-off of runs 21 and 22, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +0.50 ps at FF; `pae_top` -35.4 ps at FF (10 endpoints), +35.5 ps at SS; over the hierarchy +16.3 ps at SS and -15.1 ps at FF | sign-off of runs 21 and 22, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +57.7 ps at SS; `pae_top` +10.5 ps at SS (p3_txo_ready into u_port3); over the hierarchy -6.2 ps at SS (the core reset into a clock gate's enable in u_port7) | sign-off of runs 21 and 25, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +0.50 ps at FF; `pae_top` +1.1 ps at FF, +34.7 ps at SS; over the hierarchy +1.7 ps at SS and FLATHOLDFF at FF | sign-off of runs 21 and 25, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 21 |
-| SLVT share | at most 28% of cells | 10.63% in the partition, 12.76% of the top's own cells, 10.77% over the design | runs 21 and 22, `make check-slvt` |
+| SLVT share | at most 28% of cells | 10.63% in the partition, 13.20% of the top's own cells, 10.80% over the design | runs 21 and 25, `make check-slvt` |
 | partition utilization | 53% | 51.10%, routed | run 21, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 22, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 659.4 ps and 86.0 ps at SS, 501.9 ps and 111.3 ps at FF | runs 21 and 22, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 2.351%, VSS 1.557% (run 17: VDD 3.554% at the spine's lowest row; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 3.367% (`u_port5`, VDD) | sign-off of runs 21 and 22, `make check-ir-maps` |
-| routing | clean | clean at both levels | runs 21 and 22 |
-| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 21 and 22 |
-| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 22 |
+| plain channels | at most 12 um | 8.016 um | run 25, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 649.5 ps and 101.9 ps at SS, 476.0 ps and 82.8 ps at FF (run 22: 659.4 and 86.0 ps at SS, 501.9 and 111.3 ps at FF) | runs 21 and 25, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 1.596%, VSS 1.443% (run 22: VDD 2.351%; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 2.423% (`u_port5`, VDD) | sign-off of runs 21 and 25, `make check-ir-maps` |
+| routing | clean | clean at both levels | runs 21 and 25 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 21 and 25 |
+| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 25 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 22, `make scan-sim-port`, `make scan-sim-top` |
 
-<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 22, drawn by make check-ir-maps">
+<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 25, drawn by make check-ir-maps">
 
 Open items, at the commit of this table:
 
-- Top hold misses by 35.4 ps at FF on 10 flow-control inputs of the
-  partitions (p5_txo_ready into u_port5; 31.5 ps on 8 in run 20), and over
-  the hierarchy by 15.1 ps at FF on the same inputs. Their input delay
-  counts from the register nearest the mean arrival of the top's clock, the
-  partitions' clock pins are earlier at FF, their views ask about 100 ps of
-  hold at these pins, and the paths are held by setup as well: the repair
-  after the clock tree left u_port4/txo_ready at -20.8 ps in its own
-  estimate. A flow-only minimum input delay 55 ps lower on the stream
-  inputs was tried and dropped (the repair then left -75.7 ps). A buffer
-  ECO on the routed top (`flow/pae_top/route_eco.tcl`, outside the default
-  flow, `runs/pae_top_eco_1.rst`) read no miss in its own analysis, but on
-  run 22 sign-off read hold at -9.5 ps and slew worse (1.05 ns), and its
-  detailed route kept one violation at the trunk's root.
-- The insertion delay over the hierarchy is 659.4 ps at SS against 595
-  (657.9 ps in run 20). The partitions' registers sit 205 to 273 ps behind
-  their clock pin, where the plan gave 220, and the trunk to the pins takes
-  361 to 375 ps at SS, where the plan gave 300; the top's registers, balanced
-  to the partitions' at SS, come last (616.6 to 659.4 ps). The trunk is
-  about 847 um to every partition pin, not the plan's 650 um, and no
-  balanced tree from the southwest corner can be much shorter, since the
-  farthest partition pin lies about 847 um from the port (specification,
-  Clock plan): the budget needs the clock to enter nearer the spine's
-  centre. Skew passes at SS (86.0 ps) and now misses at FF (111.3 ps; 99.8
-  ps in run 20), since the top's registers, balanced at SS, are early at FF.
-- 13 pins over the slew limit at the top at SS (11 in run 20), worst
-  0.646 ns. Eleven are repeater inputs on the scan inputs of u_port6 and
-  u_port7, whose nets run from the north port band down the plain channel
-  between the first two partition columns on M3, about 179 um of M3 with
-  no cell in the channel to repeat them, and on along the spine; two are
-  the ports scan_out[4] and scan_out[5]. The top's SDCs hold every
-  pin to 320 ps, the partitions' inputs and the block's ports too.
-- Both levels are now built by the make targets from a clean checkout
-  (runs 21 and 22). That build showed two faults that the runs before had
-  hidden, both fixed: the top's hold repair after the clock tree stopped the
-  flow at the resizer's buffer limit, and the partition missed slew on 11
-  pins by up to 3%, which the routed database's threshold-voltage stage now
-  mends. Run 22's final stage and sign-off were run on their own, since a
-  copy of the partition's new views made the flow's make synthesize and
-  place the top again; the databases were put back (`runs/pae_top_route_6.rst`).
-- The top's VDD drops 2.351% at peak load against 2%, under the
-  partitions, in the top's M7 to M9 grid over them; the grid is the same as
-  in run 19, and so is the figure. With the partitions' own drop, seven
-  partitions exceed 3% at 1.25 times peak load (worst 3.367%, u_port5).
+- The top misses slew on 6 pins at SS (run 25; 13 in run 22). Four are the
+  inputs of the strip's clock taps (0.337 to 0.394 ns): since run 25 the
+  top's taps hang on the output of `clock_trunk_middle`, and the tree
+  builder set the strip's taps by their registers in the west strip, up to
+  about 330 um of wire from that net. The next step is a tap on the trunk
+  with its delay chain spread along the run to its registers, as repeaters.
+  One is a scan-input net that crosses `u_port0` on M7 from the north port
+  band to the spine (0.413 ns): nets from the west edge's upper half to the
+  spine still take the band and cross a partition or a channel, where no
+  cell can repeat them; a buffer at the corner of the west strip and the
+  spine, set before the design repair, would route them along the spine.
+  The last is `clkbuf_0_fabric_clk/A` behind its port (0.326 ns). One pin
+  is over its capacitance limit (`u_ahb_regs/_5389_/Y`, 26.1 fF against
+  23.04), an SLVT cell that the routed stage cannot strengthen.
+- Over the hierarchy (`make check-flat-timing`, runs 21 and 25) setup
+  misses by 6.2 ps at SS on the core reset into a clock gate's enable in
+  `u_port7` (the partition's view reads that pin within its limit), hold by
+  3.4 ps at FF on `scan_in[65]` into the top's first chain flip-flop (+13.8
+  ps in sign-off of the top alone), skew at SS by 1.9 ps (101.9 ps) and the
+  insertion delay at SS (649.5 ps against 595). With the taps on the late
+  trunk net the top's registers track the partitions' from SS to FF: skew
+  at FF fell from 111.3 to 82.8 ps. The insertion delay limit cannot be met
+  with the clock entering at the southwest corner (specification, Clock
+  plan): the trunk is about 847 um to every partition pin.
+- The top's hold margin at FF is +1.1 ps, and its setup margin at SS +10.5
+  ps on the flow-control inputs (`p3_txo_ready`), whose window between the
+  partitions' hold at FF and setup at SS is narrow.
+- Runs 23 to 25 restarted from saved stages (`runs/pae_top_route_7.rst`);
+  `make signoff` on a clean checkout has not rebuilt the top since these
+  flow changes. The route ECO (`flow/pae_top/route_eco.tcl`) stays outside
+  the default flow: on a copy of run 23 its detailed route stayed at 20 M2
+  spacing violations for two iterations and was stopped.
 - The key derivation core keeps constant logic across its SHA-256 core's
   module boundary, which the hierarchical synthesis does not simplify: an
   OR3 with two inputs tied high drove 18 loads at 0.414 ns of slew in run
