@@ -265,9 +265,9 @@ The picture is drawn from the placed database by
    * - 25
      - ``pae_top``
      - detailed route, sign-off
-     - 0 (SIGNOFF_SETUP sign-off)
+     - 0 (+10.5 sign-off)
      - 0
-     - SIGNOFF_HOLD (sign-off, FF)
+     - +1.1 (sign-off, FF)
      - none
      - 0
      - 5,339

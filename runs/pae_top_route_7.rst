@@ -191,3 +191,57 @@ net that crosses ``u_port0`` on M7 from the north port band to the spine
 (0.413 ns at ``wire17362/A``), and on ``clkbuf_0_fabric_clk/A`` (0.326 ns), and
 one pin over its capacitance limit (``u_ahb_regs/_5389_/Y``, 26.1 fF against
 23.04).
+
+The project's own scripts on runs 21 and 25
+-------------------------------------------
+
+``make -k metrics`` (on the sign-off outputs of runs 21 and 25):
+
+.. code-block:: text
+
+   utilization: pae_port 51.10% (standard cells with taps, without fill and decap, plus macros, over the core), at most 53%
+   slvt_share: pae_top own cells                          5594 of    42391 cells SLVT, 13.20%
+   slvt_share: design (8 x pae_port and pae_top)         70002 of   648335 cells SLVT, 10.80%
+   channels: u_port0  between columns    8.016 um  plain channel        0 logic cells  x 199.392 to 207.408, y 199.530 to 376.650
+   flat_timing: func SS: worst setup slack -6.2 ps, MISSED
+   flat_timing: func SS: worst hold slack 1.7 ps, met
+   flat_timing: func SS: core_clk insertion delay 649.5 ps at u_distribute/read_data[20]$_SDFFE_PP0P_/CLK over 88936 registers, at most 595, MISSED
+   flat_timing: func SS: core_clk skew 101.9 ps, earliest at u_port7/u_cfg/stage[83]$_DFF_P_/CLK, at most 100, MISSED
+   flat_timing: func FF: worst hold slack -3.4 ps, MISSED
+   flat_timing: func FF: core_clk insertion delay 476.0 ps at u_distribute/read_data[20]$_SDFFE_PP0P_/CLK over 88936 registers, at most 595, met
+   flat_timing: func FF: core_clk skew 82.8 ps, earliest at u_distribute/u_keygen/u_sha_core/window[0][3]$_DFF_P_/CLK, at most 100, met
+   flat_timing: shift SS: worst setup slack 485.9 ps, met
+   flat_timing: shift FF: worst hold slack -3.4 ps, MISSED
+   ir_maps: pae_top  VDD worst  11.17 mV (1.596%) at u_port5 (295.104, 94.953) over 141328 instances, map /work/main/build/metrics/ir/pae_top_VDD.png scaled to 2%
+   ir_maps: u_port5  VDD top 1.596% + own 0.343% = 1.938% at peak load, 2.423% at 1.25 times, at most 3%
+   ir_maps: PASS
+
+Utilization, SLVT share, channels and the IR maps pass; flat timing does
+not. Its setup miss is the core reset from ``u_distribute/port_rst_n`` into
+the enable of a clock gate in ``u_port7``'s dispatcher (-6.2 ps; -5.1 ps in
+``u_port3``), where the partition's view gave that pin +10.5 ps or better; its
+hold miss at FF is the port ``scan_in[65]`` into the first flip-flop of a top
+chain (``u_distribute/u_keygen/key_held[402]``), which sign-off of the top
+alone reads at +13.8 ps. The skew at FF fell from 111.3 ps (run 22) to
+82.8 ps, and at SS rose from 86.0 to 101.9 ps: the top's registers now span
+574.4 to 649.5 ps at SS, and the partitions' registers 547.6 to 623.3 ps.
+The IR maps pass for the first time: at 1.25 times peak load the worst is
+2.423% under ``u_port5`` (VDD), against 3.367% in run 22.
+
+``make -k metrics-fails reset-sim reset-sim-fails scan-sim-port
+scan-sim-port-fails`` then saw each own check fail on its bad input, the
+reset simulation pass (``RESET PASS: 98 control outputs known in 24930
+samples``) and the partition's eight chains flush (``SCAN PASS: 8 chains of
+1338 to 1339 flops``), and ended without error.
+``make scan-sim-top``, run alone, flushed every chain of run 25 with the
+partitions' netlists (``SCAN PASS: 67 chains of 818 to 1625 flops, 89748
+flops, 1753 cycles``), and ``make handoff`` gathered the GDS, LEF, Liberty,
+netlists, SPEF and SDC of both levels into ``build/handoff``.
+
+What is left
+------------
+
+The electrical misses above, under their pending rows; flat timing's setup
+at SS, hold at FF, skew at SS and insertion delay at SS, under its own row.
+Runs 23 to 25 restarted from saved stages: a ``make signoff`` from a clean
+checkout has not yet rebuilt the top with these flow changes.

@@ -32,7 +32,7 @@ at SS and the insertion delay at SS do not.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup slack | 850 MHz | `pae_port` +57.7 ps at SS; `pae_top` +10.5 ps at SS (p3_txo_ready into u_port3); over the hierarchy -6.2 ps at SS (the core reset into a clock gate's enable in u_port7) | sign-off of runs 21 and 25, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +0.50 ps at FF; `pae_top` +1.1 ps at FF, +34.7 ps at SS; over the hierarchy +1.7 ps at SS and FLATHOLDFF at FF | sign-off of runs 21 and 25, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +0.50 ps at FF; `pae_top` +1.1 ps at FF, +34.7 ps at SS; over the hierarchy +1.7 ps at SS and -3.4 ps at FF (scan_in[65] into the top's first chain flip-flop) | sign-off of runs 21 and 25, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
@@ -48,7 +48,7 @@ at SS and the insertion delay at SS do not.
 | equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 21 and 25 |
 | DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 25 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 22, `make scan-sim-port`, `make scan-sim-top` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 25, `make scan-sim-port`, `make scan-sim-top` |
 
 <img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 25, drawn by make check-ir-maps">
 
@@ -150,6 +150,7 @@ at.
 | `make -f flow/flow.mk top-place` | `pae_top` through detailed placement |
 | `make -f flow/flow.mk top-final` | `pae_top` through routing, the threshold-voltage ECO on the routed database (`flow/tcl/drv_eco.tcl`) and GDS |
 | `make -f flow/flow.mk top-redo-drt` | `pae_top`'s detailed routing again from its saved global route |
+| `make -f flow/flow.mk top-grid-study` | a study of the top's M7 straps: VDD drop with the partitions' power alone, for three choices (not a check) |
 
 The own scripts that read sign-off's outputs (flat timing, IR maps) need a
 full `signoff run` of both levels first. `signoff` itself is the sign-off;
