@@ -79,36 +79,7 @@ foreach net [$block getNets] {
 }
 
 set spef $::env(RESULTS_DIR)/5_drv_eco.spef
-# The technology LEF gives the cut layers no resistance, and the extraction
-# then counts none for a via. The platform's figures for the estimate
-# (set_layer_rc -via in its SET_RC_TCL) are the kit's, and sign-off's
-# extraction counts them too: in run 22 the trunk, which steps between
-# tracks through many vias, reached the partitions' clock pins about 40 ps
-# later in sign-off than in the flow's estimate.
-# The top sets PAE_ECO_VIA_RESISTANCE; the partition's run 21 was made
-# without it.
-set vias 0
-set via_lines {}
-if {[info exists ::env(PAE_ECO_VIA_RESISTANCE)] && $::env(PAE_ECO_VIA_RESISTANCE) eq "1"} {
-  set via_lines [split [read [open $::env(SET_RC_TCL)]] "\n"]
-  if {[llength $via_lines] == 0} {
-    error "ECO: $::env(SET_RC_TCL) is empty"
-  }
-}
-foreach line $via_lines {
-  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
-    set layer [[ord::get_db_tech] findLayer $cut]
-    if {$layer eq "NULL"} {
-      error "ECO: no cut layer $cut in the technology"
-    }
-    $layer setResistance [expr {$kohms * 1000.0}]
-    incr vias
-  }
-}
-if {[llength $via_lines] > 0 && $vias == 0} {
-  error "ECO: no via resistance in $::env(SET_RC_TCL)"
-}
-utl::info FLW 966 "ECO: $vias cut layers given the platform's via resistance"
+source [file join [file dirname [info script]] via_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner [sta::scenes] {
@@ -268,27 +239,36 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# The cells of a path not tried yet, in the path's order. Registers, clock
+# gates and blocks stay as they are, and with skip_clock so do the clock
+# tree's own buffers (clock_* and clkbuf_*).
+proc pae_path_cells {path tried skip_clock} {
+  set path_cells {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+      continue
+    }
+    if {$skip_clock && ([string match clock_* $name] || [string match clkbuf_* $name])} {
+      continue
+    }
+    if {![dict exists $tried $name] && $name ni $path_cells} {
+      lappend path_cells $name
+    }
+  }
+  return $path_cells
+}
+
 # cells on the paths below the hold margin, slower, from the endpoint back
 for {set round 0} {$round < 3} {incr round} {
   set cells {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-    set path_cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
-      }
-      # registers, clock gates and blocks stay as they are
-      set name [get_full_name $cell]
-      set inst [sta::sta_to_db_inst $cell]
-      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
-        continue
-      }
-      if {![dict exists $tried $name] && $name ni $path_cells} {
-        lappend path_cells $name
-      }
-    }
+    set path_cells [pae_path_cells $path $tried 0]
     set endpoint [get_full_name [get_property $path endpoint]]
     foreach name [lreverse $path_cells] {
       dict set tried $name 1
@@ -326,21 +306,7 @@ if {[info exists ::env(PAE_ECO_SETUP_TARGET)] && $::env(PAE_ECO_SETUP_TARGET) ne
       if {[get_pins -quiet $endpoint] eq ""} {
         continue
       }
-      set path_cells {}
-      foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} {
-          continue
-        }
-        set name [get_full_name $cell]
-        set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [string match clock_* $name] || [string match clkbuf_* $name]} {
-          continue
-        }
-        if {![dict exists $tried $name] && $name ni $path_cells} {
-          lappend path_cells $name
-        }
-      }
+      set path_cells [pae_path_cells $path $tried 1]
       foreach name [lreverse $path_cells] {
         dict set tried $name 1
         lappend cells [list $name $endpoint]
