@@ -103,7 +103,7 @@ Open items, at the commit of this table:
   partition's sign-off has ended before it starts; started earlier, its IR
   and power checks read the top's own cells alone (6.64 mW, run 22's first
   try). `make signoff` runs them in that order.
-- CI took 25 minutes on a clean clone of commit 125dcc8 with an empty HOME,
+- CI took 27 minutes on a clean clone of commit d757124 with an empty HOME,
   over the 20 minutes aimed at.
 
 ## RTL freeze
@@ -131,9 +131,8 @@ levels, synthesizes, floorplans and globally places `pae_port` with its scan
 chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. It took
-25 minutes on a clean clone of commit 125dcc8 with an empty HOME, while
-the partition of run 21 was built on the machine, over the 20 minutes aimed
-at.
+27 minutes on a clean clone of commit d757124 with an empty HOME, over the
+20 minutes aimed at.
 
 | target | what it does |
 |---|---|
