@@ -9,8 +9,9 @@ is the whole top from synthesis in a build folder of its own
 (``TOP_WORK=build/flow/pae_top_24 top-final``), stopped once in global routing
 and restarted there; run 25 restarted from run 24's placement
 (``top-redo-cts`` to ``top-redo-final`` in ``build/flow/pae_top_25``), stopped
-twice (in global routing and in its final stage) and restarted from the
-stage before. Run 25 is the top that was signed off.
+three times (once in global routing, to take M5 out of the channels too, and
+twice in its final stage, to add the routed stage's setup pass and then its
+hold margin of 3 ps) and restarted from the stage before. Run 25 is the top that was signed off.
 
 What run 22 left
 ----------------
@@ -142,7 +143,9 @@ below 5 ps):
    [INFO FLW-0964] ECO: 5 cells swapped, 0 hold endpoints below 0, 6 slew and 1 capacitance violations, worst setup 10.76 ps, worst hold 1.08 ps
 
 The setup miss was the core reset's run to ``u_port3`` and ``u_port7``
-through four LVT buffers. Hold at FF is met in this stage's analysis, both
+through four LVT buffers. Run again with a hold margin of 3 ps, the stage
+found one endpoint below it and no cell to swap on its path (0 cells
+swapped, the same state). Hold at FF is met in this stage's analysis, both
 modes (shift mode timed by hand on the same extraction: +1.08 ps at
 ``u_distribute/u_keygen/inner_mid[229]$_DFFE_PP_/SI``). The slew misses
 left are the four strip taps' inputs on the long net of
