@@ -73,7 +73,7 @@ $(PORT_RESULTS)/5_eco.done: $(PORT_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/tc
 
 # hold repair on the routed database, from its own extraction (see the script)
 $(PORT_RESULTS)/5_hold.done: $(PORT_RESULTS)/5_eco.done $(PAE_ROOT)/flow/tcl/hold_eco.tcl
-	$(PORT_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco run
+	$(PORT_ORFS) PAE_ECO_VIA_RESISTANCE=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco run
 	$(PORT_ORFS) PAE_HOLD_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/hold_eco.tcl RUN_LOG_NAME_STEM=5_hold_eco_apply run
 	touch $@
 
@@ -81,7 +81,7 @@ $(PORT_RESULTS)/5_hold.done: $(PORT_RESULTS)/5_eco.done $(PAE_ROOT)/flow/tcl/hol
 # where the Liberty allows 320 (see the script): a clean build of run 18's
 # flow had 11 pins up to 330.3 ps at sign-off
 $(PORT_RESULTS)/5_drv.done: $(PORT_RESULTS)/5_hold.done $(PAE_ROOT)/flow/tcl/drv_eco.tcl
-	$(PORT_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_port/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=0 PAE_ECO_SLEW_LIMIT=300 \
+	$(PORT_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_port/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=5 PAE_ECO_SLEW_LIMIT=300 PAE_ECO_VIA_RESISTANCE=1 \
 	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco run
 	$(PORT_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
 	touch $@

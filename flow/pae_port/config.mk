@@ -43,6 +43,13 @@ export POST_CTS_TCL = $(FLOW_ROOT)/tcl/post_cts.tcl
 export PAE_SRAM_TAP_LEVELS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# Leaves of up to 40 registers within 80 um. The builder's own choice (20 to
+# 30 within 50 um) gave about 280 leaf clusters, a level more of the tree and
+# twice the buffers, and its latest registers hung on level-5 nets of up to
+# 18 leaves: at the placed database 310 ps at SS from the port with 46 ps of
+# spread, against 291 ps and 37 ps here (runs/pae_port_clock_1.rst).
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 80
 export SKIP_REPORT_METRICS = 1
 
 # routing: layer adjustments at global routing only, so that the placer's
@@ -51,5 +58,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/tcl/pre_global_route.tcl
 
 # hold repair on the routed database by the threshold voltage of the clock
 # buffers that launch the failing paths (flow/tcl/hold_eco.tcl)
-export PAE_HOLD_ECO_MARGIN = 2
+export PAE_HOLD_ECO_MARGIN = 5
 export PAE_HOLD_ECO_SETUP = 40

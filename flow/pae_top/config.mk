@@ -63,7 +63,9 @@ export CAP_MARGIN = 20
 # of the top run there, so slew is repaired with a margin too.
 export SLEW_MARGIN = 20
 export PAE_GRT_SLEW_MARGIN = 35
-export PAE_GRT_CAP_MARGIN = 30
+# One net of run 25 read 15.3 fF at global routing and 26.1 fF in sign-off
+# (u_ahb_regs/_5389_/Y, limit 23.04 fF), inside the 30% margin it then had.
+export PAE_GRT_CAP_MARGIN = 45
 
 # Timing-driven placement drops a few buffers into the channels, which are
 # blocked from the spine to the port band. Legalization may move a cell
@@ -109,6 +111,12 @@ export PAE_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_SL
 # Every tap's input hangs on an early trunk net, so the taps are a size below
 # the trunk's buffers (0.85 fF against 2.34 fF).
 export PAE_CLOCK_TAP_CELL = BUFx8_ASAP7_75t_SL
+
+# A tap that the tree builder moved more than 30 um off the trunk's run is
+# driven by a repeater of the trunk's size from the run (post_cts.tcl), whose
+# wire to a strip tap is up to about 330 um, like a trunk stage.
+export PAE_TAP_REPEATER_CELL = BUFx16f_ASAP7_75t_SL
+export PAE_TAP_REPEATER_DISTANCE = 30
 
 # Clock nets route on M5 to M7, so the trunk's long runs east take M6. The
 # trunk's wire (kohm/um, fF/um) is set so that the estimate after placement

@@ -75,6 +75,95 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder moves each tap to the centre of its registers, so a tap
+# far from the trunk hung on the trunk's net by a long wire. In run 25 the
+# strip's and spine's taps gave clock_trunk_middle some 1,400 um of branches
+# besides its run east, which slowed every partition's clock and broke the
+# slew limit at the strip taps' inputs (0.394 ns). Such a tap is driven by a
+# repeater at the nearest point of the trunk's run, so that the trunk's net
+# keeps only a stub. Its net is named as the trunk's, so that global routing
+# keeps its long run on M6 and M7.
+proc pae_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set repeater_master [[ord::get_db] findMaster $::env(PAE_TAP_REPEATER_CELL)]
+set repeaters 0
+foreach tap $taps {
+  set trunk [[$tap findITerm A] getNet]
+  set run {}
+  foreach pin [$trunk getITerms] {
+    if {![string match clock_trunk_* [[$pin getInst] getName]]} {
+      continue
+    }
+    lassign [pae_center [[$pin getInst] getBBox]] x y
+    if {$run eq ""} {
+      set run [list $x $y $x $y]
+    }
+    lassign $run x0 y0 x1 y1
+    set run [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  lassign $run x0 y0 x1 y1
+  lassign [pae_center [$tap getBBox]] tx ty
+  set x [expr {min(max($tx, $x0), $x1)}]
+  set y [expr {min(max($ty, $y0), $y1)}]
+  set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+  if {$distance <= $::env(PAE_TAP_REPEATER_DISTANCE) * $dbu} {
+    continue
+  }
+  set name clock_trunk_[$tap getName]
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $trunk setDoNotTouch 0
+  $tap setDoNotTouch 0
+  [$tap findITerm A] disconnect
+  [$repeater findITerm A] connect $trunk
+  [$repeater findITerm Y] connect $net
+  [$tap findITerm A] connect $net
+  $tap setDoNotTouch 1
+  $trunk setDoNotTouch 1
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  $repeater setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr repeaters
+  utl::info FLW 944 [format "%s drives %s, %.1f um from [$trunk getName]" $name [$tap getName] [expr {double($distance) / $dbu}]]
+}
+utl::info FLW 945 "$repeaters taps driven by repeaters on the trunk"
+
+# The tree builder puts fabric_clk's root buffer at its registers, which
+# stood 176 um from the port in run 25, and the port's driving cell read
+# 0.326 ns of slew there. A repeater at the port drives that wire.
+set fabric_port [$block findBTerm fabric_clk]
+set fabric_net [$fabric_port getNet]
+set port_box [lindex [$fabric_port getBBoxes] 0]
+set core [$block getCoreArea]
+set px [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set py [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set far 0
+foreach pin [$fabric_net getITerms] {
+  lassign [pae_center [[$pin getInst] getBBox]] x y
+  if {abs($x - $px) + abs($y - $py) > $::env(PAE_TAP_REPEATER_DISTANCE) * $dbu} {
+    set far 1
+  }
+}
+if {$far} {
+  set repeater [odb::dbInst_create $block $repeater_master clock_fabric_port]
+  set net [odb::dbNet_create $block clock_fabric_port]
+  $net setSigType CLOCK
+  foreach pin [$fabric_net getITerms] {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$repeater findITerm A] connect $fabric_net
+  [$repeater findITerm Y] connect $net
+  $repeater setLocation $px $py
+  $repeater setPlacementStatus PLACED
+  $repeater setDoNotTouch 1
+  utl::info FLW 946 "clock_fabric_port drives fabric_clk's tree from the port"
+}
+
 # The estimate takes one wire for every clock net, but the trunk is routed at
 # triple width on M6 and M7 and the branches on M5. Each side is measured with
 # its own wire.
@@ -91,16 +180,19 @@ estimate_parasitics -placement
 set view_latency [pae_view_latency]
 set target [expr {$pin_mean + $view_latency}]
 
-# Delay can only be added, so a branch that is later than the partitions'
-# registers sets the target for the others.
+# Each branch's latest register is balanced to the partitions' latest. With
+# the branch's mean there instead, as up to run 25, the top's registers came
+# up to 26 ps after every partition's and set the insertion delay over the
+# hierarchy. Delay can only be added, so a branch that is later than the
+# partitions' registers sets the target for the others.
 foreach tap $taps {
   set name [$tap getName]
   set pins [pae_clock_sinks [[$tap findITerm Y] getNet]]
   if {[llength $pins] == 0} {
     continue
   }
-  lassign [pae_arrivals $pins $name [dict get $tap_arrivals $name]] mean
-  set target [expr {max($target, $mean)}]
+  lassign [pae_arrivals $pins $name [dict get $tap_arrivals $name]] mean low high
+  set target [expr {max($target, $high)}]
 }
 utl::info FLW 941 [format "partition clock pins: mean %.1f ps, spread %.1f ps, plus %.1f ps inside; top target %.1f ps" $pin_mean [expr {$pin_max - $pin_min}] $view_latency $target]
 
@@ -152,18 +244,19 @@ foreach tap $taps {
     continue
   }
   set tap_arrival [dict get $tap_arrivals $name]
-  lassign [pae_arrivals $pins $name $tap_arrival] mean
+  lassign [pae_arrivals $pins $name $tap_arrival] mean low high
+  set aim [expr {$target - ($high - $mean)}]
   set added 0
 
   # one buffer gives the step, the rest of the estimate follows at once
-  if {$mean < $target} {
+  if {$mean < $aim} {
     set before $mean
     pae_delay_add $tap $added
     incr added
     estimate_parasitics -placement
     lassign [pae_arrivals $pins $name $tap_arrival] mean
     set step [expr {max(1.0, $mean - $before)}]
-    set more [expr {max(0, int(($target - $mean) / $step))}]
+    set more [expr {max(0, int(($aim - $mean) / $step))}]
     for {set i 0} {$i < $more} {incr i} {
       pae_delay_add $tap $added
       incr added
@@ -174,7 +267,7 @@ foreach tap $taps {
     # then one at a time, while that brings the mean nearer
     while {$added < 60} {
       set before $mean
-      if {$mean < $target} {
+      if {$mean < $aim} {
         pae_delay_add $tap $added
         incr added
       } elseif {$added > 0} {
@@ -185,7 +278,7 @@ foreach tap $taps {
       }
       estimate_parasitics -placement
       lassign [pae_arrivals $pins $name $tap_arrival] mean
-      if {abs($mean - $target) >= abs($before - $target)} {
+      if {abs($mean - $aim) >= abs($before - $aim)} {
         if {$mean > $before} {
           pae_delay_remove $tap
           incr added -1
@@ -199,8 +292,8 @@ foreach tap $taps {
     }
   }
   lassign [pae_arrivals $pins $name $tap_arrival] mean low high
-  utl::info FLW 942 [format "%s: %d clock pins, mean %.1f ps against %.1f ps, spread %.1f ps, %d delay buffers" \
-    $name [llength $pins] $mean $target [expr {$high - $low}] $added]
+  utl::info FLW 942 [format "%s: %d clock pins, mean %.1f ps, latest %.1f ps against %.1f ps, spread %.1f ps, %d delay buffers" \
+    $name [llength $pins] $mean $high $target [expr {$high - $low}] $added]
 }
 global_connect
 

@@ -72,7 +72,7 @@ $(TOP_RESULTS)/5_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/pae_
 # slew, capacitance, hold and setup repair on the routed top by threshold voltage,
 # from its own extraction (see the script)
 $(TOP_RESULTS)/5_drv.done: $(TOP_DRV_INPUT) $(PAE_ROOT)/flow/tcl/drv_eco.tcl
-	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=3 PAE_ECO_SETUP_TARGET=5 \
+	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=5 PAE_ECO_SETUP_TARGET=5 \
 	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco run
 	$(TOP_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
 	touch $@

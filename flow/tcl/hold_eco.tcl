@@ -52,6 +52,7 @@ set setup_floor $::env(PAE_HOLD_ECO_SETUP)
 # The extraction reads the same rules as the final report's, and each corner
 # reads it by name, since a single read_spef leaves the fast corner off.
 set spef $::env(RESULTS_DIR)/5_hold_eco.spef
+source [file join [file dirname [info script]] via_resistance.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner [sta::scenes] {

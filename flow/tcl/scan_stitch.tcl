@@ -1,8 +1,14 @@
-# Scan stitching by location, after global placement.
+# Scan stitching by clock branch and location, after global placement.
 #
 # The scan flops (SDFH, from the swap after the floorplan) of each clock
-# domain are ordered along a serpentine of horizontal stripes and cut into
-# contiguous chains of equal length, so that each chain covers one region.
+# domain are grouped by the clock gate that clocks them, the free flops in a
+# group of their own. Each group is ordered along a serpentine of horizontal
+# stripes, the groups follow each other by the serpentine position of their
+# centre, and the sequence is cut into contiguous chains of equal length. A
+# shift path between two branches of the tree sees their skew as hold time,
+# and chains that hopped between branches at every few flops took about 4,000
+# hold buffers in the partition (run 21); grouped, a chain crosses a branch
+# only where one group ends.
 # Each chain runs from its scan_in port to its scan_out port: the first
 # flop's SI takes the input (behind its port buffer), each next SI takes the
 # QN of the flop before it, and the last QN drives the output in place of the
@@ -50,6 +56,57 @@ proc pae_scan::clock_port {iterm} {
     }
   }
   return ""
+}
+
+# the clock gate nearest above a pin, or "" for a free flop
+proc pae_scan::gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master] && ![string match HB* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# flops in serpentine order, grouped by clock gate
+proc pae_scan::branches {flops} {
+  variable stripe_um
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [gate [$inst findITerm CLK]] $inst
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stripe [expr {int($stripe_um * $dbu)}]
+  set keyed {}
+  dict for {name members} $groups {
+    set sx 0
+    set sy 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $members]}]
+    set row [expr {($sy / [llength $members]) / $stripe}]
+    lappend keyed [list $row [expr {($row % 2) ? -$x : $x}] $name $members]
+  }
+  set ordered {}
+  foreach item [lsort -command pae_scan::compare $keyed] {
+    lappend ordered {*}[serpentine [lindex $item 3]]
+  }
+  utl::info FLW 912 "scan stitch: [llength $flops] flops in [dict size $groups] clock branches"
+  return $ordered
 }
 
 # the net that a scan input feeds, behind its port buffers
@@ -188,7 +245,7 @@ proc pae_scan::stitch {spec report} {
     if {![dict exists $domains $clock]} {
       error "scan stitch: no scan flops on $clock"
     }
-    set flops [serpentine [dict get $domains $clock]]
+    set flops [branches [dict get $domains $clock]]
     set total [llength $flops]
     if {$total < $count} {
       error "scan stitch: $total flops on $clock for $count chains"

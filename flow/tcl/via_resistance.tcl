@@ -1,4 +1,4 @@
-# Sourced by the routed stages (drv_eco.tcl, and route_eco.tcl of the top)
+# Sourced by the routed stages (hold_eco.tcl, drv_eco.tcl and route_eco.tcl)
 # ahead of their extraction.
 #
 # The technology LEF gives the cut layers no resistance, and the extraction
@@ -7,7 +7,7 @@
 # extraction counts them too: in run 22 the trunk, which steps between
 # tracks through many vias, reached the partitions' clock pins about 40 ps
 # later in sign-off than in the flow's estimate.
-# The top sets PAE_ECO_VIA_RESISTANCE; the partition's run 21 was made
+# Both levels set PAE_ECO_VIA_RESISTANCE; the partition's run 21 was made
 # without it.
 set vias 0
 set via_lines {}
