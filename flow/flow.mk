@@ -14,7 +14,7 @@ PORT_WORK := $(FLOW_BUILD)/pae_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/pae_port/base
 PORT_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)
 
-.PHONY: port-picture-routed port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
+.PHONY: port-pictures port-picture-routed port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
 
 # partition
 port-synth:
@@ -132,6 +132,18 @@ port-picture:
 # picture of the routed partition, wires included
 port-picture-routed:
 	PICTURE_ROUTING=1 $(PYTHON_EXE) $(PAE_ROOT)/flow/picture.py $(PORT_RESULTS)/6_final.def $(PAE_ROOT)/runs/pae_port_route.png
+
+# placement by unit and the clock tree of the routed partition, in runs/
+# under the number of the run that built the database
+PORT_PICTURE_ODB ?= $(PORT_RESULTS)/6_final.odb
+PORT_PICTURE_RUN ?=
+
+port-pictures:
+	@test -n "$(PORT_PICTURE_RUN)" || { echo "port-pictures: set PORT_PICTURE_RUN to the run that built $(PORT_PICTURE_ODB)"; exit 1; }
+	for kind in cells clock; do \
+	  PICTURE_KIND=$$kind PICTURE_ODB=$(PORT_PICTURE_ODB) PICTURE_RUN=$(PORT_PICTURE_RUN) \
+	    PICTURE_PNG=$(PAE_ROOT)/runs/pae_port_$(PORT_PICTURE_RUN)_$$kind.png $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_port/picture.py || exit 1; \
+	done
 
 # continuous integration
 ci-port-early:

@@ -8,7 +8,7 @@ TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$
 # views of the routed partition, as its own flow writes them
 PORT_VIEW_SOURCE ?= $(PORT_WORK)/views
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-sources top-early
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-pictures top-sources top-early
 .PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt top-eco top-redo-eco top-redo-drt
 
 PORT_VIEW_FILES := pae_port.lef pae_port_slow.lib pae_port_typ.lib pae_port_fast.lib
@@ -117,6 +117,20 @@ top-timing:
 # layout picture of the placed top
 top-picture: $(TOP_RESULTS)/3_place.odb
 	PICTURE_ODB=$< PICTURE_PNG=$(TOP_WORK)/pae_top_place.png $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_top/picture.py
+
+# the routed top and, enlarged, its west strip and the spine's west end, in
+# runs/ under the number of the run that built the database
+TOP_PICTURE_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PICTURE_RUN ?=
+# x0 y0 x1 y1 in um, clipped to the die
+TOP_STRIP_WINDOW ?= 0 0 100 1000
+
+top-pictures:
+	@test -n "$(TOP_PICTURE_RUN)" || { echo "top-pictures: set TOP_PICTURE_RUN to the run that built $(TOP_PICTURE_ODB)"; exit 1; }
+	PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_RUN=$(TOP_PICTURE_RUN) PICTURE_PNG=$(PAE_ROOT)/runs/pae_top_$(TOP_PICTURE_RUN)_cells.png \
+	  $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_top/picture.py
+	PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_RUN=$(TOP_PICTURE_RUN) PICTURE_PNG=$(PAE_ROOT)/runs/pae_top_$(TOP_PICTURE_RUN)_strip.png \
+	  PICTURE_WINDOW="$(TOP_STRIP_WINDOW)" $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_top/picture.py
 
 # power.sources for sign-off: points on the M9 straps under each pad
 top-sources: $(TOP_RESULTS)/2_floorplan.odb

@@ -117,8 +117,9 @@ each change since then with its reason.
 The sign-off of this project is the machine's `signoff` command (version
 1.6d); only its `SIGNOFF PASS` counts as signed off. The flow needs
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys
-with `read_slang`, Verilator 5, Icarus Verilog and KLayout's Python module for
-the layout pictures. `make model` needs Debian's `rumur`.
+with `read_slang`, Verilator 5, Icarus Verilog, and KLayout's Python module
+with its Qt bindings and the DejaVu Sans font for the layout pictures.
+`make model` needs Debian's `rumur`.
 
 ## Use
 
