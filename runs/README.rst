@@ -6,8 +6,6 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
 without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does.
-The picture is drawn from the placed database by
-``make -f flow/flow.mk port-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +271,42 @@ The picture is drawn from the placed database by
      - 5,339
      - pae_top, channels on M7, a denser M7 grid, and taps on the late trunk
 
-.. image:: pae_top_route.png
+Pictures
+--------
+
+The layout pictures are drawn from a run's database, and their file names
+give the run. ``make -f flow/flow.mk port-pictures`` draws the partition
+twice. The first picture shows its cells coloured by unit, with the SRAMs
+outlined and named. The second shows the routed clock nets over a faint
+placement, coloured by what drives them (the ``core_clk`` tree to the
+registers, the early SRAM taps, or a unit's clock gate), with the clock
+buffers and gates marked. ``make -f flow/flow.mk top-pictures`` draws the
+top's own cells coloured by unit, the partitions as named boxes, the clock
+trunk with its H-tree and taps, and the spine's distribution and reset
+registers. It then draws the west strip and the spine's west end enlarged.
+
+The targets read the final database of the build folder unless
+``PORT_PICTURE_ODB`` or ``TOP_PICTURE_ODB`` names another, and they stop
+unless ``PORT_PICTURE_RUN`` or ``TOP_PICTURE_RUN`` gives the run's number.
+The pictures below were drawn from the final databases of runs 21 and 25.
+A database without routing gives the clock nets as straight lines from
+driver to load, and the legend counts them.
+
+.. image:: pae_top_25_cells.png
+   :width: 600
+   :alt: pae_top after the twenty-fifth run, its cells by unit, the clock trunk and the spine's registers, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_top_25_strip.png
+   :width: 300
+   :alt: the west strip and the spine's west end of pae_top in the twenty-fifth run, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_port_21_cells.png
    :width: 400
-   :alt: pae_top after the twenty-fifth run's routing, with fill, drawn by flow/pae_top/picture.py
+   :alt: pae_port after the twenty-first run, its cells by unit and its SRAMs, drawn by make -f flow/flow.mk port-pictures
+
+.. image:: pae_port_21_clock.png
+   :width: 400
+   :alt: the clock tree of pae_port after the twenty-first run, drawn by make -f flow/flow.mk port-pictures
 
 .. image:: ir_block_vdd.png
    :width: 400
@@ -287,4 +318,4 @@ The picture is drawn from the placed database by
 
 .. image:: pae_port_place.png
    :width: 400
-   :alt: pae_port after the twelfth run's placement
+   :alt: pae_port after the twelfth run's placement, drawn by make -f flow/flow.mk port-picture
