@@ -17,7 +17,7 @@ METRICS_STA := nice sta -no_init -no_splash -threads $(METRICS_THREADS)
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 
-.PHONY: metrics metrics-fails check-utilization check-slvt check-channels check-flat-timing check-ir-maps \
+.PHONY: metrics metrics-fails check-utilization check-slvt check-channels check-flat-timing check-ir-maps clock-stages \
 	check-utilization-fails check-slvt-fails check-channels-fails check-flat-timing-fails check-ir-maps-fails
 
 metrics: check-utilization check-slvt check-channels check-flat-timing check-ir-maps
@@ -104,3 +104,22 @@ check-ir-maps-fails:
 	status=0; $(IR_MAPS) --port $(METRICS_CASES)/ir_maps_port --top $(METRICS_TOP_SIGNOFF) --maps $(METRICS_CASES)/ir_maps \
 	  > $(METRICS_CASES)/ir_maps.log || status=$$?; cat $(METRICS_CASES)/ir_maps.log; \
 	  test $$status -eq 1 && grep -q "^ir_maps: FAIL" $(METRICS_CASES)/ir_maps.log
+
+# core_clk stage by stage on sign-off's own inputs, the top first, since its
+# last trunk buffer then drives the partition's clock pin
+STAGES_CORNERS ?= SS FF
+
+clock-stages:
+	mkdir -p $(METRICS)/clock_stages
+	set -e; for corner in $(STAGES_CORNERS); do \
+	  STAGES_SIGNOFF=$(METRICS_TOP_SIGNOFF) STAGES_MODE=func STAGES_CORNER=$$corner \
+	    STAGES_OUT=$(METRICS)/clock_stages/pae_top_func_$$corner.tsv \
+	    $(METRICS_OPENROAD) -exit $(SCRIPTS_ROOT)/scripts/clock_stages.tcl > $(METRICS)/clock_stages/pae_top_func_$$corner.log 2>&1 \
+	    || { tail -3 $(METRICS)/clock_stages/pae_top_func_$$corner.log; exit 1; }; \
+	  grep "^clock_stages:" $(METRICS)/clock_stages/pae_top_func_$$corner.log; \
+	  STAGES_SIGNOFF=$(METRICS_PORT_SIGNOFF) STAGES_MODE=func STAGES_CORNER=$$corner \
+	    STAGES_ABOVE=$(METRICS)/clock_stages/pae_top_func_$$corner.tsv STAGES_OUT=$(METRICS)/clock_stages/pae_port_func_$$corner.tsv \
+	    $(METRICS_OPENROAD) -exit $(SCRIPTS_ROOT)/scripts/clock_stages.tcl > $(METRICS)/clock_stages/pae_port_func_$$corner.log 2>&1 \
+	    || { tail -3 $(METRICS)/clock_stages/pae_port_func_$$corner.log; exit 1; }; \
+	  grep "^clock_stages:" $(METRICS)/clock_stages/pae_port_func_$$corner.log; \
+	done

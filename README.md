@@ -143,6 +143,7 @@ an unmatched port), and runs `signoff run --early` on both levels. It took
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus |
 | `make scan-sim-port`, `make scan-sim-top` | every scan chain flushed on the layout's netlist |
 | `make metrics` | utilization, SLVT share, channels, flat timing and IR maps |
+| `make clock-stages` | the core clock's path stage by stage at both levels, from sign-off's inputs (a report, not a check) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f flow/flow.mk port-final` | `pae_port` through routing and GDS |
 | `make -f flow/flow.mk port-views` | the routed partition's LEF and Liberty, one corner a session |
