@@ -59,3 +59,33 @@ scan-sim-port-fails: $(PORT_NETLIST_FILE)
 scan-sim-top: $(PORT_NETLIST_FILE) $(TOP_NETLIST_FILE)
 	$(SIM_ROOT)/tb/scan/scan_sim.sh $(SIM_BUILD)/scan_top pae_top 67 "$(TOP_NETLIST_FILE) $(PORT_NETLIST_FILE)" \
 	  $(PORT_REPORTS) $(SCAN_TOP_CHAINS) . 0
+
+# the workload run on RTL with the top's ports traced, and what it loads inside the peak window
+WORKLOAD_BUILD := $(SIM_BUILD)/workload
+WORKLOAD_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SIM_ROOT)/designs/pae_top.json)
+
+.PHONY: workload-activity workload-activity-fails
+
+$(WORKLOAD_BUILD)/obj/bench: $(addprefix $(SIM_ROOT)/,$(WORKLOAD_FILES)) $(SIM_ROOT)/tb/pae_tb.sv $(SIM_ROOT)/tb/pae_tb_pkg.sv $(SIM_ROOT)/tb/workload/dump.sv $(SIM_ROOT)/tb/workload/trace.vlt
+	mkdir -p $(WORKLOAD_BUILD)
+	cd $(SIM_ROOT) && nice verilator --binary --timing --trace -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-MULTITOP -Mdir $(WORKLOAD_BUILD)/obj -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  tb/workload/trace.vlt tb/scan/icg_cells.v rtl/macros/*.sv $(WORKLOAD_FILES) tb/pae_tb_pkg.sv tb/pae_tb.sv tb/workload/dump.sv \
+	  > $(WORKLOAD_BUILD)/build.log 2>&1 || { tail -20 $(WORKLOAD_BUILD)/build.log; exit 1; }
+
+$(WORKLOAD_BUILD)/workload.log: $(WORKLOAD_BUILD)/obj/bench
+	cd $(SIM_ROOT) && $(WORKLOAD_BUILD)/obj/bench +verilator+seed+1 +test=workload +period_ns=1.176 \
+	  +dump=$(WORKLOAD_BUILD)/workload.vcd > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+workload-activity: $(WORKLOAD_BUILD)/workload.log
+	set -o pipefail; python3 $(SIM_ROOT)/scripts/workload_activity.py $(WORKLOAD_BUILD)/workload.log $(WORKLOAD_BUILD)/workload.vcd \
+	  | tee $(WORKLOAD_BUILD)/workload_activity.log
+
+# the same run with its window ended before the key switch
+workload-activity-fails: $(WORKLOAD_BUILD)/workload.log
+	python3 $(SIM_ROOT)/tests/cases/workload_window_early.py $< $(WORKLOAD_BUILD)/workload_early.log
+	status=0; python3 $(SIM_ROOT)/scripts/workload_activity.py $(WORKLOAD_BUILD)/workload_early.log $(WORKLOAD_BUILD)/workload.vcd \
+	  > $(WORKLOAD_BUILD)/workload_early_activity.log || status=$$?; cat $(WORKLOAD_BUILD)/workload_early_activity.log; \
+	  test $$status -eq 1 && grep -q "^workload_activity: FAIL, .*key phase flips inside the window in cycles none" \
+	  $(WORKLOAD_BUILD)/workload_early_activity.log
