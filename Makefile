@@ -48,7 +48,8 @@ signoff: signoff-top
 	$(MAKE) handoff
 
 # the project's own checks on the built levels, and each one failing on its bad input
-signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top
+signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top \
+	workload-activity workload-activity-fails
 
 # views for the integration of the block
 handoff:
@@ -64,4 +65,5 @@ handoff:
 	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/pae_top.spef
 	cp flow/pae_top/func.sdc $(HANDOFF)/pae_top.func.sdc
 	cp flow/pae_top/shift.sdc $(HANDOFF)/pae_top.shift.sdc
+	$(MAKE) ir-maps IR_HANDOFF=$(abspath $(HANDOFF))/ir
 	ls -l $(HANDOFF)

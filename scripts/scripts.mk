@@ -18,11 +18,12 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 
 .PHONY: metrics metrics-fails check-utilization check-slvt check-channels check-flat-timing check-ir-maps \
-	check-utilization-fails check-slvt-fails check-channels-fails check-flat-timing-fails check-ir-maps-fails
+	check-utilization-fails check-slvt-fails check-channels-fails check-flat-timing-fails check-ir-maps-fails \
+	ir-table ir-table-fails ir-maps
 
-metrics: check-utilization check-slvt check-channels check-flat-timing check-ir-maps
+metrics: check-utilization check-slvt check-channels check-flat-timing check-ir-maps ir-table
 
-metrics-fails: check-utilization-fails check-slvt-fails check-channels-fails check-flat-timing-fails check-ir-maps-fails
+metrics-fails: check-utilization-fails check-slvt-fails check-channels-fails check-flat-timing-fails check-ir-maps-fails ir-table-fails
 
 # partition utilization
 check-utilization:
@@ -104,3 +105,36 @@ check-ir-maps-fails:
 	status=0; $(IR_MAPS) --port $(METRICS_CASES)/ir_maps_port --top $(METRICS_TOP_SIGNOFF) --maps $(METRICS_CASES)/ir_maps \
 	  > $(METRICS_CASES)/ir_maps.log || status=$$?; cat $(METRICS_CASES)/ir_maps.log; \
 	  test $$status -eq 1 && grep -q "^ir_maps: FAIL" $(METRICS_CASES)/ir_maps.log
+
+# the same maps full size for the hand-off, and with IR_TOP_RUN and IR_PORT_RUN small copies in runs/ named after them
+IR_HANDOFF ?= $(SCRIPTS_ROOT)/build/handoff/ir
+IR_TOP_RUN ?=
+IR_PORT_RUN ?=
+IR_COPIES = $(if $(IR_TOP_RUN)$(IR_PORT_RUN),--copies $(SCRIPTS_ROOT)/runs --top-run "$(IR_TOP_RUN)" --port-run "$(IR_PORT_RUN)")
+
+ir-maps:
+	mkdir -p $(IR_HANDOFF)
+	set -o pipefail; $(IR_MAPS) --port $(METRICS_PORT_SIGNOFF) --top $(METRICS_TOP_SIGNOFF) --maps $(IR_HANDOFF) $(IR_COPIES) \
+	  | tee $(IR_HANDOFF)/ir_maps.log
+
+# worst drop of each rail at each partition instance, at the top and at the spine's clock cells
+IR_TABLE = python3 $(SCRIPTS_ROOT)/scripts/ir_table.py --liberty $(METRICS_LIBERTY) \
+	--port-limits $(SCRIPTS_ROOT)/signoff/pae_port.limits.toml --top-limits $(SCRIPTS_ROOT)/signoff/pae_top.limits.toml
+
+IR_TABLE_OUT ?= $(METRICS)/ir/ir_table.rst
+
+ir-table:
+	mkdir -p $(METRICS)/ir
+	set -o pipefail; $(IR_TABLE) --port $(METRICS_PORT_SIGNOFF) --top $(METRICS_TOP_SIGNOFF) --out $(IR_TABLE_OUT) \
+	  | tee $(METRICS)/ir/ir_table.log
+
+# a voltage file cut short in a line, and a missing one
+ir-table-fails:
+	mkdir -p $(METRICS_CASES)/ir_table
+	python3 $(SCRIPTS_ROOT)/tests/cases/ir_table_damaged.py $(METRICS_TOP_SIGNOFF) $(METRICS_PORT_SIGNOFF) $(METRICS_CASES)/ir_table
+	status=0; $(IR_TABLE) --port $(METRICS_PORT_SIGNOFF) --top $(METRICS_CASES)/ir_table/cut_top --out $(METRICS_CASES)/ir_table/cut.rst \
+	  > $(METRICS_CASES)/ir_table/cut.log || status=$$?; cat $(METRICS_CASES)/ir_table/cut.log; \
+	  test $$status -eq 2 && grep -q "^ir_table: cannot run, .*cut_top/ir/VDD.voltage.csv line 5000 cannot be read" $(METRICS_CASES)/ir_table/cut.log
+	status=0; $(IR_TABLE) --port $(METRICS_CASES)/ir_table/no_vss_port --top $(METRICS_TOP_SIGNOFF) --out $(METRICS_CASES)/ir_table/no_vss.rst \
+	  > $(METRICS_CASES)/ir_table/no_vss.log || status=$$?; cat $(METRICS_CASES)/ir_table/no_vss.log; \
+	  test $$status -eq 2 && grep -q "^ir_table: cannot run, .*no_vss_port/ir/VSS.voltage.csv cannot be read" $(METRICS_CASES)/ir_table/no_vss.log

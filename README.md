@@ -139,10 +139,13 @@ an unmatched port), and runs `signoff run --early` on both levels. It took
 | `make test` | sign-off's lock, design, bench, mutant and coverage checks at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each, the project's own scripts and the hand-off views (hours) |
 | `make signoff-scripts` | the own scripts on the built levels, and each on its bad input |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, and the IR maps, into `build/handoff` |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus |
 | `make scan-sim-port`, `make scan-sim-top` | every scan chain flushed on the layout's netlist |
-| `make metrics` | utilization, SLVT share, channels, flat timing and IR maps |
+| `make metrics` | utilization, SLVT share, channels, flat timing, IR maps and the IR table |
+| `make ir-table` | the worst static drop of each rail at every partition instance, at the top and at the spine's clock cells, from sign-off's voltage files |
+| `make ir-maps` | the IR maps full size into `build/handoff/ir`, and with `IR_TOP_RUN` and `IR_PORT_RUN` small copies in `runs/` |
+| `make workload-activity` | the workload run on RTL with the ports traced, and what its peak window holds |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f flow/flow.mk port-final` | `pae_port` through routing and GDS |
 | `make -f flow/flow.mk port-views` | the routed partition's LEF and Liberty, one corner a session |
