@@ -572,33 +572,35 @@ Configuration, BIST and the clock pin are on the south edge centre.
 
 The macros of a partition cover 5,239 um2 (two 33.25 x 46.8 um, two
 16.72 x 21.6 um and one 16.72 x 84 um). The partition's core area is
-(macro area + 1.21 x synthesized cell area) / 0.53, where 1.21 allows for the
-tree, timing repair and hold buffers. The floorplan generator computes it
-from each synthesis. The block is 4 partitions, 3 channels of 8.016 um and
-the 24 um strip across, and 2 partitions, the 16.2 um spine and two 6.21 um
-port bands up. Channels and strip widths
-are kept on the 0.048 um M5 track pitch, because the partitions' origins are
-placed on it.
+(macro area + 1.17 x synthesized cell area) / 0.53 on the floorplan's steps
+(0.432 um wide and 2.16 um high), and its outline adds a ring of 1.08 um on
+each side. The factor of 1.17 allows for the tree, timing repair and hold
+buffers. The floorplan generator computes the outline from each synthesis.
+The block is 4 partitions, 3 channels of 8.016 um and the 24 um strip across,
+and 2 partitions, the 16.2 um spine and two 6.21 um port bands up. Channels
+and strip widths are kept on the 0.048 um M5 track pitch, because the
+partitions' origins are placed on it.
 
-Run 10 grew 1.19 times from its synthesized cells to its routed cells and
-taps, so the generator now uses 1.21. Synthesis maps the register arrays to
-flip-flops before it optimizes them, so that every flip-flop keeps its index
-from the RTL, which adds 0.4% of cell area (8,772.5 um2 for commit 7a828ba).
-The generator then gives a core of 173.232 x 174.960 um, a step wider and a
-step higher than run 12's. Routed (run 16), the partition holds 10,164.9 um2
-of cells and 84.6 um2 of taps besides its 5,239 um2 of macros, 51.10% of its
-core. At 53% the core is (10,164.9 + 84.6 + 5,239) / 0.53 = 29,224 um2, which
-on the floorplan's steps is 171.072 x 172.800 um, and the partition with its
-ring 173.232 x 174.960 um. The block is then 4 x 173.232 + 3 x 8.016 + 24 =
-740.976 um wide and 2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high,
-0.280 mm2. Run 16 is built five width steps (2.160 um) wider and one height
-step (2.160 um) higher than that, and with its partitions the top's die is
-750.708 x 382.860 um (run 17). The signed-off partition of run 18 is run
-16 with one clock buffer's threshold voltage changed, so these figures stand
-for it, and the top of run 19 has the same die. Run 21, the partition
-rebuilt by the make targets from a clean checkout and signed off, has the
-same cells and taps (51.10%), with three cells' threshold voltage changed by
-its routed-database stages.
+Synthesis maps the register arrays to flip-flops before it optimizes them, so
+that every flip-flop keeps its index from the RTL, which adds 0.4% of cell
+area (8,772.5 um2 for commit 7a828ba). Routed, runs 16 to 21 held
+10,164.9 um2 of cells and 84.6 um2 of taps, 1.17 times the synthesized cells
+(the generator used 1.21 before). At 53% the core is then
+(10,164.9 + 84.6 + 5,239) / 0.53 = 29,224 um2, on the floorplan's steps
+171.072 x 172.800 um, and the partition with its ring 173.232 x 174.960 um
+(30,309 um2), the outline that the die-area goal holds. The block is then
+4 x 173.232 + 3 x 8.016 + 24 = 740.976 um wide, 742.068 um with the core
+inset that the top's floorplan generator adds on the east side, and
+2 x 174.960 + 16.2 + 2 x 6.21 = 378.540 um high (280,910 um2). Runs 16 to 25
+were built five width steps and one height step larger (175.392 x
+177.120 um, 51.10% of the larger core), and their top's die was
+750.708 x 382.860 um. Run 26 is the first at the outline.
+
+The routed partition's utilization (standard cells with taps, and macros,
+over the core) must lie between 50% and 53%. The ceiling is the
+requirements'. The floor holds the outline from the other side, since below
+50% the core is 6% larger than its cells need at 53%, more than two height
+steps.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -684,9 +686,20 @@ over the hierarchy run 25 reads 101.9 ps of skew at SS and 82.8 ps at FF
 (run 22: 86.0 and 111.3 ps), with the insertion delay at 649.5 ps at SS and
 476.0 ps at FF. The tree builder set the strip's taps by their registers in
 the west strip, so the middle stage's net reaches them through up to about
-330 um of wire, and their inputs miss the slew limit (0.337 to 0.394 ns at
-SS in run 25); a tap set on the trunk with its delay chain spread along the
-run to its registers, as repeaters, is the next step.
+330 um of wire, and their inputs missed the slew limit (0.337 to 0.394 ns at
+SS in run 25). Those branches, some 460 um of wire on the middle stage's net,
+also gave that stage 84.6 fF, four times any other trunk stage's, and every
+partition's clock came later by it. Since run 26 a tap that the tree builder
+moved more than 30 um off the trunk's run is driven by a ``BUFx16f``
+repeater at the nearest point of the run, so the trunk's net keeps only
+stubs, and ``fabric_clk`` is driven from its port by one too. Each branch's
+latest register, not its mean, is balanced to the partitions' latest, since
+with the mean there the top's registers came up to 26 ps after every
+partition's in run 25 and set the insertion delay over the hierarchy.
+Inside the partition the tree's leaves hold up to 40 registers within 80 um
+(the builder chose 20 to 30 within 50 um), which takes a level out of the
+tree and half its buffers: at the placed database of run 26 the latest
+register came 19 ps earlier at SS and the spread fell from 46 to 37 ps.
 
 The trunk length of about 650 um given above does not hold in this
 floorplan. Run 20's trunk runs from the ``core_clk`` port at (2.16, 4.05) um
@@ -702,10 +715,12 @@ the port's place allows. At the 13.3 to 14.9 ohm/um that sign-off's
 extraction reads on the trunk's wires, 300 ps from port to partition pin
 cannot be met with the port at the southwest corner, and with it the
 insertion delay limit of 595 ps over the hierarchy; the miss is listed in
-the README's open items. In that extraction the triple-width trunk wires read
-about the resistance per micron of single-width wires, so their width added
-capacitance without lowering resistance there; whether the extraction models
-width was not established. Meeting the budget needs the clock to enter nearer
+the README's open items. Sign-off's extraction does not model width: on
+three trunk nets drawn at 1, 2, 3 and 5 minimum widths it read the same
+resistance and capacitance each time (2,707 ohm and 24.2 fF on the root
+net, runs/pae_top_clock_1.rst), since the kit's rules hold one width a
+layer. The trunk keeps its triple width, which lowers the real wire's
+resistance, although sign-off does not credit it. Meeting the budget needs the clock to enter nearer
 the spine's centre, which the plan's port placement fixes, or a trunk on
 lower-resistance layers, which the plan keeps for power.
 
@@ -747,8 +762,11 @@ column (M9) and further pairs between them. M7 straps are sized for drop:
 0.544 um wide at a 5.4 um pair pitch since run 24 (10.8 um before). The
 partitions draw nearly all of the top's power through the top's grid above
 them, and at 10.8 um sign-off of run 22 read 2.351% of VDD drop at a
-partition's centre; run 25 reads 1.60% (VSS 1.44%). The top's grid reaches
-each partition's M6 pins through a macro grid.
+partition's centre. A drop analysis of the floorplan's grid with the
+partitions' power alone, at the kit's resistances and the pads' sources, read
+2.12% at 10.8 um, 1.98% with straps twice as wide and 1.59% with twice as
+many, so the pitch was halved; run 25 reads 1.60% (VSS 1.44%) in sign-off.
+The top's grid reaches each partition's M6 pins through a macro grid.
 Partitions use M1 and M2 rails with M5 and M6 straps, and M5 straps over the
 macros reach their M4 pins. The vias there are drawn with an M4 enclosure
 five minimum widths high (0.120 um), since the kit forbids M4 an even number
@@ -778,17 +796,22 @@ enable low, so that scan capture never writes them. The memories are tested by
 BIST, not by scan.
 
 The chains are stitched after global placement. The scan flip-flops of each
-clock are ordered along a serpentine of 10 um stripes, west to east and back,
-and the order is cut into chains of equal length, so each chain covers one
-band of the partition. The first flip-flop of a chain takes ``scan_in[i]``
-behind its port buffer, every next one the QN of the one before, and the last
-QN drives ``scan_out[i]`` in place of the RTL's constant. A partition has
-10,732 scan flip-flops in chains of 1,341 and 1,342, and the flow writes the
-order of every chain to ``scan_chains.txt`` in its build folder. The
-synchronizers' flip-flops are not scan flip-flops, so no chain ends on a
-synchronizer's first stage. The flow times ``scan_en`` and ``test_mode``
-free in its repair, so the shift paths get hold buffers, while sign-off holds
-them by case analysis in each mode.
+clock are grouped by the clock gate that clocks them, with the free flip-flops
+as one group. Each group is ordered along a serpentine of 10 um stripes, west
+to east and back, the groups follow each other by the serpentine position of
+their centres, and the order is cut into chains of equal length. A shift path
+between two branches of the clock tree sees their skew as hold time, and
+chains stitched by location alone, which crossed between branches every few
+flip-flops, took 6,812 hold buffers at the partition's clock tree in run 21,
+against 3,265 grouped (run 26). The first flip-flop of a chain takes
+``scan_in[i]`` behind its port buffer, every next one the QN of the one
+before, and the last QN drives ``scan_out[i]`` in place of the RTL's constant.
+A partition has 10,710 scan flip-flops in chains of 1,338 and 1,339, and the
+flow writes the order of every chain to ``scan_chains.txt`` in its build
+folder. The synchronizers' flip-flops are not scan flip-flops, so no chain
+ends on a synchronizer's first stage. The flow times ``scan_en`` and
+``test_mode`` free in its repair, so the shift paths get hold buffers, while
+sign-off holds them by case analysis in each mode.
 
 The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
 w0, up r0) over all five SRAMs of a partition in parallel, started by the

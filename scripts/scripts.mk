@@ -37,6 +37,11 @@ check-utilization-fails:
 	status=0; $(METRICS_OPENROAD) -python -exit $(SCRIPTS_ROOT)/scripts/utilization.py $(METRICS_CASES)/utilization_extra_srams.odb \
 	  > $(METRICS_CASES)/utilization.log || status=$$?; cat $(METRICS_CASES)/utilization.log; \
 	  test $$status -eq 1 && grep -q "^utilization: FAIL, pae_port at .* is above 53%" $(METRICS_CASES)/utilization.log
+	ODB=$(METRICS_PORT_ODB) OUT=$(METRICS_CASES)/utilization_no_cores.odb \
+	  $(METRICS_OPENROAD) -exit $(SCRIPTS_ROOT)/tests/cases/utilization_no_cores.tcl
+	status=0; $(METRICS_OPENROAD) -python -exit $(SCRIPTS_ROOT)/scripts/utilization.py $(METRICS_CASES)/utilization_no_cores.odb \
+	  > $(METRICS_CASES)/utilization_low.log || status=$$?; cat $(METRICS_CASES)/utilization_low.log; \
+	  test $$status -eq 1 && grep -q "^utilization: FAIL, pae_port at .* is below 50%" $(METRICS_CASES)/utilization_low.log
 
 # SLVT share at each level and over the design
 check-slvt:

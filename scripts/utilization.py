@@ -3,9 +3,10 @@ import sys
 
 import odb
 
-# The requirements place the partitions "at 53% utilization" and give no band,
-# so 53% is read as a ceiling on the routed partition.
+# The band is the specification's (Floorplan): 53% is the requirements'
+# ceiling, and below 50% the outline has outgrown its cells.
 TARGET_PCT = 53.0
+FLOOR_PCT = 50.0
 
 
 def stop(text):
@@ -69,16 +70,17 @@ def measure(path):
         counted = "counted" if group in ("cells", "taps", "macros") else "left out"
         print(f"utilization: {group:6} {count:7d} {total:10.1f} um2  {counted}")
     print(f"utilization: {block.getName()} {share:.2f}% (standard cells with taps, without fill and decap, "
-          f"plus macros, over the core), at most {TARGET_PCT:g}%")
+          f"plus macros, over the core), {FLOOR_PCT:g}% to {TARGET_PCT:g}%")
     return block.getName(), share
 
 
 def main():
     if len(sys.argv) < 2:
         stop("give the routed partition databases")
-    missed = [(name, share) for name, share in map(measure, sys.argv[1:]) if share > TARGET_PCT]
+    missed = [(name, share) for name, share in map(measure, sys.argv[1:]) if not FLOOR_PCT <= share <= TARGET_PCT]
     for name, share in missed:
-        print(f"utilization: FAIL, {name} at {share:.2f}% is above {TARGET_PCT:g}%")
+        side = f"above {TARGET_PCT:g}%" if share > TARGET_PCT else f"below {FLOOR_PCT:g}%"
+        print(f"utilization: FAIL, {name} at {share:.2f}% is {side}")
     if missed:
         sys.exit(1)
     print("utilization: PASS")

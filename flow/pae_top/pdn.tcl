@@ -11,18 +11,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 straps at half the pitch of runs 14 to 23 (5.4 um a pair, not 10.8).
-# Sign-off of run 22 read VDD 2.351% against 2% at the partitions' centres;
-# the partitions draw 400 of the top's 411 mW through the M6 to M7 vias onto
-# their own M6 straps. A drop analysis of the floorplan's grid with the
-# partitions' power alone (the kit's resistances, the pads' sources) read
-# 2.12% as built, 1.98% with M7 straps twice as wide, and 1.59% with twice as
-# many (runs/pae_top_route_7.rst)
-# (make -f flow/flow.mk top-grid-study; PAE_M7_PITCH and PAE_M7_WIDTH set
-# other straps for that study only)
-set m7_pitch [expr {[info exists ::env(PAE_M7_PITCH)] ? $::env(PAE_M7_PITCH) : 5.4}]
-set m7_width [expr {[info exists ::env(PAE_M7_WIDTH)] ? $::env(PAE_M7_WIDTH) : 0.544}]
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 2.0
+# M7 straps of 0.544 um at 5.4 um a pair, derived in the specification
+# (Power grid); the partitions draw 400 of the top's 411 mW through the M6 to
+# M7 vias onto their own M6 straps
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $supply_width -spacing $supply_spacing -pitch $supply_pair_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $supply_width -spacing $supply_spacing -pitch $supply_pair_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}

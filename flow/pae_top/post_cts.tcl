@@ -137,7 +137,7 @@ utl::info FLW 945 "$repeaters taps driven by repeaters on the trunk"
 # 0.326 ns of slew there. A repeater at the port drives that wire.
 set fabric_port [$block findBTerm fabric_clk]
 set fabric_net [$fabric_port getNet]
-set port_box [lindex [$fabric_port getBBoxes] 0]
+set port_box [$fabric_port getBBox]
 set core [$block getCoreArea]
 set px [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
 set py [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax])}]

@@ -50,28 +50,9 @@ top-grt: top-cts
 top-route: top-cts
 	$(TOP_ORFS) route
 
-# buffers for the slew limit and for hold on the routed top, from its own
-# extraction, with the touched nets routed again (see the script); it reads
-# the routed and filled database and writes 5_route.odb. It runs only with
-# TOP_ROUTE_ECO=1: on run 20's database its detailed route did not converge
-# (runs/pae_top_eco_1.rst).
-TOP_ROUTE_ECO ?= 0
-ifeq ($(TOP_ROUTE_ECO),1)
-TOP_DRV_INPUT := $(TOP_RESULTS)/5_eco.done
-else
-TOP_DRV_INPUT := $(TOP_RESULTS)/5_route.odb
-endif
-TOP_ECO_DESIGN ?= 0
-TOP_ECO := $(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SLEW_MARGIN=10 PAE_ECO_CAP_MARGIN=10 \
-  PAE_ECO_DESIGN=$(TOP_ECO_DESIGN) PAE_ECO_HOLD_MARGIN=5 PAE_ECO_SETUP_MARGIN=10 RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/route_eco.tcl
-$(TOP_RESULTS)/5_eco.done: $(TOP_RESULTS)/5_3_fillcell.odb $(PAE_ROOT)/flow/pae_top/route_eco.tcl
-	$(TOP_ECO) PAE_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract run
-	$(TOP_ECO) PAE_ECO_STEP=apply RUN_LOG_NAME_STEM=5_4_eco_apply run
-	touch $@
-
 # slew, capacitance, hold and setup repair on the routed top by threshold voltage,
 # from its own extraction (see the script)
-$(TOP_RESULTS)/5_drv.done: $(TOP_DRV_INPUT) $(PAE_ROOT)/flow/tcl/drv_eco.tcl
+$(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_eco.tcl
 	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=5 PAE_ECO_SETUP_TARGET=5 \
 	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco run
 	$(TOP_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
@@ -104,7 +85,7 @@ top-redo-drt:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-redo-eco:
-	rm -f $(TOP_RESULTS)/5_eco.done $(TOP_RESULTS)/5_drv.done
+	rm -f $(TOP_RESULTS)/5_drv.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
 
 top-redo-final:
@@ -165,22 +146,3 @@ top-net-names: $(TOP_RESULTS)/6_final.odb
 
 .PHONY: top-net-names
 
-# a study of the top's grid ahead of a run, not a check: the VDD drop with
-# the partitions' power alone for M7 straps as built and two other choices
-# (see the script); figures in build/flow/pae_top/grid_study/
-TOP_STUDY := $(TOP_WORK)/grid_study
-TOP_STUDY_MW ?= 50.5
-top-grid-study: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
-	mkdir -p $(TOP_STUDY)
-	SOURCES_ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_LEF=$(TOP_VIEWS)/pae_port.lef $(OPENROAD) -python -exit $(PAE_ROOT)/flow/pae_top/sources.py 2>/dev/null \
-	  | grep '^sources.VDD' | grep -o '\["M9", [0-9.]*, [0-9.]*\]' | sed 's/\["M9", \([0-9.]*\), \([0-9.]*\)\]/\1 \2/' > $(TOP_STUDY)/sources.txt
-	test -s $(TOP_STUDY)/sources.txt
-	for grid in "10.8 0.544" "10.8 1.088" "5.4 0.544"; do \
-	  set -- $$grid; \
-	  PAE_M7_PITCH=$$1 PAE_M7_WIDTH=$$2 STUDY_ODB=$< STUDY_SOURCES=$(TOP_STUDY)/sources.txt STUDY_MW=$(TOP_STUDY_MW) \
-	    STUDY_OUT=$(TOP_STUDY)/m7_$$1_$$2.txt PDN_TCL=$(PAE_ROOT)/flow/pae_top/pdn.tcl FLOORPLAN_DIR=$(TOP_FLOORPLAN) PORT_VIEWS=$(TOP_VIEWS) \
-	    $(OPENROAD) -exit $(PAE_ROOT)/flow/pae_top/grid_study.tcl > $(TOP_STUDY)/m7_$$1_$$2.log 2>&1 || exit 1; \
-	  cat $(TOP_STUDY)/m7_$$1_$$2.txt; \
-	done
-
-.PHONY: top-grid-study
