@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci test test-port test-top model ci-all signoff signoff-port signoff-top signoff-scripts handoff
+.PHONY: all ci test test-port test-top model ci-all signoff signoff-port signoff-top signoff-scripts
 
 all: ci
 
@@ -22,6 +22,7 @@ model:
 -include flow/flow.mk
 -include scripts/scripts.mk
 -include tb/sim.mk
+include flow/handoff/handoff.mk
 
 # the benches and the flow run side by side
 ci-all: test-port test-top ci-flow ci-top-early
@@ -31,10 +32,6 @@ ci:
 
 # Full build from a clean checkout to GDS at both levels, sign-off of each
 # level, and the project's own scripts. It takes hours and runs outside CI.
-HANDOFF := build/handoff
-PORT_BASE := build/flow/pae_port/results/asap7/pae_port/base
-TOP_BASE := build/flow/pae_top/results/asap7/pae_top/base
-
 signoff-port:
 	$(MAKE) -f flow/flow.mk port-final
 	signoff run signoff/pae_port.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_port
@@ -49,19 +46,3 @@ signoff: signoff-top
 
 # the project's own checks on the built levels, and each one failing on its bad input
 signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top
-
-# views for the integration of the block
-handoff:
-	mkdir -p $(HANDOFF)
-	cp $(PORT_BASE)/6_final.gds $(HANDOFF)/pae_port.gds
-	cp $(PORT_BASE)/6_final.v $(HANDOFF)/pae_port.v
-	cp $(PORT_BASE)/6_final.spef $(HANDOFF)/pae_port.spef
-	cp build/flow/pae_port/views/pae_port.lef build/flow/pae_port/views/pae_port_*.lib $(HANDOFF)/
-	cp flow/pae_port/func.sdc $(HANDOFF)/pae_port.func.sdc
-	cp flow/pae_port/shift.sdc $(HANDOFF)/pae_port.shift.sdc
-	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/pae_top.gds
-	cp $(TOP_BASE)/6_final.v $(HANDOFF)/pae_top.v
-	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/pae_top.spef
-	cp flow/pae_top/func.sdc $(HANDOFF)/pae_top.func.sdc
-	cp flow/pae_top/shift.sdc $(HANDOFF)/pae_top.shift.sdc
-	ls -l $(HANDOFF)

@@ -11,8 +11,8 @@ partitions, and the scheduler that switches keys at a programmed PTP time.
 <img src="runs/pae_port_place.png" width="320" alt="pae_port after placement">
 
 The design is described in `doc/`: the specification, the interface manual,
-which gives every port, register and ordering rule, and the design review
-table.
+which gives every port, register and ordering rule, the integration notes for
+the chip that carries the block, and the design review table.
 
 ## Targets and results
 
@@ -139,7 +139,8 @@ an unmatched port), and runs `signoff run --early` on both levels. It took
 | `make test` | sign-off's lock, design, bench, mutant and coverage checks at both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each, the project's own scripts and the hand-off views (hours) |
 | `make signoff-scripts` | the own scripts on the built levels, and each on its bad input |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, with a manifest; the sources are set by the `HANDOFF_*` variables (integration notes, Hand-off views) |
+| `make handoff-fails` | the hand-off's SDC check and GDS comparison, each on its bad input, and the GDS merge on a top without the partition's layout |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus |
 | `make scan-sim-port`, `make scan-sim-top` | every scan chain flushed on the layout's netlist |
 | `make metrics` | utilization, SLVT share, channels, flat timing and IR maps |
@@ -169,4 +170,4 @@ Build output goes to `build/`, which may be a link to a scratch disk.
 | `flow/` | constraints, ORFS configuration, Tcl hooks and floorplan generators |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface manual and review table |
+| `doc/` | specification, interface manual, integration notes and review table |
