@@ -1,0 +1,552 @@
+Integration
+===========
+
+``pae_top`` is delivered as a hard block of 750.708 x 382.860 um in ASAP7, and
+the switch carries four of them. The block holds eight ``pae_port``
+partitions in a 2 x 4 array, a 24 um strip of the top's own logic along the
+west edge, and a 16.2 um spine between the two rows that carries the clock
+trunk, the configuration bus and the reset pipeline. The top routes signals
+on M2 to M7 and the partitions on M2 to M6. M8 and M9 carry only the VDD and
+VSS grid that meets the bumps.
+
+Unless a figure names another run, it comes from the partition of run 21 and
+the top of run 25 in the run table, and from the views that ``make handoff``
+built from them. The partition of run 21 is signed off. The top of run 25 is
+not (`Open items`_). The final run will replace every figure given here.
+
+Pins
+----
+
+Every signal pin is 0.024 x 0.48 um, with its centre 0.24 um inside the
+block's edge, on the M5 track grid on the north and south edges and on the M4
+track grid on the west edge. Positions are in um from the block's lower left
+corner. The power pins are the M9 straps (`Power`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``p0_*`` to ``p3_*`` (streams of ``u_port0`` to ``u_port3``)
+     - north
+     - M5
+     - x = 26.076 to 197.292 (``p0``), 209.484 to 380.700 (``p1``),
+       392.892 to 564.108 (``p2``), 576.300 to 747.516 (``p3``)
+   * - ``p4_*`` to ``p7_*`` (streams of ``u_port4`` to ``u_port7``)
+     - south
+     - M5
+     - the x range of the port four below it (``p4`` as ``p0``)
+   * - ``core_clk``
+     - west
+     - M4
+     - y = 3.996
+   * - ``ptp_time_nsec[29:0]``, ``ptp_time_sec[47:0]``
+     - west
+     - M4
+     - y = 9.996 to 61.404, 63.132 to 146.412
+   * - ``ahb_*``
+     - west
+     - M4
+     - y = 151.452 to 231.420
+   * - ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``
+     - west
+     - M4
+     - y = 235.452, 237.420, 239.436
+   * - ``scan_en``, ``test_mode``, ``scan_in[66:0]``, ``scan_out[66:0]``
+     - west
+     - M4
+     - y = 245.436 to 374.844, ``scan_in`` and ``scan_out`` interleaved
+
+Each port's 552 stream pins lie directly over its partition, in the
+partition's own pin order: ``txi`` and ``txo`` over the west half, ``rxi`` and
+``rxo`` over the east half. The south row is mirrored about the x axis, so its
+stream pins face the south edge as the north row's face the north edge. The
+AHB-Lite group runs from the control signals (``ahb_hsel`` at the bottom)
+through ``ahb_htrans``, ``ahb_hsize`` and ``ahb_haddr`` to the write and read
+data, which are interleaved bit by bit.
+
+The partition is 175.392 x 177.120 um. Its stream pins are on its north edge
+and its configuration, status, scan, clock and reset pins on its south edge,
+all on M5, with ``core_clk`` at the centre of the south edge (x = 87.71). Its
+power pins are its M6 straps, 0.288 um wide at a 5.4 um pitch.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - setup and hold uncertainty
+     - pin
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 35 ps and 8 ps
+     - west edge, 4 um above the southwest corner
+   * - ``fabric_clk``
+     - 2.352 ns (425 MHz)
+     - 10 ns
+     - 70 ps and 8 ps
+     - west edge, y = 239.436
+
+The clocks are asynchronous to each other. ``core_clk`` drives a fixed trunk
+of 17 SLVT ``BUFx16f`` buffers: north on M7 along the west strip to the spine,
+east on M6 to the spine's centre, and through an H-tree to the clock pin at
+the centre of each partition's inner edge. Every partition clock pin is about
+847 um of wire from the port. The top's own registers hang on delay chains
+from the trunk's middle stage, so that they track the partitions from SS to
+FF.
+
+The insertion delay and skew of ``core_clk`` below are measured over both
+levels by ``make check-flat-timing`` on sign-off's extraction, on the
+partition of run 21 and the top of run 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay (latest register)
+     - skew
+     - limit
+   * - SS
+     - 649.5 ps
+     - 101.9 ps
+     - 595 ps, 100 ps
+   * - FF
+     - 476.0 ps
+     - 82.8 ps
+     - 595 ps, 100 ps
+
+At SS the partitions' registers see the clock 547.6 to 623.3 ps after the pin
+and the top's registers 574.4 to 649.5 ps after it. The insertion delay at SS
+misses its limit, and with the clock entering at the southwest corner it
+cannot be met (specification, Clock plan). Neighbours balanced to the block
+must take the measured figures, not the limit. The ``fabric_clk`` tree was not
+measured over the hierarchy.
+
+Port budgets
+------------
+
+Every port delay counts from the mean clock arrival at the block's
+registers, not from the clock pin. An input budget of 470 ps means that data
+reaches the pin 470 ps after the clock edge reaches the register of mean
+clock arrival, so the budgets hold for a neighbour whose own clock tree is
+balanced to the block's. In the hand-off SDC each delay names that register
+with ``-reference_pin``. Each input is driven by a ``BUFx2_ASAP7_75t_L`` in
+both modes, and every pin, ports included, is held to 320 ps of slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` delay (max, min)
+     - load
+   * - stream inputs (``pN_txi_*``, ``pN_rxi_*`` and both ``ready``
+       inputs)
+     - ``core_clk``
+     - 470 ps, 0
+     -
+   * - stream outputs
+     - ``core_clk``
+     - 470 ps, 0
+     - 5 fF
+   * - ``ptp_time_*``
+     - ``core_clk``
+     - 590 ps, 0
+     -
+   * - ``ahb_*`` inputs
+     - ``fabric_clk``
+     - 1,060 ps, 0
+     -
+   * - ``ahb_*`` outputs
+     - ``fabric_clk``
+     - 1,060 ps, 0
+     - 10 fF
+   * - ``scan_in[65:0]``, ``scan_out[65:0]``
+     - ``core_clk``
+     - 100 ps, 0 (hold only)
+     - 10 fF
+   * - ``scan_in[66]``, ``scan_out[66]``
+     - ``fabric_clk``
+     - 100 ps, 0 (hold only)
+     - 10 fF
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - none
+     - at most 1,176 ps to the synchronizer, no hold check
+     -
+
+The scan ports are timed for hold alone in ``func``, since ``scan_en`` is low
+there, and for setup in ``shift``. In ``shift`` every port has 3 ns in and
+out against its clock, and every output is loaded with 10 fF.
+
+The partitions' own budgets (specification, Partition port budgets) hold
+inside the block: 500 ps in and out on the streams, 400 ps on the
+configuration inputs and ``core_rst_n``, 400 ps on the status outputs, 600 ps
+on the scan ports in ``func``, 3 ns on every port in ``shift``, 5 fF on
+every output and a ``BUFx2_ASAP7_75t_L`` on every input. They count from the
+partition's own mean register clock arrival and matter to the chip only
+where ``pae_port`` is placed without the top.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - synchronizer
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 16 cycles (18.8 ns)
+     - two stages at the top, then the spine register, so the partitions
+       follow the pin by three edges
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - 8 cycles (18.8 ns)
+     - two stages
+
+Both resets are active low and may be asserted at any time, alone or
+together, without a clock. Release is synchronized in each domain. In
+``test_mode`` the synchronizers are bypassed, so that scan patterns control
+the resets directly. After a core reset the streams take no frame until the
+``START`` command, and the SRAMs keep their contents. What each reset clears
+is given in the interface manual (Resets).
+
+Power
+-----
+
+The block is fed from a bump array at a 50 um pitch over its whole area:
+15 columns at x = 25.354 + 50i (i = 0 to 14) and 8 rows at y = 16.43 + 50j
+(j = 0 to 7), 120 bumps in all. VDD and VSS alternate as a checkerboard, VDD
+where i + j is even (the southwest bump is VDD), so each rail has 60 bumps
+at 100 um along a row or column. Each bump lands on a 16 um pad over the M9
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+   * - M9
+     - vertical
+     - VDD and VSS pairs, 1.6 um wide, 6.25 um a pair, a pair on every bump
+       column
+   * - M8
+     - horizontal
+     - as M9, a pair on every bump row
+   * - M7
+     - vertical
+     - 0.544 um wide, 5.4 um a pair
+   * - M6, M5
+     - horizontal, vertical
+     - 0.288 um and 0.12 um wide, 5.4 um a pair, in the partitions and the
+       top
+   * - M1, M2
+     - horizontal
+     - cell rails
+
+The top's abstract gives its power pins as the M9 straps. Sign-off feeds each
+rail at 1,200 points on the M9 straps under that rail's pads, a strap's width
+apart over the pad's whole height, and
+``make -f flow/flow.mk top-sources`` prints them from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at peak load
+     - budget at peak load
+     - VDD drop
+     - VSS drop
+     - run
+   * - ``pae_top`` grid, partitions' current included
+     - 410.9 mW for the block, 6.5 mW of it in the top's own cells
+     - 2.0%
+     - 1.596%
+     - 1.443%
+     - 25
+   * - ``pae_port``
+     - 50.5 mW
+     - 0.4%
+     - 0.343%
+     - 0.333%
+     - 21
+   * - both levels, under ``u_port5``
+     -
+     - 2.4% (3% at 1.25 times)
+     - 1.938% (2.423% at 1.25 times)
+     -
+     - 21 and 25
+
+Peak-load power is sign-off's figure with the testbench's workload activity,
+with the SRAM access power of the specification (Power plan) added. The
+drops are static, as shares of the 0.7 V supply. The two levels' drops add,
+so the limit of 3% at 1.25 times peak load is shared out as 2.0% and 0.4% at
+peak load.
+
+Test
+----
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1
+and both clocks run at 100 MHz. Every flip-flop except the synchronizers' is
+a scan flip-flop with only a QN output, so a chain inverts the pattern once
+for each flip-flop it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+   * - 0 to 63
+     - ``scan_in[8N+k]``, ``scan_out[8N+k]``: chain k of ``u_portN``
+     - ``core_clk``
+   * - 64, 65
+     - the top's own
+     - ``core_clk``
+   * - 66
+     - the register block's
+     - ``fabric_clk``
+
+A partition chain holds 1,338 or 1,339 flip-flops (run 21). The 67 chains of
+run 25 hold 818 to 1,625 flip-flops each, 89,748 in all, and were flushed in
+1,753 shift cycles on the final netlists by ``make scan-sim-top``. The SRAMs are
+not scanned. In ``test_mode`` each partition hands its SRAMs to the BIST port
+with chip enable low, so that scan capture never writes them.
+
+The memories are tested by the memory BIST, which runs March C- over all five
+SRAMs of each selected partition in parallel. The commands and status words
+are those of the interface manual (Commands, Status words).
+
+1. Send ``STOP`` (op 8) and wait until ``STATUS.running`` is 0. A partition
+   that still holds a message refuses the test.
+2. Write ``CMD`` with op 9 (``BIST``) and the partitions in ``ports``.
+   ``STATUS.cmd_busy`` stays set for the 2,561 ``core_clk`` cycles of the
+   test.
+3. For each partition, read status word 8 (``READ_STAT``, op 6, ``addr`` 8)
+   into ``RDATA``.
+4. Load the keys and associations again before ``START``, since BIST leaves
+   every SRAM word zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status word 8
+     - meaning
+   * - bit 0
+     - done
+   * - bit 1
+     - refused, because the partition was running or held a message
+   * - bits 6:2
+     - failed: inner midstate, outer midstate, association table, replay
+       window, message buffer
+
+The testbench's ``bist`` run passed on the final netlist of run 25 in
+sign-off's gate-level simulation, four times from different start states.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below into ``build/handoff`` from the final
+databases and writes ``manifest.txt`` beside them, with each file's size, the
+commit and the run that made it. Its sources default to the current build
+and can be set to any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``HANDOFF_PORT_FLOW``
+     - ``build/flow/pae_port`` (its ``views`` folder is ``HANDOFF_PORT_VIEWS``)
+   * - ``HANDOFF_TOP_FLOW``
+     - ``build/flow/pae_top``
+   * - ``HANDOFF_PORT_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``
+     - ``build/signoff/pae_port``, ``build/signoff/pae_top``
+   * - ``HANDOFF_RUN``
+     - the runs for the manifest, such as ``"pae_port run 21, pae_top run
+       25"``, else "as last built in ``build/flow``"
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - how it is made
+   * - ``pae_port.gds``, ``pae_top.gds``
+     - layout of each level
+     - the final GDS. The top's already holds the partition's layout, which is
+       compared with ``pae_port.gds`` and merged in where it is missing
+   * - ``pae_port.lef``
+     - the partition's abstract, the one the top was built with
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed partition
+       (``make -f flow/flow.mk port-views``)
+   * - ``pae_top.lef``
+     - the block's abstract
+     - ``write_abstract_lef -bloat_occupied_layers`` on the top's final
+       database
+   * - ``pae_port_slow.lib``, ``_typ``, ``_fast``
+     - the partition's timing model at SS, TT and FF
+     - ``write_timing_model`` on the routed partition and the flow's
+       extraction, one corner a session
+   * - ``pae_top_slow.lib``, ``_typ``, ``_fast``
+     - the block's timing model at SS, TT and FF
+     - ``write_timing_model`` on the top's final database with sign-off's
+       extraction and the partitions' views, one corner a session
+   * - ``pae_port.v``, ``pae_top.v``
+     - netlists without fill, taps and decaps
+     - ``write_verilog`` on the final database
+   * - ``pae_port.spef``, ``pae_top.spef``
+     - parasitics for SS, TT and FF
+     - sign-off's extraction
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of each level, mode and corner
+     - ``write_sdc`` after the project SDC is read on the final database
+
+The block's abstract obstructs M1 to M9 over its whole core, so the chip routes
+nothing over it and meets it only at its pins and at the M9 straps under the
+bumps. The partition's abstract obstructs M1 to M6, which leaves M7 to the
+top over the partitions. The timing models are written in
+``func`` without driving cells, with propagated clocks and a source latency
+of 0, since ``write_timing_model`` would otherwise count the driving cell into
+every arc. With several corners loaded the fast view would get the slow
+delays, so each corner is written in a session of its own. The SRAM Liberty
+is typical only, so arcs through an SRAM are estimates at every corner. No
+timing model is given for ``shift``.
+
+The project SDC sets its port delays through a helper of the sign-off tool,
+which picks the register nearest the mean clock arrival. The hand-off SDC is
+the timer's own record of the constraints after that, with every clock,
+delay and exception written out, so it needs no helper. Because the register
+picked at SS is not the one picked at FF, each corner has its own SDC. Each
+SDC is read back in a fresh ``sta`` session without the helper, on the
+netlist and parasitics of the hand-off, and its worst slack must equal that
+of the project SDC in a session of its own. On the partition of run 21 and
+the top of run 25 all 24 figures (setup and hold of each level, mode and
+corner) are equal to the 0.001 ps printed, and the manifest lists them. The
+hand-off SDCs read as follows, beside sign-off's figures for the same
+databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - sign-off, where it differs
+   * - ``pae_port``, ``func``
+     - 57.652 ps
+     - 5.956 ps
+     - 0.498 ps
+     - the same
+   * - ``pae_port``, ``shift``
+     - 6,369.854 ps
+     - 24.387 ps
+     - 5.374 ps
+     - 6,378.905, 5.956 and 0.498 ps
+   * - ``pae_top``, ``func``
+     - 10.537 ps
+     - 34.680 ps
+     - 1.085 ps
+     - the same
+   * - ``pae_top``, ``shift``
+     - 485.859 ps
+     - 34.680 ps
+     - 14.202 ps
+     - hold at FF 1.085 ps
+
+In ``shift`` the hand-off SDCs take another reference register than sign-off,
+which takes the same one in both modes, and their port hold reads up to 18.4
+ps better. With the kit's SEQ Liberty the mean clock arrival of the partition
+of run 21 at SS is 258.9 ps in ``shift`` and 250.9 ps in ``func``. The
+difference comes from the condition ``(ENA) + (!ENA * SE)`` on the clock
+gates' ``GCLK`` arcs, which ``scan_en`` decides: with the condition taken off
+those arcs in a copy of the Liberty, ``shift`` also reads 250.9 ps. The
+hand-off is written with the kit's files as they are, so for port hold in
+``shift`` the sign-off figures above are the ones to use.
+
+The kit gives the SRAM macros LEF and Liberty but no layout, so they
+stay empty named cells in both GDS files. The netlists are written again from
+the final database because the top's nets that share a name with an instance
+are renamed after its ``6_final.v`` is written, and sign-off's parasitics use
+the new names. Sign-off extracts each corner with one rule set, and its three
+files are identical, so each level has one SPEF. ``make handoff-fails``
+shows the SDC check failing on an SDC without its derates and the GDS
+comparison failing on a partition with one shape taken out, and merges the
+partition into a top whose GDS lacks it.
+
+Open items
+----------
+
+The top's sign-off of run 25 ends open on its electrical check alone, for the
+first two rows below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - Slew at the top: the inputs of the four strip taps on the long net of
+       ``clock_trunk_middle``, a scan-input net that crosses ``u_port0`` on
+       M7, and ``clkbuf_0_fabric_clk/A``
+     - 6 pins over 0.32 ns at SS, up to 0.413 ns
+     - 25
+   * - Capacitance at the top: ``u_ahb_regs/_5389_/Y``, already SLVT
+     - 26.1 fF against 23.04 fF
+     - 25
+   * - Setup over both levels: the core reset into a clock gate's enable in
+       ``u_port7``
+     - -6.2 ps at SS
+     - 21 and 25
+   * - Hold over both levels: ``scan_in[65]`` into the top's first chain
+       flip-flop
+     - -3.4 ps at FF (+13.8 ps in sign-off of the top alone)
+     - 21 and 25
+   * - Skew and insertion delay over both levels
+     - 101.9 ps and 649.5 ps at SS
+     - 21 and 25
+   * - Thin margins: the top's flow-control inputs, the partition's hold
+     - top +10.5 ps setup at SS and +1.1 ps hold at FF, partition +0.50 ps
+       hold at FF
+     - 21 and 25
+   * - Runs 23 to 25 restarted from saved stages, and a clean ``make
+       signoff`` has not rebuilt the top with these flow changes
+     -
+     - 25
+   * - The route ECO of the top stays outside the default flow, because its
+       detailed route did not converge
+     - 20 M2 spacing violations after two iterations
+     - copy of 23
+   * - Constant logic across the key derivation core's boundary, which the
+       flow sizes up after global routing
+     - 0.414 ns of slew on an OR3 with 18 loads before that
+     - 19
+   * - Two mutants of the partition survive, neither reachable after reset
+     - mutants 19 and 104
+     -
+   * - ``make scan-sim-top`` now and then fails to build, and passes when
+       run again
+     -
+     - 19, 20, 22
+   * - The top's sign-off counts the partitions' power only when the
+       partition's sign-off has ended before it starts
+     - 6.64 mW instead of the block's power
+     - 22
+   * - CI on a clean clone runs longer than aimed at
+     - 27 minutes against 20
+     - commit d757124
+   * - The hand-off SDCs of ``shift`` read port hold better than sign-off
+       (`Hand-off views`_)
+     - up to 18.4 ps
+     - 21 and 25
