@@ -55,7 +55,7 @@ def describe(name):
     if match:
         level, mode, corner = match.groups()
         return level, f"constraints {corners[corner]}, {mode}", f"write_sdc after flow/{level}/{mode}.sdc on {final[level]}/6_final.odb"
-    sys.exit(f"manifest: {name} is no known view; remove it or name it here")
+    return None, "not made by make handoff", "written into the folder by another target"
 
 
 rows = []
@@ -64,7 +64,8 @@ for path in sorted(glob.glob(os.path.join(handoff, "*"))):
     if os.path.isdir(path) or name.startswith("manifest."):
         continue
     level, view, source = describe(name)
-    rows.append((name, f"{os.path.getsize(path):,}", view, run_of(level), commit.split()[0][:10], source))
+    run = run_of(level) if level else ""
+    rows.append((name, f"{os.path.getsize(path):,}", view, run, commit.split()[0][:10], source))
 if not rows:
     sys.exit(f"manifest: {handoff} holds no views")
 
