@@ -30,10 +30,13 @@ PORT_REPORTS = $(SCAN_PORT_CHAINS) u_port0 0 $(SCAN_PORT_CHAINS) u_port1 8 $(SCA
   $(SCAN_PORT_CHAINS) u_port3 24 $(SCAN_PORT_CHAINS) u_port4 32 $(SCAN_PORT_CHAINS) u_port5 40 \
   $(SCAN_PORT_CHAINS) u_port6 48 $(SCAN_PORT_CHAINS) u_port7 56
 
-# written again in every run, since the database may come from another run
+# Written again in every run, since the database may come from another run.
+# It is written under a name of its own and then renamed, so a simulation
+# started by another make never reads it half written.
 $(SIM_BUILD)/scan_netlist/%.v: $(SIM_ROOT)/tb/scan/write_netlist.tcl scan-sim-always
 	mkdir -p $(dir $@)
-	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ nice openroad -no_init -exit $< > $@.log 2>&1 || { echo "SCAN FAIL: no netlist, see $@.log"; exit 1; }
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@.$$$$ nice openroad -no_init -exit $< > $@.log 2>&1 && mv $@.$$$$ $@ \
+	  || { rm -f $@.$$$$; echo "SCAN FAIL: no netlist, see $@.log"; exit 1; }
 
 scan-sim-always:
 

@@ -39,22 +39,34 @@ python3 "$root/tb/scan/chains.py" "$out/chains.svh" "$chains" "$@"
 # instances. The partition's own run reads its flops from the bench, which a
 # separate block would not allow.
 options=""
+makefile=Vscan_tb.mk
+target=scan_sim
 if [ "$top" = pae_top ]; then
   cat > "$out/scan.vlt" <<EOF
 \`verilator_config
 hier_block -module "pae_port"
 EOF
   options="+define+PAE_SCAN_TOP --hierarchical $out/scan.vlt"
+  makefile=Vscan_tb_hier.mk
+  target=hier_build
 fi
 
+# Verilation and the C++ build run as two steps. Verilator's own build of a
+# hierarchical model verilates the block twice at once and compiles its
+# library from two makes when it runs in parallel, which broke the build now
+# and then. Verilated first, every block is up to date before the parallel
+# build starts.
 rm -rf "$out/obj"
+nice timeout "$timeout_s" verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique --top-module scan_tb -Mdir "$out/obj" -I"$out" $options \
+  --output-split 20000 -o scan_sim \
+  "$out/cells.v" "$root/tb/scan/icg_cells.v" "$root"/rtl/macros/*.sv $netlists \
+  "$root/tb/scan/scan_tb.sv" > "$out/build.log" 2>&1 || fail "the verilation failed, see $out/build.log"
+
 # C++ is compiled without optimization, which halves the build and costs the
 # short run nothing.
-nice timeout "$timeout_s" verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign unique --x-initial unique --top-module scan_tb -Mdir "$out/obj" -I"$out" $options \
-  --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -o scan_sim \
-  "$out/cells.v" "$root/tb/scan/icg_cells.v" "$root"/rtl/macros/*.sv $netlists \
-  "$root/tb/scan/scan_tb.sv" > "$out/build.log" 2>&1 || fail "the build failed, see $out/build.log"
+nice timeout "$timeout_s" make -C "$out/obj" -j 2 -f $makefile $target OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
+  >> "$out/build.log" 2>&1 || fail "the build failed, see $out/build.log"
 
 # two random starts, so that a bit that does not come from the pattern shows
 status=0

@@ -95,10 +95,6 @@ Open items, at the commit of this table:
   later change.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- `make scan-sim-top` fails now and then to build (Verilator's hierarchical
-  build: undefined `pae_port` symbols on run 19's netlist and run 20's first
-  try, a generated header cut short on run 22's first try, beside another
-  simulation's build) and passed when run again; the cause was not found.
 - The top's sign-off counts the partitions' power only when the
   partition's sign-off has ended before it starts; started earlier, its IR
   and power checks read the top's own cells alone (6.64 mW, run 22's first
