@@ -24,10 +24,16 @@ model:
 -include tb/sim.mk
 
 # the benches and the flow run side by side
-ci-all: test-port test-top ci-flow ci-top-early
+ci-all: test-top test-port ci-flow ci-top-early
+
+# Sign-off holds four cores for each Verilator build of the bench, though the
+# build spends most of its time compiling one large file. At -j 4 the bench,
+# coverage and mutant builds of a level ran one after another and took most of
+# CI's time, so CI gives each level enough cores to build all three at once.
+CI_SIGNOFF_CORES ?= 12
 
 ci:
-	$(MAKE) -j 4 ci-all
+	$(MAKE) -j 4 ci-all SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 # Full build from a clean checkout to GDS at both levels, sign-off of each
 # level, and the project's own scripts. It takes hours and runs outside CI.
