@@ -7,14 +7,16 @@ SIGNOFF_CORES ?= 4
 
 all: ci
 
-# sign-off's lock, design and bench checks at both levels
+# Sign-off's lock, design and bench checks at both levels. They run under
+# nice like the flow, since at normal priority their builds and runs took the
+# cores from the flow's synthesis and placement in CI.
 test: test-port test-top
 
 test-port:
-	signoff run signoff/pae_port.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_port.test
+	nice signoff run signoff/pae_port.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_port.test
 
 test-top:
-	signoff run signoff/pae_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_top.test
+	nice signoff run signoff/pae_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_top.test
 
 model:
 	$(MAKE) -f model/model.mk model

@@ -99,8 +99,13 @@ Open items, at the commit of this table:
   partition's sign-off has ended before it starts; started earlier, its IR
   and power checks read the top's own cells alone (6.64 mW, run 22's first
   try). `make signoff` runs them in that order.
-- CI took 27 minutes on a clean clone of commit d757124 with an empty HOME,
-  over the 20 minutes aimed at.
+- CI took 24 minutes on a clean clone of commit 2fc02ce with an empty HOME,
+  over the 20 minutes aimed at, while a partition was routed on the machine.
+  The sign-off runs, at -j 12, ended after 15 minutes (`pae_port`) and 21
+  (`pae_top`), against 22 and 25 at -j 4 on commit 6695787. The flow ran
+  under nice and was the last to end: synthesis took 7 minutes and global
+  placement 8, against 2 and 1 on commit 6695787. The sign-off runs now run
+  under nice as well, which no CI run has measured yet.
 
 ## RTL freeze
 
@@ -126,9 +131,10 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` for both
 levels, synthesizes, floorplans and globally places `pae_port` with its scan
 chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
-an unmatched port), and runs `signoff run --early` on both levels. It took
-27 minutes on a clean clone of commit d757124 with an empty HOME, over the
-20 minutes aimed at.
+an unmatched port), and runs `signoff run --early` on both levels. Each
+level's sign-off run gets 12 cores (`CI_SIGNOFF_CORES`), so that its bench,
+coverage and mutant builds run side by side. It took 24 minutes on a clean
+clone of commit 2fc02ce with an empty HOME, over the 20 minutes aimed at.
 
 | target | what it does |
 |---|---|
