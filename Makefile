@@ -7,14 +7,16 @@ SIGNOFF_CORES ?= 4
 
 all: ci
 
-# sign-off's lock, design and bench checks at both levels
+# Sign-off's lock, design and bench checks at both levels. They run under
+# nice like the flow, since at normal priority their builds and runs took the
+# cores from the flow's synthesis and placement in CI.
 test: test-port test-top
 
 test-port:
-	signoff run signoff/pae_port.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_port.test
+	nice signoff run signoff/pae_port.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_port.test
 
 test-top:
-	signoff run signoff/pae_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_top.test
+	nice signoff run signoff/pae_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/pae_top.test
 
 model:
 	$(MAKE) -f model/model.mk model
@@ -25,10 +27,16 @@ model:
 include flow/handoff/handoff.mk
 
 # the benches and the flow run side by side
-ci-all: test-port test-top ci-flow ci-top-early
+ci-all: test-top test-port ci-flow ci-top-early
+
+# Sign-off holds four cores for each Verilator build of the bench, though the
+# build spends most of its time compiling one large file. At -j 4 the bench,
+# coverage and mutant builds of a level ran one after another and took most of
+# CI's time, so CI gives each level enough cores to build all three at once.
+CI_SIGNOFF_CORES ?= 12
 
 ci:
-	$(MAKE) -j 4 ci-all
+	$(MAKE) -j 4 ci-all SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
 
 # Full build from a clean checkout to GDS at both levels, sign-off of each
 # level, and the project's own scripts. It takes hours and runs outside CI.
