@@ -106,7 +106,15 @@ proc pae_port_buffers {} {
   utl::info FLW 947 "port ends: $count output ports got a buffer at the port"
 }
 
-pae_grt_state "the flow's repair"
+# Sign-off's extraction reads a signal wire on M7 over a partition, among
+# the grid's M7 straps (a pair every 5.4 um since run 24) and the buses
+# beside it, at about 0.26 fF/um, against the platform's 0.147. In run 25 a
+# scan-input net across u_port0 read 68.0 fF and 0.413 ns of slew at SS,
+# where this estimate gave 41.2 fF, inside the repair's margin. The second
+# repair and the size-up below take M7 at 0.25 fF/um.
+set_layer_rc -layer M7 -capacitance 0.25
+
+pae_grt_state "the flow's repair, M7 at 0.25 fF/um"
 # The buffer's legalization needs the detailed placer set up first (without
 # it, insert_buffer stopped on a floating-point exception in run 20).
 global_route -start_incremental

@@ -1,0 +1,88 @@
+pae_port, the clock tree's leaves (run 26, placed database)
+============================================================
+
+The partition's own tree took 214.3 to 277.7 ps at SS from its clock pin to
+its registers in run 21's sign-off, against the specification's 220 ps and
+40 ps of spread. Its latest register hung on a level-5 net of 18 leaf
+buffers (68.7 fF), and its free registers came behind two delay buffers that
+the tree builder adds at the root of the register tree to meet the branches
+behind the clock gates, which it builds as a separate macro tree.
+
+Each variant below builds the tree on run 26's placed database in a session
+of its own (``clock_tree_synthesis`` after the flow's own hook, without
+``-repair_clock_nets``), and reads the clock arrival at every register clock
+pin at SS from the placement estimate, with clock wires on M5. Arrivals count
+from the port, behind the SDC's driving cell. Buffers counts the tree's
+buffers and dummy loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - spread (ps)
+     - buffers
+   * - builder's clustering (20 to 30 within 50 um), BUFx12f, x8, x4f
+     - 264.4
+     - 283.3
+     - 310.0
+     - 45.6
+     - 1,463
+   * - the same, ``-balance_levels``
+     - 264.4
+     - 283.3
+     - 310.0
+     - 45.6
+     - 1,463
+   * - BUFx16f and x12f only
+     - 267.4
+     - 285.7
+     - 307.9
+     - 40.5
+     - 1,463
+   * - BUFx12f only
+     - 249.8
+     - 276.9
+     - 307.4
+     - 57.6
+     - 1,463
+   * - leaves of 40 within 80 um, BUFx12f, x8, x4f
+     - 253.6
+     - 269.0
+     - 290.6
+     - 37.0
+     - 724
+   * - leaves of 60 within 100 um
+     - 252.4
+     - 274.2
+     - 301.9
+     - 49.5
+     - 622
+   * - leaves of 40 within 80 um, BUFx16f and x12f only
+     - 258.9
+     - 279.2
+     - 302.1
+     - 43.2
+     - 724
+
+``-balance_levels`` is obsolete in this OpenROAD (CTS-0132) and changed
+nothing. Stronger buffers alone moved the latest register by 2 ps, since the
+late paths are wire: the level-5 net keeps its length. Larger leaves take a
+level out of the tree. At 40 registers within 80 um the latest register came
+19 ps earlier, the spread fell under the 40 ps budget and the tree needs half
+the buffers; at 60 within 100 um the leaves' own wire took the gain back, and
+BUFx16f with their larger input pins did no better. The flow now sets
+``CTS_CLUSTER_SIZE = 40`` and ``CTS_CLUSTER_DIAMETER = 80``.
+
+The tree built in the flow (with ``-repair_clock_nets``) added 3,265 hold
+buffers at the tree's repair, against 6,812 in run 21, most of the fall from
+the scan chains grouped by clock branch, and the worst setup slack after the
+tree's repair was +16.8 ps (+80.1 ps in run 21, whose core was five width
+steps and a height step larger). The routed figures are in the run's own
+record.
+
+Not tried here: a tree of the clock gates as one balanced level (the gates
+cloned by their registers' location) and clock wires held on M6, which the
+trunk record ranks first for this partition.
