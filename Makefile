@@ -48,7 +48,7 @@ signoff: signoff-top
 	$(MAKE) handoff
 
 # the project's own checks on the built levels, and each one failing on its bad input
-signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top
+signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top bist-netlist bist-netlist-fails
 
 # views for the integration of the block
 handoff:

@@ -2927,10 +2927,12 @@ module pae_tb;
     if (bist_done - bist_issued < BIST_CYCLES || bist_done - bist_issued > BIST_CYCLES + 120)
       fail($sformatf("port 0: BIST command took %0d cycles, March C- takes %0d", bist_done - bist_issued, BIST_CYCLES));
     bist_wait(0, value);
+    $display("BIST RESULT port 0 status word 8 0x%08x", value[31:0]);
     if (value[31:0] != 32'h1) fail($sformatf("port 0: status word 8 reads 0x%08x after BIST", value[31:0]));
     simple_command(OP_BIST, 8'hFE, 0);
     for (int p = 1; p < port_count; p++) begin
       bist_wait(p, value);
+      $display("BIST RESULT port %0d status word 8 0x%08x", p, value[31:0]);
       if (value[31:0] != 32'h1) fail($sformatf("port %0d: status word 8 reads 0x%08x after BIST", p, value[31:0]));
     end
 

@@ -1,7 +1,7 @@
 SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIM_BUILD := $(SIM_ROOT)/build/sim
 
-.PHONY: reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top scan-sim-always
+.PHONY: reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top scan-sim-always bist-netlist bist-netlist-fails
 
 # four-state reset simulation of pae_top in Icarus
 reset-sim:
@@ -59,3 +59,31 @@ scan-sim-port-fails: $(PORT_NETLIST_FILE)
 scan-sim-top: $(PORT_NETLIST_FILE) $(TOP_NETLIST_FILE)
 	$(SIM_ROOT)/tb/scan/scan_sim.sh $(SIM_BUILD)/scan_top pae_top 67 "$(TOP_NETLIST_FILE) $(PORT_NETLIST_FILE)" \
 	  $(PORT_REPORTS) $(SCAN_TOP_CHAINS) . 0
+
+# the bench's bist run on the routed top with the routed partitions, in Verilator
+BIST_TOP_NETLIST ?= $(SIM_ROOT)/build/flow/pae_top/results/asap7/pae_top/base/6_final.v
+BIST_PORT_NETLIST ?= $(SIM_ROOT)/build/flow/pae_port/results/asap7/pae_port/base/6_final.v
+BIST_HANDOFF ?= $(SIM_ROOT)/build/handoff
+
+# The log goes to the hand-off folder whether the run passed or not.
+bist-netlist:
+	mkdir -p $(SIM_BUILD) $(BIST_HANDOFF)
+	status=0; $(SIM_ROOT)/tb/bist/bist_sim.sh $(SIM_BUILD)/bist_netlist "$(BIST_TOP_NETLIST) $(BIST_PORT_NETLIST)" \
+	  > $(SIM_BUILD)/bist_netlist.log 2>&1 || status=$$?; \
+	  cat $(SIM_BUILD)/bist_netlist.log; cp $(SIM_BUILD)/bist_netlist.log $(BIST_HANDOFF)/bist_netlist.log; \
+	  exit $$status
+
+# Bit 22 of u_port6's association table tied low must fail that SRAM in port 6
+# alone, with every other partition and SRAM passing.
+bist-netlist-fails:
+	mkdir -p $(SIM_BUILD)
+	python3 $(SIM_ROOT)/tests/cases/bist_tie_sram_bit.py $(BIST_TOP_NETLIST) $(BIST_PORT_NETLIST) $(SIM_BUILD)/bist_tied_netlists
+	status=0; BIST_SEEDS=0 $(SIM_ROOT)/tb/bist/bist_sim.sh $(SIM_BUILD)/bist_tied \
+	  "$(SIM_BUILD)/bist_tied_netlists/pae_top.v $(BIST_PORT_NETLIST) $(SIM_BUILD)/bist_tied_netlists/pae_port_fault.v" \
+	  pae_port pae_port_fault > $(SIM_BUILD)/bist_tied.log 2>&1 || status=$$?; \
+	  cat $(SIM_BUILD)/bist_tied.log; test $$status -ne 0
+	grep -q '^BIST FAIL$$' $(SIM_BUILD)/bist_tied.log
+	grep -E '^bist: 6 +0x00000011 +1 +0 +pass +pass +FAIL +pass +pass *$$' $(SIM_BUILD)/bist_tied.log
+	test $$(grep -c -E '^bist: [0-57] +0x00000001 +1 +0 +pass +pass +pass +pass +pass *$$' $(SIM_BUILD)/bist_tied.log) -eq 7
+	test $$(grep -c '^BENCH ERROR' $(SIM_BUILD)/bist_tied.log) -eq 1
+	grep -q '^BENCH ERROR .*port 6: status word 8 reads 0x00000011 after BIST' $(SIM_BUILD)/bist_tied.log
