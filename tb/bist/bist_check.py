@@ -143,7 +143,7 @@ def check_log(path):
         refused = (word >> 1) & 1
         results = ["FAIL" if (word >> (2 + index)) & 1 else "pass" for index in range(len(SRAMS))]
         cells = "  ".join(result.ljust(len(name)) for result, name in zip(results, names))
-        print(f"bist: {port:<4}  0x{word:08x}     {done:<4}  {refused:<7}  {cells}")
+        print(f"bist: {port:<4}  0x{word:08x}     {done:<4}  {refused:<7}  {cells}".rstrip())
         if not done:
             problems.append(f"port {port}: BIST not done")
         if refused:

@@ -45,8 +45,7 @@ done
 nice yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func $libs; write_verilog -noattr $out/cells.v" \
   || fail "no cell models, see $out/cells.log"
 
-# Each partition module is built once as a block of its own, since the whole
-# netlist as one model does not finish converting.
+# each partition module built once for all its instances
 {
   echo '`verilator_config'
   for module in $port_modules; do

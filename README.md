@@ -49,6 +49,7 @@ at SS and the insertion delay at SS do not.
 | DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 25 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 25, `make scan-sim-port`, `make scan-sim-top` |
+| memory BIST on the final netlist | every SRAM passes | all 40 SRAMs pass March C- (status word 8 reads 0x00000001 in every partition), from a zero and a random start | runs 25 and 21, `make bist-netlist` |
 
 <img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 25, drawn by make check-ir-maps">
 
@@ -98,7 +99,16 @@ Open items, at the commit of this table:
 - `make scan-sim-top` fails now and then to build (Verilator's hierarchical
   build: undefined `pae_port` symbols on run 19's netlist and run 20's first
   try, a generated header cut short on run 22's first try, beside another
-  simulation's build) and passed when run again; the cause was not found.
+  simulation's build) and passed when run again. The netlist BIST build
+  showed a likely cause: Verilator's own build of a hierarchical model starts
+  the top's make while a block's library is still compiling, and two makes
+  then compiled in the same block folder. `tb/bist/bist_sim.sh` converts the
+  model first and builds it with one make; `tb/scan/scan_sim.sh` does not yet.
+- The top's `6_final.v` holds 26 nets of the clock trunk with the names of
+  their driving instances (run 25), which Verilog does not allow, because
+  `top-net-names` renames them in the database after the netlist is written.
+  Verilator refuses it, as Yosys does, and `make handoff` copies it as
+  `pae_top.v`. The netlist BIST renames them in its own copy.
 - The top's sign-off counts the partitions' power only when the
   partition's sign-off has ended before it starts; started earlier, its IR
   and power checks read the top's own cells alone (6.64 mW, run 22's first
@@ -142,6 +152,7 @@ an unmatched port), and runs `signoff run --early` on both levels. It took
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff` |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus |
 | `make scan-sim-port`, `make scan-sim-top` | every scan chain flushed on the layout's netlist |
+| `make bist-netlist` | the bench's `bist` run on the routed top with the eight routed partitions; its log goes to `build/handoff` |
 | `make metrics` | utilization, SLVT share, channels, flat timing and IR maps |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make -f flow/flow.mk port-final` | `pae_port` through routing and GDS |
