@@ -54,4 +54,4 @@ signoff: signoff-top
 
 # the project's own checks on the built levels, and each one failing on its bad input
 signoff-scripts: metrics metrics-fails reset-sim reset-sim-fails scan-sim-port scan-sim-port-fails scan-sim-top \
-	workload-activity workload-activity-fails
+	workload-activity workload-activity-fails bist-netlist bist-netlist-fails

@@ -1,7 +1,9 @@
 # A net that shares its name with an instance makes the written netlist
-# unreadable to Yosys. Run 13 built its delay chains that way, so its final
-# database gets the nets renamed here.
-read_db $::env(NAMES_ODB)
+# unreadable to Yosys and Verilator. The trunk and its taps are built that
+# way, so the final database gets the nets renamed here, and its netlist is
+# written again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
@@ -12,4 +14,5 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 951 "$renamed nets renamed apart from their instances"
-write_db $::env(NAMES_ODB)
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]

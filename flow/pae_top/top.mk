@@ -142,7 +142,7 @@ ci-top-early: ci-top-synth
 
 # nets renamed apart from instances of the same name, on the final database
 top-net-names: $(TOP_RESULTS)/6_final.odb
-	NAMES_ODB=$< $(OPENROAD) -exit $(PAE_ROOT)/flow/pae_top/net_names.tcl
+	$(TOP_ORFS) RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/net_names.tcl RUN_LOG_NAME_STEM=6_net_names run
 
 .PHONY: top-net-names
 

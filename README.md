@@ -49,6 +49,7 @@ at SS and the insertion delay at SS do not.
 | DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 25 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 25, `make scan-sim-port`, `make scan-sim-top` |
+| memory BIST on the final netlist | every SRAM passes | all 40 SRAMs pass March C- (status word 8 reads 0x00000001 in every partition), from a zero and a random start | runs 25 and 21, `make bist-netlist` |
 
 <img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 25, drawn by make check-ir-maps">
 
@@ -95,6 +96,10 @@ Open items, at the commit of this table:
   later change.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
+- The top's `6_final.v` as the flow writes it holds 26 nets of the clock
+  trunk with the names of their driving instances (run 25), which Verilog
+  does not allow; `top-net-names` renames them in the database and writes
+  the netlist again.
 - The top's sign-off counts the partitions' power only when the
   partition's sign-off has ended before it starts; started earlier, its IR
   and power checks read the top's own cells alone (6.64 mW, run 22's first
@@ -146,6 +151,7 @@ clone of commit 2fc02ce with an empty HOME, over the 20 minutes aimed at.
 | `make handoff-fails` | the hand-off's SDC check and GDS comparison, each on its bad input, and the GDS merge on a top without the partition's layout |
 | `make reset-sim` | the four-state reset simulation of the whole top in Icarus |
 | `make scan-sim-port`, `make scan-sim-top` | every scan chain flushed on the layout's netlist |
+| `make bist-netlist` | the bench's `bist` run on the routed top with the eight routed partitions; its log goes to `build/handoff` |
 | `make metrics` | utilization, SLVT share, channels, flat timing, IR maps and the IR table |
 | `make clock-stages` | the core clock's path stage by stage at both levels, from sign-off's inputs (a report, not a check) |
 | `make ir-table` | the worst static drop of each rail at every partition instance, at the top and at the spine's clock cells, from sign-off's voltage files |
