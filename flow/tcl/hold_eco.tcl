@@ -31,7 +31,10 @@ if {[info exists ::env(PAE_HOLD_ECO_APPLY)] && $::env(PAE_HOLD_ECO_APPLY) ne ""}
   set block [ord::get_db_block]
   set applied 0
   foreach {name master} [read [open $swaps_file]] {
-    set inst [$block findInst $name]
+    # names as the timer gives them; the database escapes the slash in a
+    # tree buffer named after a hierarchical net (clkbuf_leaf_6_u_cfg\/stage_clk)
+    set cell [get_cells -quiet $name]
+    set inst [expr {[llength $cell] == 1 ? [sta::sta_to_db_inst $cell] : "NULL"}]
     set new [[ord::get_db] findMaster $master]
     if {$inst eq "NULL" || $new eq "NULL" || ![$inst swapMaster $new]} {
       error "hold ECO: cannot give $name the master $master"
