@@ -144,10 +144,36 @@ set ::clock_tree_built 1
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set_operating_conditions -analysis_type on_chip_variation
+
+# The block's port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off of the top counts them with each partition as its
+# timing view. The partitions' clock inputs are cut while the SDC picks its
+# reference pins, so that their registers stay out of that mean.
+set partition_clocks {}
+foreach inst $copies {
+  set copy [get_full_name $inst]
+  set pins [[[get_pins $copy/core_clk] net] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![$pin is_hierarchical] && [string match $copy/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      lappend partition_clocks $pin
+    }
+  }
+  $pins finish
+}
+if {[llength $partition_clocks] < [llength $copies]} {
+  stop "the partitions' core_clk inputs were not found"
+}
+set_disable_timing $partition_clocks
 set here [pwd]
 cd $root
 source $sdc
 cd $here
+set top_mean [mean_clock_arrival core_clk]
+unset_disable_timing $partition_clocks
+set block_mean [mean_clock_arrival core_clk]
+puts [format "%s: core_clk mean register arrival %.1f ps at the top's registers, %.1f ps over the block, port budgets count from the top's" \
+  $label $top_mean $block_mean]
 # The partitions' SDC doubles the derate on the SRAMs, whose Liberty is
 # typical only. The top's SDC has no SRAM of its own, so it is added here.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
@@ -169,6 +195,59 @@ foreach {side check} {max setup min hold} {
     set failed 1
   }
 }
+
+# partition boundary
+# Worst slack of each class of partition pins over all copies, read at the
+# pin's leaf loads across the boundary, for comparison with the top's timing
+# on the partition's view.
+proc boundary_slack {pins side} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || abs($slack) > 1e6} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+foreach inst $copies {
+  set copy [get_full_name $inst]
+  foreach hpin [get_pins $copy/*] {
+    set direction [get_property $hpin direction]
+    regsub {\[\d+\]$} [lindex [split [get_full_name $hpin] /] end] {} class
+    set net [$hpin net]
+    if {$class eq "core_clk" || $net eq "NULL"} continue
+    set loads {}
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_hierarchical]} continue
+      set inside [string match $copy/* [get_full_name $pin]]
+      set load [expr {[$pin is_top_level_port] ? [get_property $pin direction] eq "output" : [get_property $pin direction] eq "input"}]
+      if {$load && $inside == ($direction eq "input")} {
+        lappend loads $pin
+      }
+    }
+    $pins finish
+    foreach {side check} {max setup min hold} {
+      set slack [boundary_slack $loads $side]
+      if {$slack eq ""} continue
+      set key "$class $direction $check"
+      if {![info exists class_slack($key)] || $slack < $class_slack($key)} {
+        set class_slack($key) $slack
+        set class_pin($key) [get_full_name $hpin]
+      }
+    }
+  }
+}
+set stream [open $work/boundary.rpt w]
+puts $stream [format "%-12s %-9s %-6s %10s  %s" class direction check "slack (ps)" "worst pin"]
+foreach key [lsort -dictionary [array names class_slack]] {
+  puts $stream [format "%-12s %-9s %-6s %10.1f  %s" {*}$key $class_slack($key) $class_pin($key)]
+}
+close $stream
 
 # core_clk insertion delay and skew
 # Each register's late arrival of the rising core_clk edge, derates included.
