@@ -603,20 +603,87 @@ its routed-database stages.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top's stream budgets of 470 ps are counted at the block's pins. Between a
-block pin and the partition pin lie the port buffer in the 6 um band and a
-short wire, about 30 ps at SS with the derate, so each stream pin of the
-partition gets 500 ps of input delay and 500 ps of output delay, and every
-stream pin is registered at the partition edge. The configuration pins are
-driven by the spine register over up to 300 um of buffered wire, about
-250 ps at SS, so they get an input delay of 400 ps, and the status pins feed
-the first OR tree register in the spine with an output delay of 400 ps.
-``core_rst_n`` is a configuration pin. The scan pins are routed across the
-top from its west edge, and in ``func`` they get 600 ps in and out, which
-leaves about 500 ps for that route. In ``shift`` every port has 3 ns. The
-output budget of 500 ps holds with a port buffer of ``BUFx3`` or larger at
-the top, since a ``BUFx2`` into the 5 fF board load takes 35 ps at SS with the
-derate.
+Each level counts its port budgets from the clock at its own registers. The
+block's budgets count from the register nearest the mean clock arrival over
+the top's registers, as sign-off of the top counts them with every partition
+as its timing view, and a partition's budgets count from its own register
+nearest its mean. A partition's input delay is therefore what the top launches
+(a block budget, or a top register's clock-to-output), the top's path to the
+partition pin, and how much later the top's launching clock arrives than the
+partition's reference register. Since the partition sees an ideal clock at
+its pin, its budget also carries the derate of the trunk from the last buffer
+shared with the top's taps to the partition pin, about 150 ps at SS and so
+15 ps.
+
+In run 25 the top's clock arrives 45 to 47 ps after the partitions' reference
+registers at SS (late arrival 614.5 ps at the top's reference register and
+616.2 ps at the spine register against 569.4 ps in ``u_port3`` and
+``u_port7``), because the top's taps are balanced to the partitions' latest
+register, the views' ``max_clock_tree_path``, and not to their mean. The top's
+mean clock arrival is 576.6 ps at SS and 412.2 ps at FF, against 536.5 and
+397.6 ps over every register of the block.
+
+.. list-table:: Input budgets at SS
+   :header-rows: 1
+
+   * - partition inputs
+     - launch
+     - top's path to the pin
+     - later clock at the top
+     - trunk derate
+     - input delay
+   * - streams
+     - 470 ps (block budget)
+     - 120 ps
+     - 45 ps
+     - 15 ps
+     - 650 ps
+   * - configuration, ``core_rst_n``
+     - 100 ps (spine register and its driver)
+     - 205 ps (275 um)
+     - 47 ps
+     - 15 ps
+     - 400 ps (367 ps needed)
+
+Between a block pin and the partition pin lie the port buffer in the 6 um
+band, a short wire and, on an input whose hold at FF needs it, a hold delay
+cell. In run 25 that path took 117.2 ps at SS from ``p3_txo_ready`` to
+``u_port3/txo_ready`` (an ``HB4xp67`` of 77.3 ps and a ``BUFx2``), so the
+stream inputs get 650 ps of input delay. The data inputs are registered at the
+partition edge. The flow-control inputs ``txo_ready`` and ``rxo_ready`` steer
+the output skid buffer in the cycle they arrive, through about 440 ps of logic
+at SS, and they are the inputs that this budget binds. The stream outputs get
+500 ps of output delay, since the top's later clock adds to an output's time
+instead of taking from it. The output budget of 500 ps holds with a port buffer of
+``BUFx3`` or larger at the top, since a ``BUFx2`` into the 5 fF board load
+takes 35 ps at SS with the derate.
+
+The spine registers (the configuration bus, ``cfg_switch`` and the
+partitions' reset) stand at the centre of the partitions' configuration pins,
+(328.9, 191.4) um, because those pins lie along the spine from x = 53.8 to
+604.0 um. The farthest pin is then 275 um away, and the buffered wire of the
+spine takes 0.745 ps/um at SS (run 25: 397.6 ps over 534 um from the driver of
+``port_rst_n`` to the feed buffer of ``u_port7``), so the configuration pins
+get an input delay of 400 ps. The placer by itself puts these registers beside
+the west strip, because the box of a net that reaches every partition does
+not change while its driver stays inside it. Run 25 had them at x = 37 to
+71 um, and its reset reached ``u_port7`` 545.0 ps after the partition's
+reference register. The status pins feed the first OR tree register in the
+spine with an output delay of 400 ps. ``core_rst_n`` is a configuration pin.
+The scan pins are routed across the top from its west edge, and in ``func``
+they get 600 ps in and out, which leaves about 500 ps for that route. In
+``shift`` every port has 3 ns.
+
+The partitions' timing views do not carry the 5% derate of their input
+checks, because ``write_timing_model`` times the model without
+``set_timing_derate``, and their outputs have a single clock-to-output table
+from the slowest path. The top's sign-off on the views therefore reads each
+partition input about 5% of the partition's internal data path and clock
+latency better than it is (23 ps on ``core_rst_n`` and 31 ps on ``txo_ready``
+at SS in run 25), and hold on an output whose registers differ in depth better
+still (137.7 ps on ``sts_tx_old`` at FF). The flat timing over the hierarchy
+(``make check-flat-timing``) is the check of these budgets, and it writes the
+worst slack of each class of partition pins.
 
 Clock plan
 ----------
