@@ -13,6 +13,6 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-utl::info FLW 951 "$renamed nets renamed apart from their instances"
+utl::info FLW 953 "$renamed nets renamed apart from their instances"
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]

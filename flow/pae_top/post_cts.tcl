@@ -128,9 +128,9 @@ foreach tap $taps {
   $repeater setDoNotTouch 1
   $net setDoNotTouch 1
   incr repeaters
-  utl::info FLW 944 [format "%s drives %s, %.1f um from [$trunk getName]" $name [$tap getName] [expr {double($distance) / $dbu}]]
+  utl::info FLW 936 [format "%s drives %s, %.1f um from [$trunk getName]" $name [$tap getName] [expr {double($distance) / $dbu}]]
 }
-utl::info FLW 945 "$repeaters taps driven by repeaters on the trunk"
+utl::info FLW 937 "$repeaters taps driven by repeaters on the trunk"
 
 # The tree builder puts fabric_clk's root buffer at its registers, which
 # stood 176 um from the port in run 25, and the port's driving cell read
@@ -161,7 +161,7 @@ if {$far} {
   $repeater setLocation $px $py
   $repeater setPlacementStatus PLACED
   $repeater setDoNotTouch 1
-  utl::info FLW 946 "clock_fabric_port drives fabric_clk's tree from the port"
+  utl::info FLW 938 "clock_fabric_port drives fabric_clk's tree from the port"
 }
 
 # The estimate takes one wire for every clock net, but the trunk is routed at
