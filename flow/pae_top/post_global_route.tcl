@@ -160,7 +160,8 @@ foreach pin [pae_violators] {
   set net [get_nets -of_objects [get_pins $pin]]
   set driver [lindex [sta::net_driver_pins $net] 0]
   set cell [get_cells -quiet -of_objects $driver]
-  if {$cell eq "" || [get_full_name $cell] in $drivers} {
+  # the trunk, its repeaters and the taps are held from repair
+  if {$cell eq "" || [get_full_name $cell] in $drivers || [[sta::sta_to_db_inst $cell] isDoNotTouch]} {
     continue
   }
   lappend drivers [get_full_name $cell]
