@@ -270,6 +270,16 @@ without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the
      - 0
      - 5,339
      - pae_top, channels on M7, a denser M7 grid, and taps on the late trunk
+   * - 26
+     - ``pae_port``
+     - detailed route, sign-off
+     - 0 (+44.4 sign-off)
+     - 0
+     - +5.0 (sign-off, FF)
+     - none
+     - 0
+     - 9,776
+     - pae_port at the 53% outline (run 26)
 
 Pictures
 --------
@@ -288,7 +298,7 @@ registers. It then draws the west strip and the spine's west end enlarged.
 The targets read the final database of the build folder unless
 ``PORT_PICTURE_ODB`` or ``TOP_PICTURE_ODB`` names another, and they stop
 unless ``PORT_PICTURE_RUN`` or ``TOP_PICTURE_RUN`` gives the run's number.
-The pictures below were drawn from the final databases of runs 21 and 25.
+The pictures below were drawn from the final databases of runs 21, 25 and 26.
 A database without routing gives the clock nets as straight lines from
 driver to load, and the legend counts them.
 
@@ -299,6 +309,14 @@ driver to load, and the legend counts them.
 .. image:: pae_top_25_strip.png
    :width: 300
    :alt: the west strip and the spine's west end of pae_top in the twenty-fifth run, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_port_26_cells.png
+   :width: 400
+   :alt: pae_port after the twenty-sixth run, at the 53% outline, its cells by unit and its SRAMs, drawn by make -f flow/flow.mk port-pictures
+
+.. image:: pae_port_26_clock.png
+   :width: 400
+   :alt: the clock tree of pae_port after the twenty-sixth run, leaves of up to 40 registers, drawn by make -f flow/flow.mk port-pictures
 
 .. image:: pae_port_21_cells.png
    :width: 400

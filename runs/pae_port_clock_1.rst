@@ -83,6 +83,15 @@ tree's repair was +16.8 ps (+80.1 ps in run 21, whose core was five width
 steps and a height step larger). The routed figures are in the run's own
 record.
 
+The probes read only arrival, and the leaf size was chosen on it. Sign-off
+of run 26 then failed the clock slew limit at TT, 60 ps at a register's
+clock pin: 39 of 10,710 pins read up to 68.4 ps, all on leaves of 40
+registers that the builder strung along a column (``clkbuf_leaf_110``
+spans 11.8 x 84.0 um). Of the 234 leaf buffers, 219 drive 40 registers or more.
+Run 21, at 20 to 30 registers within 50 um, met that limit. The next build
+takes leaves of 40 registers within 50 um, and the probe reads the leaves'
+slew at TT beside the arrivals.
+
 Not tried here: a tree of the clock gates as one balanced level (the gates
 cloned by their registers' location) and clock wires held on M6, which the
 trunk record ranks first for this partition.

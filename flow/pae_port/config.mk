@@ -47,7 +47,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 # 30 within 50 um) gave about 280 leaf clusters, a level more of the tree and
 # twice the buffers, and its latest registers hung on level-5 nets of up to
 # 18 leaves: at the placed database 310 ps at SS from the port with 46 ps of
-# spread, against 291 ps and 37 ps here (runs/pae_port_clock_1.rst).
+# spread, against 291 ps and 37 ps here (runs/pae_port_clock_1.rst). At
+# 80 um, leaves strung along a column broke the clock slew limit at TT in
+# run 26 (68.4 ps against 60 on 39 pins).
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 80
 export SKIP_REPORT_METRICS = 1

@@ -8,7 +8,7 @@ transmit frames and verifies receive frames at one two-block message every
 key derivation core, the distribution of keys and table writes to the
 partitions, and the scheduler that switches keys at a programmed PTP time.
 
-<img src="runs/pae_port_place.png" width="320" alt="pae_port after placement">
+<img src="runs/pae_port_26_cells.png" width="480" alt="pae_port of run 26, placement by unit">
 
 The design is described in `doc/`: the specification, the interface manual,
 which gives every port, register and ordering rule, the integration notes for
@@ -139,8 +139,9 @@ chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. Each
 level's sign-off run gets 12 cores (`CI_SIGNOFF_CORES`), so that its bench,
-coverage and mutant builds run side by side. It took 24 minutes on a clean
-clone of commit 2fc02ce with an empty HOME, over the 20 minutes aimed at.
+coverage and mutant builds run side by side. It passed in 18 minutes on a
+clean clone of commit fe8d8fb with an empty HOME, at the lowest priority
+while the machine routed the top and signed off the partition.
 
 | target | what it does |
 |---|---|
@@ -163,7 +164,6 @@ clone of commit 2fc02ce with an empty HOME, over the 20 minutes aimed at.
 | `make -f flow/flow.mk top-place` | `pae_top` through detailed placement |
 | `make -f flow/flow.mk top-final` | `pae_top` through routing, the threshold-voltage ECO on the routed database (`flow/tcl/drv_eco.tcl`) and GDS |
 | `make -f flow/flow.mk top-redo-drt` | `pae_top`'s detailed routing again from its saved global route |
-| `make -f flow/flow.mk top-grid-study` | a study of the top's M7 straps: VDD drop with the partitions' power alone, for three choices (not a check) |
 
 The own scripts that read sign-off's outputs (flat timing, IR maps) need a
 full `signoff run` of both levels first. `signoff` itself is the sign-off;
