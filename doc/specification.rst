@@ -766,7 +766,10 @@ partition's in run 25 and set the insertion delay over the hierarchy.
 Inside the partition the tree's leaves hold up to 40 registers within 80 um
 (the builder chose 20 to 30 within 50 um), which takes a level out of the
 tree and half its buffers: at the placed database of run 26 the latest
-register came 19 ps earlier at SS and the spread fell from 46 to 37 ps.
+register came 19 ps earlier at SS and the spread fell from 46 to 37 ps. At
+80 um some leaves were strung along a column, and sign-off of run 26 read
+up to 68.4 ps of clock slew at TT on 39 register clock pins, against the
+limit of 60 ps, which the builder's own leaves met.
 
 The trunk length of about 650 um given above does not hold in this
 floorplan. Run 20's trunk runs from the ``core_clk`` port at (2.16, 4.05) um
