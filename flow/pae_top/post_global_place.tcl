@@ -13,38 +13,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Spine registers. The spine register's configuration and reset outputs
-# reach every partition's inner edge, and the placer puts a register with one
-# input and a net to eight partitions beside its input, since the net's box
-# does not change while the register stays inside it. Run 25 had them at
-# x = 37 to 71 um, 534 um of buffered wire from the configuration pins of
-# u_port3 and u_port7, and the core reset reached u_port7 545 ps after the
-# partition's reference clock against the 400 ps budgeted. They go to the
-# centre of the partitions' configuration pins, whose farthest pin is then
-# about 275 um away.
-set pin_xs {}
-set pin_ys {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "pae_port"} {
-    set box [[$inst findITerm core_rst_n] getBBox]
-    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-}
-set centre_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
-set centre_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_distribute/(port_rst_n|cfg_)} [$inst getName]]} {
-    $inst setLocation $centre_x $centre_y
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-utl::info FLW 952 [format "spine registers: %d placed at (%.1f, %.1f) um" $moved \
-  [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
-
 # Timing-driven placement starts by removing every buffer, which joins the
 # loads that the floorplan's tie repair had split up again, and repair_design
 # leaves constant nets alone. An inverter or buffer on a tie cell becomes a
