@@ -89,6 +89,7 @@ proc pae_center {box} {
 
 set repeater_master [[ord::get_db] findMaster $::env(PAE_TAP_REPEATER_CELL)]
 set repeaters 0
+set ::pae_held {}
 foreach tap $taps {
   set trunk [[$tap findITerm A] getNet]
   set run {}
@@ -125,8 +126,7 @@ foreach tap $taps {
   $trunk setDoNotTouch 1
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
-  $repeater setDoNotTouch 1
-  $net setDoNotTouch 1
+  lappend ::pae_held $repeater $net
   incr repeaters
   utl::info FLW 936 [format "%s drives %s, %.1f um from [$trunk getName]" $name [$tap getName] [expr {double($distance) / $dbu}]]
 }
@@ -160,8 +160,15 @@ if {$far} {
   [$repeater findITerm Y] connect $net
   $repeater setLocation $px $py
   $repeater setPlacementStatus PLACED
-  $repeater setDoNotTouch 1
+  lappend ::pae_held $repeater
   utl::info FLW 938 "clock_fabric_port drives fabric_clk's tree from the port"
+}
+
+# The repeaters are held from repair only once their supplies are connected,
+# since global_connect skips held cells (run 27 left 14 supply pins open).
+global_connect
+foreach object $::pae_held {
+  $object setDoNotTouch 1
 }
 
 # The estimate takes one wire for every clock net, but the trunk is routed at
