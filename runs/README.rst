@@ -280,6 +280,16 @@ without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the
      - 0
      - 9,776
      - pae_port at the 53% outline (run 26)
+   * - 27
+     - ``pae_top``
+     - detailed route, sign-off
+     - -63.7 (sign-off)
+     - -190.5
+     - +4.5 (sign-off, FF)
+     - none
+     - 0
+     - 5,637
+     - pae_top at the 53% outline, with the strip taps repeated (run 27)
 
 Pictures
 --------

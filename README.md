@@ -17,100 +17,104 @@ the chip that carries the block, and the design review table.
 ## Targets and results
 
 Figures are from the runs named, as in `runs/README.rst` (flow) or by the
-testbench run that printed them. Runs 21 and 22 are both levels built by
-the make targets from a clean checkout on an empty build folder. The
-partition of run 21 (`runs/pae_port_signoff_5.rst`) is signed off:
-`signoff run` ended in `SIGNOFF PASS pae_port`, with every check passed.
-The top of run 25 (`runs/pae_top_route_7.rst`, on run 21's partition) is
-not signed off: its sign-off ends in `SIGNOFF OPEN pae_top` (28 passed;
-open: electrical), on slew (6 pins at SS) and capacitance (1 pin), each under
-its pending row. Setup (+10.5 ps at SS), hold (+1.1 ps at FF), the supply
-drop (VDD 1.60%), DRC, LVS and the rest pass. Over the hierarchy hold at SS,
-skew at FF and the insertion delay at FF pass; setup at SS, hold at FF, skew
-at SS and the insertion delay at SS do not.
+testbench run that printed them. Run 26 (`pae_port`) and run 27
+(`pae_top`) are both levels built by the make targets on an empty build
+folder, at the outline of 53% utilization that the die-area goals hold,
+with the flow of commit 681f6cf. Two stages stopped on a fault of the flow
+and were run again from the saved stage before them once it was fixed: the
+partition's hold stage (commit ef99aa6) and the top's global routing
+(commit 681f6cf). Neither level is signed off.
+The partition's sign-off (`runs/pae_port_signoff_6.rst`) passes every check
+but the clock slew at TT (39 register clock pins up to 68.4 ps against 60),
+which stands under its pending row. The top's sign-off (`runs/pae_top_route_8.rst`) fails on setup (-63.7 ps at SS on the core reset into `u_port7`, from a move of the spine registers that left their fanout at the strip, taken out again), on slew (7 pins) and on 14 supply pins of the new clock repeaters left on no net (fixed in the flow, not rebuilt); TOP_DRCVERDICT
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +57.7 ps at SS; `pae_top` +10.5 ps at SS (p3_txo_ready into u_port3); over the hierarchy -6.2 ps at SS (the core reset into a clock gate's enable in u_port7) | sign-off of runs 21 and 25, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +0.50 ps at FF; `pae_top` +1.1 ps at FF, +34.7 ps at SS; over the hierarchy +1.7 ps at SS and -3.4 ps at FF (scan_in[65] into the top's first chain flip-flop) | sign-off of runs 21 and 25, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +44.4 ps at SS; `pae_top` -63.7 ps at SS (the core reset into `u_port7`; run 25: +10.5 ps); over the hierarchy -87.4 ps at SS on the same path | sign-off of runs 26 and 27, `make check-flat-timing` |
+| hold slack | not negative | `pae_port` +5.0 ps at FF, +10.9 ps at SS; `pae_top` +4.5 ps at FF (run 25: +1.1 ps), +37.9 ps at SS; over the hierarchy +25.0 ps at SS | sign-off of runs 26 and 27, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
-| partition instances | about 26,000 | 75,743 cells and 2,901 taps, routed | run 21 |
-| SLVT share | at most 28% of cells | 10.63% in the partition, 13.20% of the top's own cells, 10.80% over the design | runs 21 and 25, `make check-slvt` |
-| partition utilization | 53% | 51.10%, routed | run 21, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 25, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 649.5 ps and 101.9 ps at SS, 476.0 ps and 82.8 ps at FF (run 22: 659.4 and 86.0 ps at SS, 501.9 and 111.3 ps at FF) | runs 21 and 25, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.343%, VSS 0.333%; `pae_top` VDD 1.596%, VSS 1.443% (run 22: VDD 2.351%; first figures at the top in run 14: VDD 3.185%, VSS 1.747%); both levels at 1.25 times up to 2.423% (`u_port5`, VDD) | sign-off of runs 21 and 25, `make check-ir-maps` |
-| routing | clean | clean at both levels | runs 21 and 25 |
-| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 21 and 25 |
-| DRC | clean | passes at both levels (`pae_top` on 593 of 2,964 windows, `pae_port` on 65 of 324) | sign-off of runs 21 and 25 |
+| partition instances | about 26,000 | 71,457 cells and 2,861 taps, routed | run 26 |
+| die area | `pae_port` at most 30,310 um2, `pae_top` at most 280,910 um2 | 30,308.7 um2 (173.232 x 174.960 um); `pae_top` 280,902 um2 (742.068 x 378.540 um) | sign-off of runs 26 and 27 |
+| SLVT share | at most 28% of cells | 10.50% in the partition, 12.61% of the top's own cells, 10.66% over the design | runs 26 and 27, `make check-slvt` |
+| partition utilization | 53% (band 50% to 53%, specification: Floorplan) | 51.08%, routed | run 26, `make check-utilization` |
+| plain channels | at most 12 um | 8.016 um | run 27, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 683.6 ps and 128.1 ps at SS (runs 21 and 25: 649.5 and 101.9 ps); the partitions' registers at 555.5 to 634.2 ps, the top's at 596.1 to 683.6 ps | runs 26 and 27, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` 0.348% (run 26); TOP_IR | sign-off of runs 26 and 27, `make check-ir-maps` |
+| routing | clean | no overflow and no violation after detailed routing at both levels | runs 26 and 27 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 26 and 27 |
+| DRC | clean | TOP_DRC | sign-off of runs 26 and 27 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist; `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists | runs 21 and 25, `make scan-sim-port`, `make scan-sim-top` |
-| memory BIST on the final netlist | every SRAM passes | all 40 SRAMs pass March C- (status word 8 reads 0x00000001 in every partition), from a zero and a random start | runs 25 and 21, `make bist-netlist` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist (run 26); `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists (runs 26 and 27) | `make scan-sim-port`, `make scan-sim-top` |
+| memory BIST | every SRAM passes, status word 8 | all 40 SRAMs pass on the routed netlists of runs 26 and 27, from a zero and a random start (`runs/bist_netlist_27.txt`; runs 21 and 25 likewise) | `make bist-netlist` |
 
-<img src="runs/pae_top_ir_vdd.png" width="480" alt="VDD drop of pae_top in run 25, drawn by make check-ir-maps">
+<img src="runs/pae_top_27_cells.png" width="640" alt="pae_top of run 27, its cells by unit, the clock trunk and the spine registers, drawn by make -f flow/flow.mk top-pictures">
 
 Open items, at the commit of this table:
 
-- The top misses slew on 6 pins at SS (run 25; 13 in run 22). Four are the
-  inputs of the strip's clock taps (0.337 to 0.394 ns): since run 25 the
-  top's taps hang on the output of `clock_trunk_middle`, and the tree
-  builder set the strip's taps by their registers in the west strip, up to
-  about 330 um of wire from that net. The next step is a tap on the trunk
-  with its delay chain spread along the run to its registers, as repeaters.
-  One is a scan-input net that crosses `u_port0` on M7 from the north port
-  band to the spine (0.413 ns): nets from the west edge's upper half to the
-  spine still take the band and cross a partition or a channel, where no
-  cell can repeat them; a buffer at the corner of the west strip and the
-  spine, set before the design repair, would route them along the spine.
-  The last is `clkbuf_0_fabric_clk/A` behind its port (0.326 ns). One pin
-  is over its capacitance limit (`u_ahb_regs/_5389_/Y`, 26.1 fF against
-  23.04), an SLVT cell that the routed stage cannot strengthen.
-- Over the hierarchy (`make check-flat-timing`, runs 21 and 25) setup
-  misses by 6.2 ps at SS on the core reset into a clock gate's enable in
-  `u_port7` (the partition's view reads that pin within its limit), hold by
-  3.4 ps at FF on `scan_in[65]` into the top's first chain flip-flop (+13.8
-  ps in sign-off of the top alone), skew at SS by 1.9 ps (101.9 ps) and the
-  insertion delay at SS (649.5 ps against 595). With the taps on the late
-  trunk net the top's registers track the partitions' from SS to FF: skew
-  at FF fell from 111.3 to 82.8 ps. The insertion delay limit cannot be met
-  with the clock entering at the southwest corner (specification, Clock
-  plan): the trunk is about 847 um to every partition pin.
-- The top's hold margin at FF is +1.1 ps, and its setup margin at SS +10.5
-  ps on the flow-control inputs (`p3_txo_ready`), whose window between the
-  partitions' hold at FF and setup at SS is narrow.
-- Runs 23 to 25 restarted from saved stages (`runs/pae_top_route_7.rst`);
-  `make signoff` on a clean checkout has not rebuilt the top since these
-  flow changes. The route ECO (`flow/pae_top/route_eco.tcl`) stays outside
-  the default flow: on a copy of run 23 its detailed route stayed at 20 M2
-  spacing violations for two iterations and was stopped.
-- The key derivation core keeps constant logic across its SHA-256 core's
-  module boundary, which the hierarchical synthesis does not simplify: an
-  OR3 with two inputs tied high drove 18 loads at 0.414 ns of slew in run
-  19, since the design repair leaves constant nets alone; the flow sizes
-  such drivers up after global routing.
-- The partition's hold margin is +0.50 ps at FF, with no margin for any
-  later change.
+- `pae_port` misses the clock slew limit at TT on 39 of 10,710 register
+  clock pins (up to 68.4 ps against 60, run 26). The tree's leaves of 40
+  registers within 80 um, chosen on the placed database for the insertion
+  delay (`runs/pae_port_clock_1.rst`) without reading the leaves' slew,
+  strung some leaves along a column. Run 21's leaves of 20 to 30 within
+  50 um met the limit; the next build takes 40 within 50 um.
+- `pae_top` (run 27) misses setup at SS by 63.7 ps on the core reset into
+  `u_port7` and `u_port3`. Run 27 placed the spine's configuration and
+  reset registers at the spine's centre, but the inverter and buffers of
+  their fanout stayed at the strip, so the paths ran out and back. The move
+  is out of the flow again (run 25 passed at +10.5 ps without it); a move
+  that takes the fanout cone along is the next step, since over the
+  hierarchy the core reset was the worst path in run 25 too.
+- `pae_top` misses slew on 7 pins at SS: six repeater inputs on signal nets
+  that cross partitions on M7 (up to 0.419 ns), which global routing's
+  repair now sees (M7 at 0.25 fF/um, as sign-off extracts it among the
+  straps) but cannot split, since no cell stands over a partition, and the
+  farthest strip tap (0.381 ns) at the end of its repeater's 270 um run.
+  The other strip taps, `clkbuf_0_fabric_clk/A` and run 25's capacitance
+  miss now pass.
+- 14 supply pins of the seven clock repeaters added after the tree were
+  left on no net in run 27, since they were held from repair before
+  `global_connect`; the flow now connects them first, not yet rebuilt.
+- Over the hierarchy (runs 26 and 27) the insertion delay is 683.6 ps and
+  the skew 128.1 ps at SS, worse than runs 21 and 25 (649.5 and 101.9 ps):
+  the key derivation core's gated branch came about 50 ps after the
+  partitions' latest register, where the flow's estimate had it on target,
+  and the H-tree's west half 20 ps after its east half, for a cause not yet
+  found. Setup over the hierarchy is -87.4 ps on the core reset; hold
+  passes (+25.0 ps at SS).
+- The partitions' timing views are written by `write_timing_model`, which
+  leaves `set_timing_derate` out, so the top's sign-off reads the partition
+  boundary with nominal arcs: every partition input reads 19 to 42 ps better
+  at SS setup on the views than over the hierarchy, and the flat timing is
+  the check that sees the difference (`runs/flat_timing_1.rst`). Views with
+  the derate applied, and the stream inputs' budget raised from 500 to
+  650 ps with the partition closed again, are the next steps.
+- The insertion delay over the hierarchy is the specification's known risk.
+  Run 27 is the first of three designed attempts (leaves of 40 registers,
+  the top's taps off the middle stage's net, the top's latest register
+  balanced to the partitions' latest). Not yet tried: the partition's clock
+  gates as one balanced level of its tree, and the trunk's stages set by
+  calculation (about 110 to 140 um a stage, the quarter buffers driving the
+  partition pins; `runs/pae_top_clock_1.rst`). Sign-off's extraction does
+  not model wire width (the same resistance and capacitance at 1, 2, 3 and
+  5 widths on three trunk nets), so the trunk's triple width is not
+  credited there; the trunk keeps it.
+- In `shift` mode the hand-off's standalone SDCs read port hold up to
+  18.4 ps better than sign-off, since the kit's Liberty conditions the clock
+  gates' GCLK arc on `SE`, which moves the reference register's mean
+  arrival; the integration notes tell the chip team to use sign-off's shift
+  figures.
 - Mutants 19 and 104 of the partition survive; neither changes anything
   reachable after reset (`tb/README.rst`).
-- The top's `6_final.v` as the flow writes it holds 26 nets of the clock
-  trunk with the names of their driving instances (run 25), which Verilog
-  does not allow; `top-net-names` renames them in the database and writes
-  the netlist again.
 - The top's sign-off counts the partitions' power only when the
-  partition's sign-off has ended before it starts; started earlier, its IR
-  and power checks read the top's own cells alone (6.64 mW, run 22's first
-  try). `make signoff` runs them in that order.
-- CI took 24 minutes on a clean clone of commit 2fc02ce with an empty HOME,
-  over the 20 minutes aimed at, while a partition was routed on the machine.
-  The sign-off runs, at -j 12, ended after 15 minutes (`pae_port`) and 21
-  (`pae_top`), against 22 and 25 at -j 4 on commit 6695787. The flow ran
-  under nice and was the last to end: synthesis took 7 minutes and global
-  placement 8, against 2 and 1 on commit 6695787. The sign-off runs now run
-  under nice as well, which no CI run has measured yet.
+  partition's sign-off has ended before it starts. `make signoff` runs them
+  in that order.
+- `make signoff` has not been run whole from one clean checkout: runs 26
+  and 27 were built by its make targets on an empty build folder, with two
+  stages run again after a fix.
 
 ## RTL freeze
 
