@@ -26,7 +26,7 @@ partition's hold stage (commit ef99aa6) and the top's global routing
 (commit 681f6cf). Neither level is signed off.
 The partition's sign-off (`runs/pae_port_signoff_6.rst`) passes every check
 but the clock slew at TT (39 register clock pins up to 68.4 ps against 60),
-which stands under its pending row. The top's sign-off (`runs/pae_top_route_8.rst`) fails on setup (-63.7 ps at SS on the core reset into `u_port7`, from a move of the spine registers that left their fanout at the strip, taken out again), on slew (7 pins) and on 14 supply pins of the new clock repeaters left on no net (fixed in the flow, not rebuilt); TOP_DRCVERDICT
+which stands under its pending row. The top's sign-off (`runs/pae_top_route_8.rst`) fails on setup (-63.7 ps at SS on the core reset into `u_port7`, from a move of the spine registers that left their fanout at the strip, taken out again), on slew (7 pins) and on 14 supply pins of the new clock repeaters left on no net (fixed in the flow, not rebuilt); its IR and DRC checks had not ended when this table was written, so the run has no verdict line.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -43,10 +43,10 @@ which stands under its pending row. The top's sign-off (`runs/pae_top_route_8.rs
 | partition utilization | 53% (band 50% to 53%, specification: Floorplan) | 51.08%, routed | run 26, `make check-utilization` |
 | plain channels | at most 12 um | 8.016 um | run 27, `make check-channels` |
 | insertion delay, skew | 595 ps, 100 ps over the hierarchy | 683.6 ps and 128.1 ps at SS (runs 21 and 25: 649.5 and 101.9 ps); the partitions' registers at 555.5 to 634.2 ps, the top's at 596.1 to 683.6 ps | runs 26 and 27, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` 0.348% (run 26); TOP_IR | sign-off of runs 26 and 27, `make check-ir-maps` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` 0.348% (run 26); `pae_top` not read (run 27's IR check had not ended; run 25: VDD 1.596%, VSS 1.443%) | sign-off of runs 26 and 27, `make check-ir-maps` |
 | routing | clean | no overflow and no violation after detailed routing at both levels | runs 26 and 27 |
 | equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 26 and 27 |
-| DRC | clean | TOP_DRC | sign-off of runs 26 and 27 |
+| DRC | clean | `pae_port` passes (run 26); `pae_top` not read (run 27's DRC had not ended) | sign-off of runs 26 and 27 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
 | scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist (run 26); `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists (runs 26 and 27) | `make scan-sim-port`, `make scan-sim-top` |
 | memory BIST | every SRAM passes, status word 8 | all 40 SRAMs pass on the routed netlists of runs 26 and 27, from a zero and a random start (`runs/bist_netlist_27.txt`; runs 21 and 25 likewise) | `make bist-netlist` |
