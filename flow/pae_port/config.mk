@@ -43,15 +43,18 @@ export POST_CTS_TCL = $(FLOW_ROOT)/tcl/post_cts.tcl
 export PAE_SRAM_TAP_LEVELS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-# Leaves of up to 40 registers within 80 um. The builder's own choice (20 to
+# Leaves of up to 40 registers within 40 um. The builder's own choice (20 to
 # 30 within 50 um) gave about 280 leaf clusters, a level more of the tree and
 # twice the buffers, and its latest registers hung on level-5 nets of up to
 # 18 leaves: at the placed database 310 ps at SS from the port with 46 ps of
 # spread, against 291 ps and 37 ps here (runs/pae_port_clock_1.rst). At
 # 80 um, leaves strung along a column broke the clock slew limit at TT in
-# run 26 (68.4 ps against 60 on 39 pins).
+# run 26 (68.4 ps against 60 on 39 pins). The probe that reads the registers'
+# clock slew beside their arrival (at SS, placement estimate) gave 74.4 ps at
+# most at 80 um, 61.8 at 50 um, and 45.6 ps at 40 um, where the latest
+# register came at 291.1 ps with 37.5 ps of spread (runs/pae_port_clock_1.rst).
 export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 80
+export CTS_CLUSTER_DIAMETER = 40
 export SKIP_REPORT_METRICS = 1
 
 # routing: layer adjustments at global routing only, so that the placer's
