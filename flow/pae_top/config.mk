@@ -52,6 +52,11 @@ export PRE_RESIZE_TCL = $(FLOW_ROOT)/pae_top/pre_resize.tcl
 export PAE_FANOUT_LIMIT = 48
 export PAE_FANOUT_GROUP = 24
 export PAE_FANOUT_CELL = BUFx4f_ASAP7_75t_L
+# West-edge ports that reach the spine get a buffer where the west strip meets
+# it, PAE_PORT_CORNER_INSET um west of the first partition, when they lie more
+# than PAE_PORT_CORNER_MARGIN um north or south of the spine (see the script).
+export PAE_PORT_CORNER_MARGIN = 20
+export PAE_PORT_CORNER_INSET = 4
 export POST_RESIZE_TCL = $(FLOW_ROOT)/pae_top/post_resize.tcl
 
 # Detailed routing adds a few femtofarads to what repair saw at global
@@ -117,6 +122,8 @@ export PAE_CLOCK_TAP_CELL = BUFx8_ASAP7_75t_SL
 # wire to a strip tap is up to about 330 um, like a trunk stage.
 export PAE_TAP_REPEATER_CELL = BUFx16f_ASAP7_75t_SL
 export PAE_TAP_REPEATER_DISTANCE = 30
+# the longest run of clock wire that one repeater drives to a tap
+export PAE_TAP_REPEATER_SPAN = 140
 
 # Clock nets route on M5 to M7, so the trunk's long runs east take M6. The
 # trunk's wire (kohm/um, fF/um) is set so that the estimate after placement

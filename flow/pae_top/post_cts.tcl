@@ -112,23 +112,46 @@ foreach tap $taps {
   if {$distance <= $::env(PAE_TAP_REPEATER_DISTANCE) * $dbu} {
     continue
   }
-  set name clock_trunk_[$tap getName]
-  set repeater [odb::dbInst_create $block $repeater_master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
+  # A tap farther than PAE_TAP_REPEATER_SPAN gets a chain of repeaters, evenly
+  # spaced along the path that runs first along the trunk's axis and then to
+  # the tap. In run 27 one repeater drove clock_tap_strip3 over 270 um, and the
+  # tap's input read 0.381 ns at SS.
+  set count [expr {int(ceil(double($distance) / ($::env(PAE_TAP_REPEATER_SPAN) * $dbu)))}]
+  set dx [expr {$tx - $x}]
+  set dy [expr {$ty - $y}]
   $trunk setDoNotTouch 0
   $tap setDoNotTouch 0
   [$tap findITerm A] disconnect
-  [$repeater findITerm A] connect $trunk
-  [$repeater findITerm Y] connect $net
-  [$tap findITerm A] connect $net
+  set driver_net $trunk
+  for {set k 0} {$k < $count} {incr k} {
+    set name clock_trunk_[$tap getName]
+    if {$k > 0} {
+      append name _$k
+    }
+    # point k/count of the way along the path, horizontal leg first
+    set along [expr {double($distance) * $k / $count}]
+    if {$along <= abs($dx)} {
+      set rx [expr {round($x + ($dx < 0 ? -$along : $along))}]
+      set ry $y
+    } else {
+      set rx $tx
+      set ry [expr {round($y + ($dy < 0 ? -1 : 1) * ($along - abs($dx)))}]
+    }
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $driver_net
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    lappend ::pae_held $repeater $net
+    set driver_net $net
+    incr repeaters
+  }
+  [$tap findITerm A] connect $driver_net
   $tap setDoNotTouch 1
   $trunk setDoNotTouch 1
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  lappend ::pae_held $repeater $net
-  incr repeaters
-  utl::info FLW 936 [format "%s drives %s, %.1f um from [$trunk getName]" $name [$tap getName] [expr {double($distance) / $dbu}]]
+  utl::info FLW 936 [format "%s drives %s by %d repeaters, %.1f um from [$trunk getName]" clock_trunk_[$tap getName] [$tap getName] $count [expr {double($distance) / $dbu}]]
 }
 utl::info FLW 937 "$repeaters taps driven by repeaters on the trunk"
 

@@ -112,6 +112,92 @@ foreach net [$block getNets] {
 }
 utl::info FLW 935 "partition feeds: $feeds buffers on $fed nets that reach more than one partition"
 
+# Ports on the west edge that lie north or south of the spine, with the far
+# end of their net in the spine east of the west strip (the scan chains'
+# ports, which lie north of the spine, and their partitions' pins along it),
+# get a buffer where the west strip meets the spine. The net's two legs then
+# run along the strip and along the spine, where the repair can place its
+# repeaters. Left to the repair, such a net took the Steiner corner over a
+# partition: in run 27 six repeaters in the north edge band and the spine
+# drove 180 to 230 um of M7 across u_port0 and u_port1, and their loads read
+# up to 0.419 ns of slew at SS against 0.32.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set die [$block getDieArea]
+set mid_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_y0 [$die yMin]
+set spine_y1 [$die yMax]
+set strip_x [$die xMax]
+foreach box $partition_boxes {
+  if {[$box yMax] < $mid_y} {
+    set spine_y0 [expr {max($spine_y0, [$box yMax])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [$box yMin])}]
+  }
+  set strip_x [expr {min($strip_x, [$box xMin])}]
+}
+if {[llength $partition_boxes] != 8 || $spine_y0 >= $spine_y1} {
+  error "port corners: no spine found between the partitions"
+}
+set margin [expr {$::env(PAE_PORT_CORNER_MARGIN) * $dbu}]
+set corner_x [expr {double($strip_x) / $dbu - $::env(PAE_PORT_CORNER_INSET)}]
+set corner_y [expr {double($spine_y0 + $spine_y1) / 2 / $dbu}]
+set corners 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] > [$die xMin] + $margin || ($py > $spine_y0 - $margin && $py < $spine_y1 + $margin)} {
+    continue
+  }
+  set pins {}
+  set sx 0
+  set sy 0
+  set n 0
+  set clock 0
+  foreach it [$net getITerms] {
+    lassign [pae_fanout_point $it] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr n
+    if {[$it isInputSignal]} {
+      lappend pins [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+      set clock [expr {$clock || [pae_fanout_is_clock [list $it]]}]
+    }
+  }
+  if {$n == 0 || $clock || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  set cx [expr {$sx / $n}]
+  set cy [expr {$sy / $n}]
+  if {$cx < $strip_x || $cy < $spine_y0 - $margin || $cy > $spine_y1 + $margin} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $pins] == 0} {
+      continue
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set pins [list [sta::find_pin [$bterm getName]]]
+  } else {
+    continue
+  }
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [list $corner_x $corner_y] \
+    -buffer_name "port_corner_$corners" -net_name "port_corner_${corners}_net"
+  incr corners
+}
+utl::info FLW 939 [format "port corners: %d buffers at (%.1f, %.1f)" $corners $corner_x $corner_y]
+if {$corners == 0} {
+  error "port corners: no west-edge port reaches the spine, which the floorplan puts there"
+}
+
 set candidates {}
 foreach net [$block getNets] {
   set type [$net getSigType]
