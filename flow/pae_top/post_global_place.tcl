@@ -4,6 +4,19 @@ foreach box $::pae_keepouts {
   odb::dbBlockage_create $block {*}$box
 }
 
+# The spine registers, held at the spine's centre through global placement,
+# are freed for legalization.
+set freed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_distribute/(port_rst_n|cfg_)} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+}
+if {$freed != [llength $::pae_spine_registers]} {
+  utl::error FLW 955 "spine registers: $freed freed, [llength $::pae_spine_registers] held"
+}
+
 # The fence goes, since the legalizer would push every repair and tree
 # buffer out of it. The cells keep their places.
 foreach group [$block getGroups] {

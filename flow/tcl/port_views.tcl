@@ -16,6 +16,68 @@ file mkdir $::env(PORT_VIEWS)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name pae_port_$corner -cell_name pae_port $::env(PORT_VIEWS)/pae_port_$corner.lib
 
+# write_timing_model times the view's checks without the SDC's derates
+# (specification, Partition port budgets), so
+# each input's setup and hold constraint is taken again from the derated timer
+# and written over the model's value. Paths to the outputs are left out, and
+# the clock uncertainty is taken off, which the top adds on its own side.
+set_false_path -to [all_outputs]
+set_clock_uncertainty 0 [all_clocks]
+set period [get_property [get_clocks core_clk] period]
+set derated {}
+proc pae_timed {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  set pin [sta::find_pin $name]
+  if {[sta::is_clock_src $pin]} continue
+  foreach edge {rise fall} {
+    set slack [get_property $pin slack_max_$edge]
+    if {[pae_timed $slack]} {
+      dict set derated $name setup_rising $edge [expr {$period - $slack - [get_property $pin arrival_max_$edge]}]
+    }
+    set slack [get_property $pin slack_min_$edge]
+    if {[pae_timed $slack]} {
+      dict set derated $name hold_rising $edge [expr {[get_property $pin arrival_min_$edge] - $slack}]
+    }
+  }
+}
+
+set view $::env(PORT_VIEWS)/pae_port_$corner.lib
+set stream [open $view]
+set lines [split [read $stream] \n]
+close $stream
+set pin ""
+set type ""
+set edge ""
+set raised 0
+set output {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {[regexp {^(\s*values\(")([-0-9.eE]+)("\);)$} $line -> head value tail] && $edge ne ""
+            && [dict exists $derated $pin $type $edge]} {
+    set timed [dict get $derated $pin $type $edge]
+    if {$timed > $value} {
+      set line [format "%s%.5f%s" $head $timed $tail]
+      incr raised
+    }
+    set edge ""
+  }
+  lappend output $line
+}
+set stream [open $view w]
+puts -nonewline $stream [join $output \n]
+close $stream
+puts "port views: $raised input constraints raised to the derated timing"
+if {$raised == 0} {
+  error "port views: no input constraint of $view was raised to the derated timing; the view was not read as expected"
+}
+
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PORT_VIEWS)/pae_port.lef
 }
