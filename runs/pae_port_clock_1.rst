@@ -95,3 +95,79 @@ slew at TT beside the arrivals.
 Not tried here: a tree of the clock gates as one balanced level (the gates
 cloned by their registers' location) and clock wires held on M6, which the
 trunk record ranks first for this partition.
+
+Leaf slew beside arrival (run 26's placed database)
+---------------------------------------------------
+
+The probe was extended to read the clock slew at every register clock pin
+(``slew_max`` at SS, placement estimate, clock wires on M5) and the widest
+leaf (half-perimeter of its registers). Each variant ran in a session of its
+own with ``BUFx12f``, ``x8`` and ``x4f``, without ``-repair_clock_nets``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaves
+     - latest (ps)
+     - spread (ps)
+     - buffers
+     - slew max (ps)
+     - pins over 60 ps
+     - widest leaf (um)
+   * - 40 within 80 um (run 26)
+     - 290.6
+     - 37.0
+     - 724
+     - 74.4
+     - 49
+     - 95.7
+   * - 40 within 60 um
+     - 289.5
+     - 35.9
+     - 726
+     - 61.8
+     - 4
+     - 69.0
+   * - 40 within 50 um
+     - 289.5
+     - 35.9
+     - 729
+     - 61.8
+     - 4
+     - 65.9
+   * - 36 within 50 um
+     - 305.5
+     - 38.7
+     - 751
+     - 55.1
+     - 0
+     - 62.2
+   * - 32 within 50 um
+     - 310.8
+     - 44.0
+     - 776
+     - 44.0
+     - 0
+     - 59.7
+   * - 30 within 50 um
+     - 308.7
+     - 41.9
+     - 805
+     - 42.1
+     - 0
+     - 67.8
+   * - 40 within 40 um
+     - 291.1
+     - 37.5
+     - 730
+     - 45.6
+     - 0
+     - 55.8
+
+Run 26's routed sign-off read 68.4 ps at TT where this probe reads 74.4 ps
+at SS. At 40 within 40 um the slew falls to 45.6 ps at SS with the
+arrival and spread of 40 within 80 um; smaller leaves add a tree level and
+16 to 20 ps. The flow now sets ``CTS_CLUSTER_DIAMETER = 40``. No partition
+has yet been routed with it: the build started from run 26's placement
+stopped at the route's ECO stage, before sign-off.
+

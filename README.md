@@ -116,6 +116,22 @@ Open items, at the commit of this table:
   and 27 were built by its make targets on an empty build folder, with two
   stages run again after a fix.
 
+- Changed in the flow after runs 26 and 27 and not yet built through
+  sign-off: the partition's leaves of 40 registers within 40 um (probe on
+  run 26's placement: clock slew at most 45.6 ps at SS, against 74.4 ps at
+  80 um; `runs/pae_port_clock_1.rst`); at the top, buffers where the west
+  strip meets the spine for the west-edge ports north of it, chains of
+  repeaters of at most 140 um to far clock taps, the spine registers held at
+  the spine's centre through global placement, the trunk's quarter buffers
+  driving the partition pins directly, and partition views whose input
+  constraints come from the derated timer (1,444 raised on run 26). A trial
+  of the first two top changes from run 27's floorplan to global routing
+  read no slew or capacitance violation and setup -0.1 ps at that stage
+  (run 27 there: 5 slew violations, -103.3 ps); the others have not been run
+  through placement. The partition build from run 26's placement with the
+  new leaves stopped at its route ECO stage (a make target named by a
+  relative path), so no partition was routed with them.
+
 ## RTL freeze
 
 The RTL is frozen at commit 9c008be. A later RTL change needs a reason from
