@@ -169,7 +169,7 @@ class Floorplan:
     def trunk_tcl(self):
         # Buffers of the core_clk trunk: one run north along the west strip, one
         # east along the spine's centre row to the spine centre, then an H-tree
-        # to the quarter points, whose buffers drive the partitions' clock pins. Each line is
+        # to the quarter points and to each partition's clock pin. Each line is
         # name, x, y (lower left, on a site and a row) and the node that drives it.
         layer, pin_x, pin_y = self.part_pins["core_clk"]
         columns = [round(x + pin_x, 4) for x in self.columns]
@@ -188,16 +188,16 @@ class Floorplan:
             nodes.append((f"centre_{side}", snap(centre, SITE_WIDTH, CORE_INSET), upper if side == "w" else lower, "middle"))
             nodes.append((f"quarter_{side}w", snap(quarter, SITE_WIDTH, CORE_INSET), upper, f"centre_{side}"))
             nodes.append((f"quarter_{side}e", snap(quarter, SITE_WIDTH, CORE_INSET), lower, f"centre_{side}"))
-        # Each quarter buffer drives the clock pins of the two partitions that
-        # face each other across the spine, about 95 um away. A buffer of their
-        # own beside the pins (runs 16 to 27) spent a full stage's delay on
-        # 8 um of wire: the stages from the root to the quarter points are
-        # 170 to 200 um, and a trunk of this length is fastest with stages of
-        # 106 to 169 um (runs/pae_top_clock_1.rst).
+        # Each partition's clock pin has a buffer of its own beside it. A trial
+        # with the quarter buffers driving the two facing pins directly, about
+        # 95 um away, read 408 ps of slew and 135 ps of wire delay at the
+        # partition pin after global routing: the buffer beside the pin stays.
         sinks = []
         for i, x in enumerate(columns):
             parent = f"quarter_{'w' if i < 2 else 'e'}{'w' if i % 2 == 0 else 'e'}"
-            sinks += [(f"u_port{i}", parent), (f"u_port{i + 4}", parent)]
+            nodes.append((f"port{i}", snap(x, SITE_WIDTH, CORE_INSET), upper, parent))
+            nodes.append((f"port{i + 4}", snap(x, SITE_WIDTH, CORE_INSET), lower, parent))
+            sinks += [(f"u_port{i}", f"port{i}"), (f"u_port{i + 4}", f"port{i + 4}")]
 
         # one tap that holds the top's own registers until they are placed
         taps = [("place", west, lower, "root")]
