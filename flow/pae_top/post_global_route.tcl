@@ -203,9 +203,13 @@ pae_grt_state "$sized drivers sized up"
 # uncertainty, nothing repaired it after, and sign-off read -8.0 ps at FF on
 # 20 stream inputs of the partitions (p1_txo_ready to u_port1/txo_ready,
 # with only its port buffer between them). The repair keeps setup, and the
-# slew and capacitance state is read again after it.
-global_route -start_incremental
+# slew and capacitance state is read again after it. As in the flow's own
+# round, the repair runs on the global route's parasitics outside an
+# incremental route (inside one it stops with EST-0104), and the moved cells
+# are legalized and their nets routed again after it.
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(PAE_GRT_HOLD_MARGIN) -verbose
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 pae_grt_state "hold repaired again with a margin of $::env(PAE_GRT_HOLD_MARGIN) ps"
