@@ -5,18 +5,18 @@ pae_port,bench_peak_end_ns,5873.53
 pae_port,bench_peak_start_ns,1394.15
 pae_port,bench_tag_latency_3block_cycles,288
 pae_port,bench_tag_latency_cycles,225
-pae_port,cell_area_um2,9776.05
+pae_port,cell_area_um2,9778.18
 pae_port,core_area_um2,29561.2
 pae_port,die_area_um2,30308.7
 pae_port,excepted_endpoints,0
 pae_port,exceptions,4
-pae_port,hold_slack_ns,0.005001
+pae_port,hold_slack_ns,0.003134
 pae_port,period_ns,1.176
-pae_port,power_mw,47.3438
-pae_port,setup_slack_ns,0.044385
+pae_port,power_mw,47.3613
+pae_port,setup_slack_ns,0.040617
 pae_port,synth_cells,70140
 pae_port,timed_endpoints,45202
-pae_port,wire_length_um,473148
+pae_port,wire_length_um,473473
 pae_top,bench_key_switch_cycles,4
 pae_top,bench_message_interval_cycles,95.41
 pae_top,bench_peak_end_ns,5873.53

@@ -203,11 +203,12 @@ pae_grt_state "$sized drivers sized up"
 # uncertainty, nothing repaired it after, and sign-off read -8.0 ps at FF on
 # 20 stream inputs of the partitions (p1_txo_ready to u_port1/txo_ready,
 # with only its port buffer between them). The repair keeps setup, and the
-# slew and capacitance state is read again after it. As in the flow's own
-# round, the repair runs on the global route's parasitics outside an
-# incremental route (inside one it stops with EST-0104), and the moved cells
-# are legalized and their nets routed again after it.
-estimate_parasitics -global_routing
+# slew and capacitance state is read again after it. On the global route's
+# parasitics the repair stopped with EST-0104 (inconsistent parasitics
+# state) at this point, inside an incremental route and outside one alike,
+# so it runs on the placement's estimate, as the tree stage's does, and the
+# state below is read from the global route again.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(PAE_GRT_HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
