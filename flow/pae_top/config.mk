@@ -71,9 +71,6 @@ export PAE_GRT_SLEW_MARGIN = 35
 # One net of run 25 read 15.3 fF at global routing and 26.1 fF in sign-off
 # (u_ahb_regs/_5389_/Y, limit 23.04 fF), inside the 30% margin it then had.
 export PAE_GRT_CAP_MARGIN = 45
-# hold margin of the repair after the second design repair, over the flow's
-# hold uncertainty of 25 ps (post_global_route.tcl)
-export PAE_GRT_HOLD_MARGIN = 10
 
 # Timing-driven placement drops a few buffers into the channels, which are
 # blocked from the spine to the port band. Legalization may move a cell

@@ -197,24 +197,6 @@ detailed_placement
 global_route -end_incremental
 pae_grt_state "$sized drivers sized up"
 
-# Hold is repaired again after the second design repair and the size-up,
-# with the flow's margin. In run 29 the second repair (254 buffers, 51 cells
-# resized) took the worst hold from +8.2 to -6.0 ps against the flow's hold
-# uncertainty, nothing repaired it after, and sign-off read -8.0 ps at FF on
-# 20 stream inputs of the partitions (p1_txo_ready to u_port1/txo_ready,
-# with only its port buffer between them). The repair keeps setup, and the
-# slew and capacitance state is read again after it. On the global route's
-# parasitics the repair stopped with EST-0104 (inconsistent parasitics
-# state) at this point, inside an incremental route and outside one alike,
-# so it runs on the placement's estimate, as the tree stage's does, and the
-# state below is read from the global route again.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(PAE_GRT_HOLD_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-pae_grt_state "hold repaired again with a margin of $::env(PAE_GRT_HOLD_MARGIN) ps"
-
 # The trunk's long runs are kept on M6 and M7. The global router put run
 # 19's run north on M5 (189 um at 25.6 ohm/um in sign-off's extraction),
 # since the trunk's rule widens only M6 and M7 and so costs more tracks

@@ -58,8 +58,19 @@ $(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_e
 	$(TOP_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
 	touch $@
 
+# hold repair by inserted buffers where the threshold-voltage stage left
+# endpoints below the margin at FF (see the script)
+$(TOP_RESULTS)/5_hold_insert.done: $(TOP_RESULTS)/5_drv.done $(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl
+	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_HOLD_INSERT_MARGIN=3 \
+	  PAE_HOLD_INSERT_STEP=12 PAE_HOLD_INSERT_SETUP=32 PAE_HOLD_INSERT_CELL=BUFx2_ASAP7_75t_L \
+	  RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl RUN_LOG_NAME_STEM=5_hold_insert run
+	$(TOP_ORFS) PAE_HOLD_INSERT_APPLY=1 PAE_HOLD_INSERT_CELL=BUFx2_ASAP7_75t_L \
+	  RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl RUN_LOG_NAME_STEM=5_hold_insert_apply run
+	touch $@
+
 top-eco: top-route
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_hold_insert.done
 
 top-final: top-eco
 	$(TOP_ORFS) finish
@@ -85,8 +96,9 @@ top-redo-drt:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-redo-eco:
-	rm -f $(TOP_RESULTS)/5_drv.done
+	rm -f $(TOP_RESULTS)/5_drv.done $(TOP_RESULTS)/5_hold_insert.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_hold_insert.done
 
 top-redo-final:
 	$(TOP_ORFS) do-finish do-gds
