@@ -639,7 +639,7 @@ mean clock arrival is 576.6 ps at SS and 412.2 ps at FF, against 536.5 and
      - 120 ps
      - 45 ps
      - 15 ps
-     - 650 ps
+     - 650 ps (built with 500 ps, see below)
    * - configuration, ``core_rst_n``
      - 100 ps (spine register and its driver)
      - 205 ps (275 um)
@@ -650,8 +650,14 @@ mean clock arrival is 576.6 ps at SS and 412.2 ps at FF, against 536.5 and
 Between a block pin and the partition pin lie the port buffer in the 6 um
 band, a short wire and, on an input whose hold at FF needs it, a hold delay
 cell. In run 25 that path took 117.2 ps at SS from ``p3_txo_ready`` to
-``u_port3/txo_ready`` (an ``HB4xp67`` of 77.3 ps and a ``BUFx2``), so the
-stream inputs get 650 ps of input delay. The data inputs are registered at the
+``u_port3/txo_ready`` (an ``HB4xp67`` of 77.3 ps and a ``BUFx2``), which
+gives the 650 ps of the table. The partition is built with 500 ps on its
+stream inputs all the same: since the top's registers are balanced nearer
+the partitions' mean (runs 26 and 27), the flat timing over both levels read
+``txo_ready`` at +9.1 ps with 500 ps, and each partition view carries the
+real setup and hold constraint of every input, which the top's sign-off
+closes against (run 29 before its routed hold stage: setup 34 to 62 ps at SS on the flow-control
+inputs). The data inputs are registered at the
 partition edge. The flow-control inputs ``txo_ready`` and ``rxo_ready`` steer
 the output skid buffer in the cycle they arrive, through about 440 ps of logic
 at SS, and they are the inputs that this budget binds. The stream outputs get
@@ -666,7 +672,9 @@ partitions' reset) stand at the centre of the partitions' configuration pins,
 604.0 um. The farthest pin is then 275 um away, and the buffered wire of the
 spine takes 0.745 ps/um at SS (run 25: 397.6 ps over 534 um from the driver of
 ``port_rst_n`` to the feed buffer of ``u_port7``), so the configuration pins
-get an input delay of 400 ps. The placer by itself puts these registers beside
+get an input delay of 400 ps. The flow holds them there, fixed, through global placement,
+so that their fanout cones follow, and frees them after it (run 29: 89
+registers at (325.6, 189.3) um). The placer by itself puts these registers beside
 the west strip, because the box of a net that reaches every partition does
 not change while its driver stays inside it. Run 25 had them at x = 37 to
 71 um, and its reset reached ``u_port7`` 545.0 ps after the partition's
@@ -676,14 +684,18 @@ The scan pins are routed across the top from its west edge, and in ``func``
 they get 600 ps in and out, which leaves about 500 ps for that route. In
 ``shift`` every port has 3 ns.
 
-The partitions' timing views do not carry the 5% derate of their input
-checks, because ``write_timing_model`` times the model without
-``set_timing_derate``, and their outputs have a single clock-to-output table
-from the slowest path. The top's sign-off on the views therefore reads each
+The partitions' timing views are written by ``write_timing_model``, one
+corner a session, and it times the model without ``set_timing_derate``. The
+flow therefore takes each input's setup and hold constraint again from the
+derated timer of the same session and writes it over the model's value
+where it is larger (1,444 of 1,452 constraints raised at each corner on
+runs 26 and 28). Before that (runs 21 to 27) the top's sign-off read each
 partition input about 5% of the partition's internal data path and clock
-latency better than it is (23 ps on ``core_rst_n`` and 31 ps on ``txo_ready``
-at SS in run 25), and hold on an output whose registers differ in depth better
-still (137.7 ps on ``sts_tx_old`` at FF). The flat timing over the hierarchy
+latency better than it is (23 ps on ``core_rst_n`` and 31 ps on
+``txo_ready`` at SS in run 25). The outputs still have a single
+clock-to-output table from the slowest path, so hold on an output whose
+registers differ in depth reads better on the view than it is (137.7 ps on
+``sts_tx_old`` at FF in run 25). The flat timing over the hierarchy
 (``make check-flat-timing``) is the check of these budgets, and it writes the
 worst slack of each class of partition pins.
 

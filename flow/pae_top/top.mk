@@ -59,7 +59,13 @@ $(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_e
 	touch $@
 
 # hold repair by inserted buffers where the threshold-voltage stage left
-# endpoints below the margin at FF (see the script)
+# endpoints below the margin at FF (see the script). Not part of top-eco:
+# on run 29 it inserted and routed 38 buffers with no routing violation,
+# but sign-off then read clock_trunk_quarter_ew_net with partial
+# parasitics, which run 29 had in full before this stage (the cause is not
+# yet traced; the net's wire is in the database with its three pins),
+# u_port7/txo_ready at -7.5 ps and one slew pin at 0.3236 ns. It is run by
+# hand, naming the target by its absolute path, until the cause is found.
 $(TOP_RESULTS)/5_hold_insert.done: $(TOP_RESULTS)/5_drv.done $(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl
 	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_HOLD_INSERT_MARGIN=3 \
 	  PAE_HOLD_INSERT_STEP=12 PAE_HOLD_INSERT_SETUP=32 PAE_HOLD_INSERT_CELL=BUFx2_ASAP7_75t_L \
@@ -70,7 +76,6 @@ $(TOP_RESULTS)/5_hold_insert.done: $(TOP_RESULTS)/5_drv.done $(PAE_ROOT)/flow/pa
 
 top-eco: top-route
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
-	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_hold_insert.done
 
 top-final: top-eco
 	$(TOP_ORFS) finish
@@ -96,9 +101,8 @@ top-redo-drt:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-redo-eco:
-	rm -f $(TOP_RESULTS)/5_drv.done $(TOP_RESULTS)/5_hold_insert.done
+	rm -f $(TOP_RESULTS)/5_drv.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
-	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_hold_insert.done
 
 top-redo-final:
 	$(TOP_ORFS) do-finish do-gds
