@@ -656,7 +656,7 @@ stream inputs all the same: since the top's registers are balanced nearer
 the partitions' mean (runs 26 and 27), the flat timing over both levels read
 ``txo_ready`` at +9.1 ps with 500 ps, and each partition view carries the
 real setup and hold constraint of every input, which the top's sign-off
-closes against (run 29 before its routed hold stage: setup 34 to 62 ps at SS on the flow-control
+closes against (run 29: setup 34 to 62 ps at SS on the flow-control
 inputs). The data inputs are registered at the
 partition edge. The flow-control inputs ``txo_ready`` and ``rxo_ready`` steer
 the output skid buffer in the cycle they arrive, through about 440 ps of logic
