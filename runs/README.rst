@@ -290,6 +290,26 @@ without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the
      - 0
      - 5,637
      - pae_top at the 53% outline, with the strip taps repeated (run 27)
+   * - 28
+     - ``pae_port``
+     - clock tree to sign-off, from run 26's placement
+     - 0 (+40.6 sign-off)
+     - 0
+     - +3.1 (sign-off, FF)
+     - none
+     - 0
+     - 9,778
+     - pae_port with leaves of 40 registers within 40 um (run 28)
+   * - 29
+     - ``pae_top``
+     - floorplan to sign-off, on run 28's views
+     - 0 (+34.3 routed stage)
+     - 0
+     - -8.0 (sign-off, FF, 20 endpoints)
+     - none
+     - 0
+     - 5,519
+     - pae_top on the partition of run 28, spine registers held through placement (run 29)
 
 Pictures
 --------
@@ -308,9 +328,25 @@ registers. It then draws the west strip and the spine's west end enlarged.
 The targets read the final database of the build folder unless
 ``PORT_PICTURE_ODB`` or ``TOP_PICTURE_ODB`` names another, and they stop
 unless ``PORT_PICTURE_RUN`` or ``TOP_PICTURE_RUN`` gives the run's number.
-The pictures below were drawn from the final databases of runs 21, 25 and 26.
+The pictures below were drawn from the final databases of runs 21, 25, 26, 28 and 29.
 A database without routing gives the clock nets as straight lines from
 driver to load, and the legend counts them.
+
+.. image:: pae_top_29_cells.png
+   :width: 600
+   :alt: pae_top after the twenty-ninth run, its cells by unit, the clock trunk and the spine's registers held at the spine's centre, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_top_29_strip.png
+   :width: 300
+   :alt: the west strip and the spine's west end of pae_top in the twenty-ninth run, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_port_28_cells.png
+   :width: 400
+   :alt: pae_port after the twenty-eighth run, its cells by unit and its SRAMs, drawn by make -f flow/flow.mk port-pictures
+
+.. image:: pae_port_28_clock.png
+   :width: 400
+   :alt: the clock tree of pae_port after the twenty-eighth run, leaves of up to 40 registers within 40 um, drawn by make -f flow/flow.mk port-pictures
 
 .. image:: pae_top_25_cells.png
    :width: 600
