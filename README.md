@@ -48,7 +48,7 @@ stands under its pending row.
 | equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 28 and 29 |
 | DRC | clean | `pae_port` passes (run 28); `pae_top` passes (run 29) | sign-off of runs 28 and 29 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist (run 26); `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists (runs 26 and 27) | `make scan-sim-port`, `make scan-sim-top` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist (run 28); `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists (runs 26 and 27) | `make scan-sim-port`, `make scan-sim-top` |
 | memory BIST | every SRAM passes, status word 8 | all 40 SRAMs pass on the routed netlists of runs 26 and 27, from a zero and a random start (`runs/bist_netlist_27.txt`; runs 21 and 25 likewise) | `make bist-netlist` |
 
 <img src="runs/pae_top_29_cells.png" width="640" alt="pae_top of run 29, its cells by unit, the clock trunk and the spine registers, drawn by make -f flow/flow.mk top-pictures">
