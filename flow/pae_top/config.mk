@@ -144,6 +144,12 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/post_global_route.tcl
 
+# hold buffers after the design repairs at global routing (see the script):
+# at most this many rounds, endpoints with less setup slack (ps) left alone
+export PAE_GRT_HOLD_CELL = BUFx2_ASAP7_75t_L
+export PAE_GRT_HOLD_ROUNDS = 6
+export PAE_GRT_HOLD_SETUP = 25
+
 # output ports more than this far from their driver get a buffer at the port
 # at global routing (post_global_route.tcl)
 export PAE_PORT_END_DISTANCE = 100

@@ -11,6 +11,15 @@
 # slew limit at SS where the flow saw 18, and one pin over its capacitance
 # limit (25.83 fF against 23.04).
 #
+# The second design repair undoes some of the flow's hold repair before it:
+# in run 29 it took the worst hold from +8.2 to -6.0 ps (254 buffers, 51
+# cells resized), and sign-off read -8.0 ps at FF on 20 endpoints. A timing
+# repair after it stops with EST-0104 (inconsistent parasitics state), so
+# the hold endpoints left below the flow's margin get buffers of their own
+# after it (pae_hold_buffers below). That comes ahead of the size-up, whose
+# estimates inside an incremental route leave the parasitics in the state
+# that EST-0104 reports.
+#
 # Run 19 repaired timing a second time here, to little effect. In run 20 that
 # repair's incremental global route stopped with GRT-0229 (an edge's usage
 # read 65535, below zero, at the spine's south edge beside u_port5's pins),
@@ -124,6 +133,58 @@ repair_design -verbose -slew_margin $::env(PAE_GRT_SLEW_MARGIN) -cap_margin $::e
 detailed_placement
 global_route -end_incremental
 pae_grt_state "a second design repair at wider margins"
+
+# hold endpoints below the margin, one buffer a round before each load pin
+proc pae_hold_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set floor $::env(PAE_GRT_HOLD_SETUP)
+  set inserted 0
+  set skipped {}
+  for {set round 0} {$round < $::env(PAE_GRT_HOLD_ROUNDS)} {incr round} {
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      lappend found [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set chosen {}
+    foreach {endpoint hold} $found {
+      set pin [get_pins -quiet $endpoint]
+      if {$pin eq "" || $endpoint in $skipped} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $floor} {
+        utl::warn FLW 982 [format "hold buffers: %s (hold %.1f ps) left, its setup slack is %.1f ps" $endpoint $hold $setup]
+        lappend skipped $endpoint
+        continue
+      }
+      lappend chosen $endpoint $hold
+    }
+    if {[llength $chosen] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach {endpoint hold} $chosen {
+      set pin [get_pins $endpoint]
+      set term [sta::sta_to_db_pin $pin]
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $::env(PAE_GRT_HOLD_CELL) -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_grt_$inserted -net_name hold_grt_${inserted}_net
+      incr inserted
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    utl::info FLW 981 [format "hold buffers: round %d, %d endpoints below %.1f ps, worst hold now %.1f ps, setup %.1f ps" \
+      $round [expr {[llength $chosen] / 2}] $margin [sta::worst_slack -min] [sta::worst_slack -max]]
+  }
+  utl::info FLW 983 "hold buffers: $inserted inserted, [llength $skipped] endpoints left for their setup slack"
+}
+pae_hold_buffers
+pae_grt_state "hold buffers inserted"
 
 # The design repair leaves nets that carry a constant alone. In run 19 an
 # OR3x1 in the key derivation core, with two inputs tied high, drove 18 loads
