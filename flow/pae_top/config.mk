@@ -149,6 +149,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/post_global_route.tcl
 export PAE_GRT_HOLD_CELL = BUFx2_ASAP7_75t_L
 export PAE_GRT_HOLD_ROUNDS = 6
 export PAE_GRT_HOLD_SETUP = 25
+# endpoints that the routed top read short of hold, and their buffers
+# (make -f flow/flow.mk top-hold-feedback)
+export PAE_GRT_HOLD_FEEDBACK = $(FLOW_ROOT)/pae_top/hold_feedback.txt
 
 # output ports more than this far from their driver get a buffer at the port
 # at global routing (post_global_route.tcl)

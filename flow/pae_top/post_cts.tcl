@@ -87,14 +87,7 @@ proc pae_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The repeaters' nets take the trunk's rule. Without it, in run 29, sign-off
-# read 0.15 to 0.23 fF/um on them against 0.11 on the trunk's own runs, and
-# the strip taps' registers came 35 to 44 ps after the partitions' latest.
 set repeater_master [[ord::get_db] findMaster $::env(PAE_TAP_REPEATER_CELL)]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule eq "NULL"} {
-  error "post-CTS: no clock_trunk rule in the database"
-}
 set repeaters 0
 set ::pae_held {}
 foreach tap $taps {
@@ -147,7 +140,6 @@ foreach tap $taps {
     set repeater [odb::dbInst_create $block $repeater_master $name]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    $net setNonDefaultRule $trunk_rule
     [$repeater findITerm A] connect $driver_net
     [$repeater findITerm Y] connect $net
     $repeater setLocation $rx $ry

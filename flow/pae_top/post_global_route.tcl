@@ -183,6 +183,46 @@ proc pae_hold_buffers {} {
   }
   utl::info FLW 983 "hold buffers: $inserted inserted, [llength $skipped] endpoints left for their setup slack"
 }
+# Endpoints that the routed top of an earlier run read below the margin at
+# FF, with the buffers each needs (hold_feedback.tcl). The estimate here
+# read them inside its margin: in run 30 the flow-control inputs of
+# u_port0, u_port1, u_port4 and u_port5 were above +10 ps here, with the
+# flow's 25 ps of hold uncertainty, and at -9.4 to -5.3 ps on the routed
+# database, whose extraction agrees with sign-off's.
+proc pae_hold_feedback {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  global_route -start_incremental
+  foreach line [split [read [open $::env(PAE_GRT_HOLD_FEEDBACK)]] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 4 || ![string is integer [lindex $line 1]]} {
+      error "hold feedback: cannot read the line '$line'"
+    }
+    lassign $line endpoint buffers
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      error "hold feedback: no pin $endpoint in the design"
+    }
+    for {set k 0} {$k < $buffers} {incr k} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $::env(PAE_GRT_HOLD_CELL) -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_feedback_$inserted -net_name hold_feedback_${inserted}_net
+      incr inserted
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 984 "hold feedback: $inserted buffers before the endpoints of $::env(PAE_GRT_HOLD_FEEDBACK)"
+}
+if {[info exists ::env(PAE_GRT_HOLD_FEEDBACK)] && $::env(PAE_GRT_HOLD_FEEDBACK) ne ""} {
+  pae_hold_feedback
+}
 pae_hold_buffers
 pae_grt_state "hold buffers inserted"
 

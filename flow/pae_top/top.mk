@@ -9,7 +9,7 @@ TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_top/config.mk WORK_HOME=$
 PORT_VIEW_SOURCE ?= $(PORT_WORK)/views
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final top-timing top-picture top-pictures top-sources top-early
-.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt top-eco top-redo-eco top-redo-drt
+.PHONY: top-redo-floorplan top-redo-place top-redo-cts top-redo-route top-redo-final top-placed-views top-grt top-redo-grt top-eco top-redo-eco top-redo-drt top-hold-feedback
 
 PORT_VIEW_FILES := pae_port.lef pae_port_slow.lib pae_port_typ.lib pae_port_fast.lib
 
@@ -58,21 +58,14 @@ $(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_e
 	$(TOP_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
 	touch $@
 
-# hold repair by inserted buffers where the threshold-voltage stage left
-# endpoints below the margin at FF (see the script). Not part of top-eco:
-# on run 29 it inserted and routed 38 buffers with no routing violation,
-# but sign-off then read clock_trunk_quarter_ew_net with partial
-# parasitics, which run 29 had in full before this stage (the cause is not
-# yet traced; the net's wire is in the database with its three pins),
-# u_port7/txo_ready at -7.5 ps and one slew pin at 0.3236 ns. It is run by
-# hand, naming the target by its absolute path, until the cause is found.
-$(TOP_RESULTS)/5_hold_insert.done: $(TOP_RESULTS)/5_drv.done $(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl
-	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 PAE_HOLD_INSERT_MARGIN=3 \
-	  PAE_HOLD_INSERT_STEP=12 PAE_HOLD_INSERT_SETUP=32 PAE_HOLD_INSERT_CELL=BUFx2_ASAP7_75t_L \
-	  RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl RUN_LOG_NAME_STEM=5_hold_insert run
-	$(TOP_ORFS) PAE_HOLD_INSERT_APPLY=1 PAE_HOLD_INSERT_CELL=BUFx2_ASAP7_75t_L \
-	  RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/hold_insert_eco.tcl RUN_LOG_NAME_STEM=5_hold_insert_apply run
-	touch $@
+# Hold endpoints that the routed top reads below the margin at FF, with the
+# buffers each needs, written for the next global route (see the script).
+# The list is committed, so that a clean build puts in the same buffers.
+top-hold-feedback: $(TOP_RESULTS)/5_drv.done $(PAE_ROOT)/flow/pae_top/hold_feedback.tcl
+	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 \
+	  PAE_HOLD_FEEDBACK_MARGIN=3 PAE_HOLD_FEEDBACK_STEP=14 PAE_HOLD_FEEDBACK_SETUP=35 \
+	  PAE_HOLD_FEEDBACK=$(PAE_ROOT)/flow/pae_top/hold_feedback.txt \
+	  RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/hold_feedback.tcl RUN_LOG_NAME_STEM=5_hold_feedback run
 
 top-eco: top-route
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(TOP_RESULTS)/5_drv.done
