@@ -92,6 +92,20 @@ estimated the trunk's wire at 5.93 ohm/um where the extraction read 13.3 to
 route, 357 ps in its sign-off). The trunk's estimate now follows the
 extraction, and the extra uncertainty at the partitions' pins is gone.
 
+The estimate at global routing still reads a few inputs inside its margin
+where the routed top misses hold at FF: the flow-control inputs
+``txo_ready`` and ``rxo_ready`` of the four western partitions, which have
+only their port buffer at the top, and some of the scheduler's time
+registers (run 30: -9.4 ps routed on an endpoint that the estimate read
+above +10 ps with its 25 ps of uncertainty). These endpoints are taken from
+the routed top. ``make -f flow/flow.mk top-hold-feedback`` times the routed
+database as sign-off does and lists each endpoint below 2 ps at FF with the
+delay cells it needs (``flow/pae_top/hold_feedback.txt``, written from run
+30), and global routing puts them in ahead of its own hold buffers, so that
+the detailed route sees them as any other cell. A buffer inserted on the
+routed database instead needs another detailed route, and in run 29 that
+route also rerouted the trunk.
+
 Both SDC files of the top hold every pin to the kit's 320 ps of slew
 (``set_max_transition`` on the design), also the partitions' inputs and the
 block's ports, which no Liberty limit covers. Before that limit, run 20's

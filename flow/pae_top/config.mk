@@ -152,6 +152,10 @@ export PAE_GRT_HOLD_SETUP = 25
 # endpoints that the routed top read short of hold, and their buffers
 # (make -f flow/flow.mk top-hold-feedback)
 export PAE_GRT_HOLD_FEEDBACK = $(FLOW_ROOT)/pae_top/hold_feedback.txt
+# A BUFx2 before u_port1/txo_ready gave 8.7 ps of hold at FF for 20.8 ps of
+# setup at SS in run 32, short of the 9.4 ps it needed. The delay cell gives
+# about 3 ps more for 8 ps more of setup.
+export PAE_GRT_HOLD_FEEDBACK_CELL = HB1xp67_ASAP7_75t_L
 
 # output ports more than this far from their driver get a buffer at the port
 # at global routing (post_global_route.tcl)

@@ -45,7 +45,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
 set step $::env(PAE_HOLD_FEEDBACK_STEP)
 set cost $::env(PAE_HOLD_FEEDBACK_SETUP)
 set floor $::env(PAE_ECO_SETUP)
-set lines [list "# hold endpoints below $margin ps at FF on the routed top, and the $::env(PAE_GRT_HOLD_CELL) buffers that each gets" \
+set lines [list "# hold endpoints below $margin ps at FF on the routed top, and the $::env(PAE_GRT_HOLD_FEEDBACK_CELL) buffers that each gets" \
   "# at global routing; written by make -f flow/flow.mk top-hold-feedback (flow/pae_top/hold_feedback.tcl)" \
   "# endpoint, buffers, hold (ps), setup (ps)"]
 set missed 0

@@ -210,7 +210,7 @@ proc pae_hold_feedback {} {
       set box [[sta::sta_to_db_pin $pin] getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      insert_buffer -buffer_cell $::env(PAE_GRT_HOLD_CELL) -load_pins [list $pin] -location [list $x $y] \
+      insert_buffer -buffer_cell $::env(PAE_GRT_HOLD_FEEDBACK_CELL) -load_pins [list $pin] -location [list $x $y] \
         -buffer_name hold_feedback_$inserted -net_name hold_feedback_${inserted}_net
       incr inserted
     }

@@ -63,7 +63,7 @@ $(TOP_RESULTS)/5_drv.done: $(TOP_RESULTS)/5_route.odb $(PAE_ROOT)/flow/tcl/drv_e
 # The list is committed, so that a clean build puts in the same buffers.
 top-hold-feedback: $(TOP_RESULTS)/5_drv.done $(PAE_ROOT)/flow/pae_top/hold_feedback.tcl
 	$(TOP_ORFS) PAE_ECO_VIA_RESISTANCE=1 PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_top/func.sdc PAE_ECO_SETUP=10 \
-	  PAE_HOLD_FEEDBACK_MARGIN=3 PAE_HOLD_FEEDBACK_STEP=14 PAE_HOLD_FEEDBACK_SETUP=35 \
+	  PAE_HOLD_FEEDBACK_MARGIN=2 PAE_HOLD_FEEDBACK_STEP=11.5 PAE_HOLD_FEEDBACK_SETUP=29 \
 	  PAE_HOLD_FEEDBACK=$(PAE_ROOT)/flow/pae_top/hold_feedback.txt \
 	  RUN_SCRIPT=$(PAE_ROOT)/flow/pae_top/hold_feedback.tcl RUN_LOG_NAME_STEM=5_hold_feedback run
 
