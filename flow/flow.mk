@@ -14,7 +14,7 @@ PORT_WORK := $(FLOW_BUILD)/pae_port
 PORT_RESULTS := $(PORT_WORK)/results/asap7/pae_port/base
 PORT_ORFS := $(ORFS) DESIGN_CONFIG=$(PAE_ROOT)/flow/pae_port/config.mk WORK_HOME=$(PORT_WORK)
 
-.PHONY: port-pictures port-picture-routed port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
+.PHONY: port-clock-arrivals port-pictures port-picture-routed port-eco port-stage-timing port-cts port-route port-final port-redo-cts port-redo-route port-redo-final port-views port-picture ci-port-early ci-flow port-synth port-floorplan port-place port-redo-floorplan port-redo-place port-check ci-port-place port-cores check-floorplan-fails check-scan-fails check-constraints-fails
 
 # partition
 port-synth:
@@ -121,6 +121,13 @@ STAGE_ARGS ?=
 
 port-stage-timing:
 	$(PORT_ORFS) STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc $(STAGE_ARGS) RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/stage_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) run
+
+# clock arrival and slew at every register and SRAM clock pin of a saved
+# stage, at SS and then TT, e.g. STAGE=4_cts
+port-clock-arrivals:
+	$(PORT_ORFS) STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_$(STAGE)_slow run
+	$(PORT_ORFS) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIBS)' STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc \
+	  RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_$(STAGE)_typ run
 
 # picture of the placed partition for the run records
 PYTHON_EXE ?= /opt/eda/bin/python

@@ -40,7 +40,11 @@ export PAE_SCAN_REPORT = $(PAE_ROOT)/build/flow/pae_port/scan_chains.txt
 # clock tree: SLVT buffers, SRAM clock pins held off and tapped early after
 export PRE_CTS_TCL = $(FLOW_ROOT)/tcl/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/tcl/post_cts.tcl
-export PAE_SRAM_TAP_LEVELS = 2
+# PAE_PORT_TREE = designed builds the whole tree by script instead of the
+# builder (flow/tcl/port_clock_tree.tcl), which then ignores the builder's
+# settings below. Its SRAM taps climb one level more, to its root.
+export PAE_PORT_TREE ?= builder
+export PAE_SRAM_TAP_LEVELS = $(if $(filter designed,$(PAE_PORT_TREE)),3,2)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 # Leaves of up to 40 registers within 40 um. The builder's own choice (20 to

@@ -3,6 +3,10 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+if {[info exists ::pae_tree_cells] && [llength [$block getInsts]] != $::pae_tree_cells} {
+  error "post-CTS: the designed tree has [expr {[llength [$block getInsts]] - $::pae_tree_cells}] cells more after the builder"
+}
+
 # Leaf buffers are the tree's buffers that drive register clock pins, found
 # by walking down from the SRAM's own clock net. The walk stops at clock
 # gates, so that an SRAM is never clocked from a gated branch. Each SRAM clock
@@ -82,7 +86,9 @@ foreach entry $::pae_sram_clocks {
   }
 
   # A buffer beside the pin keeps the SRAM's clock pin and its wire off the
-  # tree's upper net, whose slew they raised to 110 ps.
+  # tree's upper net, whose slew they raised to 110 ps. The designed tree
+  # taps a level higher, at its root, so a second buffer beside the root
+  # takes the run out to it: a BUFx8 there left 147 ps of slew at the pin.
   set box [$inst getBBox]
   set buffer [odb::dbInst_create $block $::pae_sram_buffer_master clkbuf_sram_[incr ::pae_sram_buffers]]
   if {$px > ([$box xMin] + [$box xMax]) / 2} {
@@ -92,9 +98,21 @@ foreach entry $::pae_sram_clocks {
   }
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
+  if {$::env(PAE_PORT_TREE) eq "designed"} {
+    set run [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clkbuf_sram_run_$::pae_sram_buffers]
+    lassign [[[$tap getFirstOutput] getInst] getLocation] rx ry
+    $run setLocation $rx [expr {$ry + [[$run getMaster] getHeight]}]
+    $run setPlacementStatus PLACED
+    set run_net [odb::dbNet_create $block clknet_sram_run_$::pae_sram_buffers]
+    $run_net setSigType CLOCK
+    [$run findITerm A] connect $tap
+    [$run findITerm Y] connect $run_net
+  } else {
+    set run_net $tap
+  }
   set sram_net [odb::dbNet_create $block clknet_sram_$::pae_sram_buffers]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
+  [$buffer findITerm A] connect $run_net
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
   utl::info FLW 922 "$name/clk on [$tap getName] through [$buffer getName], ahead of [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"

@@ -23,3 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 921 "[llength $::pae_sram_clocks] SRAM clock pins held off the tree"
+
+if {$::env(PAE_PORT_TREE) eq "designed"} {
+  source [file join [file dirname [info script]] port_clock_tree.tcl]
+}
