@@ -1,0 +1,174 @@
+pae_port, a designed clock tree (run 28's placed database)
+==========================================================
+
+The partition's tree is built by script when ``PAE_PORT_TREE = designed``
+(``flow/tcl/port_clock_tree.tcl``, sourced from the hook before the tree
+step). The default stays ``builder``, which is the tree of run 28. The
+design follows "Estimate from first principles" in the record "pae_top,
+where the core clock's insertion delay goes": a balanced tree with every
+clock gate on one level, strong buffers on the long branches and no delay
+buffers ahead of the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placed
+   * - pin buffer
+     - one ``BUFx16f``
+     - beside the clock pin, driving the run north to the root
+   * - root
+     - two ``BUFx16f``
+     - side by side between the halves, each driving the quarters of one
+   * - quarter
+     - four ``BUFx16f``
+     - by their groups
+   * - group
+     - sixteen ``BUFx16f``
+     - by their slots
+   * - slot
+     - 33 ``BUFx12f`` for free registers, 76 ``ICGx4`` for gated ones
+     - by their leaves
+   * - leaf
+     - 388 ``BUFx12f``
+     - by their registers
+   * - SRAM
+     - for each SRAM, a ``BUFx16f`` beside the root and a ``BUFx8`` beside the SRAM
+     - on the root net above the nearest free leaf
+
+Registers are grouped by clock domain (the free clock and each of the 24 clock
+gates) into leaves of at most 30 registers within 20 um, and the leaves into
+slots of six (free) or three (gated), at most 30 um across. A group of fewer
+than eight registers or a slot of one leaf joins its nearest neighbour of the
+same domain, since those came up to 32 ps before the registers' mean. The
+slots are split evenly by count into halves, quarters and groups, and every
+driver stands where its farthest load is nearest. A gate whose registers need
+more than one slot is copied (52 copies of 16 gates, up to 12 of one). Each
+copy takes the original's ``ENA`` and ``SE`` nets and drives its own slot, so
+the function is unchanged and sign-off's equivalence check (clock gates proved
+as enables) should see the copies as the original. That check has not been
+run. Every gate becomes an SLVT ``ICGx4`` (ICGx1 LVT before), so that the
+whole tree is SLVT.
+
+The tree builder adds a root buffer to every net with more than one sink that
+it is given. The hook gives it only the clock port's net, whose one sink is
+the pin buffer, and the builder leaves the tree as built::
+
+   clock_tree_synthesis -clk_nets core_clk
+   [WARNING CTS-0041] Net "core_clk" has 1 sinks. Skipping...
+   [WARNING CTS-0083] No clock nets have been found.
+
+The hook after the tree checks that the cell count is unchanged. The SRAM
+taps are the existing hook's, with two changes for this tree: the tap
+climbs three levels from the nearest leaf instead of two (to a root net), and
+a ``BUFx16f`` beside the root takes the run out to the SRAM's own ``BUFx8``.
+A single ``BUFx8`` beside the tap's driver left up to 147 ps of slew at an
+SRAM clock pin. With the pair the SRAM pins see 31 to 33 ps at SS.
+
+Results
+-------
+
+Both trees were built by the flow's tree step (``make -f flow/flow.mk
+port-redo-cts PAE_PORT_TREE=designed`` or ``builder``, 4 threads, each in a
+``FLOW_VARIANT`` of its own) from a copy of run 28's placed database, and
+measured by ``make -f flow/flow.mk port-clock-arrivals STAGE=4_cts`` at SS and
+then TT (placement estimate, clock wires on M5, arrivals from the port behind
+the SDC's driving cell, 5% late derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder (run 28)
+     - designed
+   * - register clock, SS: earliest, mean, latest
+     - 254.0, 280.0, 315.5 ps
+     - 195.3, 216.9, 232.1 ps
+   * - spread at SS
+     - 61.6 ps
+     - 36.8 ps
+   * - free registers at SS
+     - 275.1 to 315.5 ps
+     - 195.3 to 226.1 ps
+   * - gated registers at SS
+     - 254.0 to 282.1 ps
+     - 205.5 to 232.1 ps
+   * - SRAM clock pins at SS
+     - 238.1 to 260.6 ps
+     - 148.4 to 185.6 ps
+   * - register clock, TT: earliest, latest
+     - 188.6, 240.3 ps
+     - 155.9, 185.9 ps
+   * - worst register clock slew, SS and TT
+     - 42.6 and 33.9 ps
+     - 31.3 and 26.2 ps
+   * - clock buffers (dummy loads), clock gates
+     - 572 (141), 24
+     - 454 (0), 76
+   * - hold buffers after the tree
+     - 3,297
+     - 2,162
+   * - worst setup and hold after the tree's repair
+     - +43.8, +10.0 ps
+     - +37.6, +5.9 ps
+   * - global routing overflow, wire
+     - none, 597,475 um
+     - none, 594,232 um
+   * - setup at global routing, before and after repair
+     - no violation, +7.8 ps
+     - -3.4 ps on one endpoint, +8.6 ps
+   * - hold buffers at global routing
+     - 228
+     - 302
+
+The latest register is 83.4 ps earlier and the spread falls from 61.6 to
+36.8 ps, within the specification's 40 ps. The SRAM clocks come 48 ps ahead
+of the registers' mean, as the clock plan asks. The aim of 220 ps from the
+pin is missed by 12.1 ps. The latest path has six cells, the pin buffer
+being one more than the estimate allowed, and 48 ps passes before the root's
+input:
+
+.. code-block:: text
+
+   clkbuf_pin          BUFx16f  in   8.6 slew 21.1  out  30.8
+   clkbuf_root_2       BUFx16f  in  48.3 slew 56.2  out  77.2
+   clkbuf_root_2_2     BUFx16f  in  90.8 slew 48.9  out 120.4
+   clkbuf_root_2_2_2   BUFx16f  in 127.5 slew 33.7  out 155.5
+   .../g_word[1].u_gate/u_icg  ICGx4  in 165.1 slew 40.2  out 199.9
+   clkbuf_leaf_298     BUFx12f  in 202.0 slew 38.2  out 228.2   register 232.1
+
+In an earlier build of this tree without the pin buffer, the port's ``BUFx2``
+drove the run itself and every register came 21 ps later. An ``ICGx4`` into
+three leaves takes 35 ps, where a free slot's ``BUFx12f`` into six takes 26.
+Gate slots of two leaves moved the latest register to a free branch and gained
+nothing, and groups limited by span, sizing of early cells from the timer in
+the hook (13 minutes a run) and smaller cells for small loads did no better.
+
+The global route was run on both trees (``do-5_1_grt``, 4 threads). The
+builder's tree repeats run 28's figures (597,475 um, 228 hold buffers, +7.8
+ps). On the designed tree the flow's design repair buffered 7 nets (14
+buffers), the enable and test-enable nets that now reach the gate copies
+across the core::
+
+   [INFO RSZ-0034] Found 7 slew violations.
+   [INFO RSZ-0038] Inserted 14 buffers in 7 nets.
+   Total          3049613        809150           26.53%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 302 hold buffers.
+   [INFO FLW-0009] Clock core_clk slack 8.580
+
+Hold buffers over the tree and global routing fall from 3,525 to 2,464.
+
+Not checked
+-----------
+
+Every figure is a placement or global-route estimate. The designed tree has
+not been routed, extracted or signed off, so its clock slew, skew and
+insertion delay at sign-off, hold at FF, the ``shift`` mode, the equivalence
+check with the gate copies and the partition's views at the top are not
+known. The designed nets get no non-default rule, which the builder gives its
+root nets. The flow's hold repair after the tree stopped at +5.9 ps, short of
+its 10 ps margin. The arrival script stops on an SRAM clock pin without a net,
+which it did on a tree built without the SRAM taps. The hook's own checks (a
+register left on the port's net, a gate behind a gate, cells added by the
+builder) have not been seen to fail.
