@@ -25,7 +25,7 @@ buffers ahead of the gates.
      - four ``BUFx16f``
      - by their groups
    * - group
-     - sixteen ``BUFx16f``
+     - 32 ``BUFx16f``, eight to a quarter
      - by their slots
    * - slot
      - 33 ``BUFx12f`` for free registers, 76 ``ICGx4`` for gated ones
@@ -84,59 +84,63 @@ the SDC's driving cell, 5% late derate).
      - designed
    * - register clock, SS: earliest, mean, latest
      - 254.0, 280.0, 315.5 ps
-     - 195.3, 216.9, 232.1 ps
+     - 205.4, 222.5, 233.4 ps
    * - spread at SS
      - 61.6 ps
-     - 36.8 ps
+     - 28.1 ps
    * - free registers at SS
      - 275.1 to 315.5 ps
-     - 195.3 to 226.1 ps
+     - 205.4 to 233.2 ps
    * - gated registers at SS
      - 254.0 to 282.1 ps
-     - 205.5 to 232.1 ps
+     - 210.2 to 233.4 ps
    * - SRAM clock pins at SS
      - 238.1 to 260.6 ps
-     - 148.4 to 185.6 ps
+     - 150.6 to 182.7 ps
    * - register clock, TT: earliest, latest
      - 188.6, 240.3 ps
-     - 155.9, 185.9 ps
+     - 164.6, 187.2 ps
    * - worst register clock slew, SS and TT
      - 42.6 and 33.9 ps
      - 31.3 and 26.2 ps
    * - clock buffers (dummy loads), clock gates
      - 572 (141), 24
-     - 454 (0), 76
+     - 470 (0), 76
    * - hold buffers after the tree
      - 3,297
-     - 2,162
+     - 2,077
    * - worst setup and hold after the tree's repair
      - +43.8, +10.0 ps
-     - +37.6, +5.9 ps
+     - +39.3, +7.7 ps
    * - global routing overflow, wire
      - none, 597,475 um
-     - none, 594,232 um
+     - none, 594,374 um
    * - setup at global routing, before and after repair
      - no violation, +7.8 ps
-     - -3.4 ps on one endpoint, +8.6 ps
+     - -6.1 ps on one endpoint, +5.8 ps
    * - hold buffers at global routing
      - 228
-     - 302
+     - 189
 
-The latest register is 83.4 ps earlier and the spread falls from 61.6 to
-36.8 ps, within the specification's 40 ps. The SRAM clocks come 48 ps ahead
-of the registers' mean, as the clock plan asks. The aim of 220 ps from the
-pin is missed by 12.1 ps. The latest path has six cells, the pin buffer
-being one more than the estimate allowed, and 48 ps passes before the root's
-input:
+The latest register is 82.1 ps earlier and the spread falls from 61.6 to
+28.1 ps, within the specification's 40 ps. The SRAM clocks come 55 ps ahead
+of the registers' mean, where the clock plan asks for about 50. The aim of
+220 ps from the pin is missed by 13.4 ps. The latest path has six cells, the
+pin buffer being one more than the estimate allowed, and 49 ps passes before
+the root's input:
 
 .. code-block:: text
 
-   clkbuf_pin          BUFx16f  in   8.6 slew 21.1  out  30.8
-   clkbuf_root_2       BUFx16f  in  48.3 slew 56.2  out  77.2
-   clkbuf_root_2_2     BUFx16f  in  90.8 slew 48.9  out 120.4
-   clkbuf_root_2_2_2   BUFx16f  in 127.5 slew 33.7  out 155.5
-   .../g_word[1].u_gate/u_icg  ICGx4  in 165.1 slew 40.2  out 199.9
-   clkbuf_leaf_298     BUFx12f  in 202.0 slew 38.2  out 228.2   register 232.1
+   clkbuf_pin          BUFx16f  in   8.6 slew 21.1  out  30.9
+   clkbuf_root_2       BUFx16f  in  49.1 slew 58.3  out  78.1
+   clkbuf_root_2_2     BUFx16f  in  93.5 slew 53.5  out 128.5
+   clkbuf_root_2_2_3   BUFx16f  in 138.7 slew 53.5  out 166.4
+   .../g_word[1].u_gate/u_icg  ICGx4  in 169.2 slew 21.1  out 201.4
+   clkbuf_leaf_298     BUFx12f  in 203.5 slew 37.6  out 229.5   register 233.4
+
+With four groups to a quarter instead of eight, the quarters' outputs came
+8 ps earlier, but the groups' longer nets left the registers at 195.3 to
+232.1 ps (36.8 ps of spread, 2,162 hold buffers after the tree).
 
 In an earlier build of this tree without the pin buffer, the port's ``BUFx2``
 drove the run itself and every register came 21 ps later. An ``ICGx4`` into
@@ -153,11 +157,14 @@ across the core::
 
    [INFO RSZ-0034] Found 7 slew violations.
    [INFO RSZ-0038] Inserted 14 buffers in 7 nets.
-   Total          3049613        809150           26.53%             0 /  0 /  0
-   [INFO RSZ-0032] Inserted 302 hold buffers.
-   [INFO FLW-0009] Clock core_clk slack 8.580
+   Total          3049613        809460           26.54%             0 /  0 /  0
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 189 hold buffers.
+   [INFO FLW-0009] Clock core_clk slack 5.836
 
-Hold buffers over the tree and global routing fall from 3,525 to 2,464.
+Hold buffers over the tree and global routing fall from 3,525 to 2,266. The
+setup miss before repair was ``u_assembler/job_addr[5]``, mended by three
+buffers.
 
 Not checked
 -----------
@@ -167,7 +174,7 @@ not been routed, extracted or signed off, so its clock slew, skew and
 insertion delay at sign-off, hold at FF, the ``shift`` mode, the equivalence
 check with the gate copies and the partition's views at the top are not
 known. The designed nets get no non-default rule, which the builder gives its
-root nets. The flow's hold repair after the tree stopped at +5.9 ps, short of
+root nets. The flow's hold repair after the tree stopped at +7.7 ps, short of
 its 10 ps margin. The arrival script stops on an SRAM clock pin without a net,
 which it did on a tree built without the SRAM taps. The hook's own checks (a
 register left on the port's net, a gate behind a gate, cells added by the

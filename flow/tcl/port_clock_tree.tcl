@@ -236,8 +236,8 @@ proc tree_slot {domain leaves} {
 }
 
 # Upper levels split the slots evenly by count, into halves, two quarters
-# in each half and four groups in each quarter. Each driver is placed by its
-# loads, from the slots up.
+# in each half and eight groups in each quarter. Each driver is placed by
+# its loads, from the slots up.
 proc tree_level {slots fanouts masters name} {
   if {[llength $fanouts] == 0} {
     set loads [lmap slot $slots {tree_slot {*}[lindex $slot 3]}]
@@ -265,7 +265,7 @@ set ::tree_gate_count 0
 set roots {}
 set index 0
 foreach half [tree_split $slots 2] {
-  lappend roots [tree_level $half {2 4} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} root_[incr index]]
+  lappend roots [tree_level $half {2 8} {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} root_[incr index]]
 }
 set centre [tree_centre $roots]
 foreach root $roots {
