@@ -40,15 +40,23 @@ ci:
 
 # Full build from a clean checkout to GDS at both levels, sign-off of each
 # level, and the project's own scripts. It takes hours and runs outside CI.
-signoff-port:
+# The partition's sign-off runs beside the top's build; the top's sign-off
+# waits for it, since its levels and power checks read the partition's run.
+.PHONY: port-built top-built
+port-built:
 	$(MAKE) -f flow/flow.mk port-final
+
+signoff-port: port-built
 	signoff run signoff/pae_port.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_port
 
-signoff-top: signoff-port
+top-built: port-built
 	$(MAKE) -f flow/flow.mk port-views top-final top-net-names
+
+signoff-top: signoff-port top-built
 	signoff run signoff/pae_top.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_top
 
-signoff: signoff-top
+signoff:
+	$(MAKE) -j 2 signoff-top
 	$(MAKE) -k signoff-scripts
 	$(MAKE) handoff
 
