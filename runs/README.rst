@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does.
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does. Runs 31, 33 and 34 used 6 threads, and runs 30 to 34 restarted from saved stages of runs 28 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,56 @@ without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the
      - 0
      - 5,519
      - pae_top on the partition of run 28, spine registers held through placement (run 29)
+   * - 30
+     - ``pae_top``
+     - global route to routed stage, from run 29's tree
+     - 0 (+30.9 routed stage)
+     - 0
+     - -9.4 (routed stage, FF, 18 endpoints)
+     - none
+     - 2
+     - -
+     - pae_top hold at the flow-control inputs (runs 30 to 33)
+   * - 31
+     - ``pae_top``
+     - clock tree to routed stage, tap repeaters on the trunk's rule
+     - 0 (+51.5 routed stage)
+     - 0
+     - -25.9 (routed stage, FF, 16 endpoints)
+     - none
+     - 0
+     - -
+     - pae_top hold at the flow-control inputs (runs 30 to 33)
+   * - 32
+     - ``pae_top``
+     - global route to sign-off (timing groups), hold feedback of run 30
+     - 0 (+25.0 routed stage)
+     - 0
+     - -0.6 (sign-off, FF, 2 endpoints)
+     - none
+     - 0
+     - -
+     - pae_top hold at the flow-control inputs (runs 30 to 33)
+   * - 33
+     - ``pae_top``
+     - global route to sign-off, hold feedback with delay cells
+     - 0 (+14.8 sign-off)
+     - 0
+     - +1.95 (sign-off, FF)
+     - none
+     - 0
+     - 5,524
+     - pae_top hold at the flow-control inputs (runs 30 to 33)
+   * - 34
+     - ``pae_port``
+     - clock tree to routed stage, designed tree
+     - 0 (+28.3 routed stage)
+     - 0
+     - -9.5 (routed stage, FF, 2 endpoints)
+     - none
+     - 0
+     - -
+     - pae_port, a designed clock tree
 
 Pictures
 --------
@@ -328,9 +378,25 @@ registers. It then draws the west strip and the spine's west end enlarged.
 The targets read the final database of the build folder unless
 ``PORT_PICTURE_ODB`` or ``TOP_PICTURE_ODB`` names another, and they stop
 unless ``PORT_PICTURE_RUN`` or ``TOP_PICTURE_RUN`` gives the run's number.
-The pictures below were drawn from the final databases of runs 21, 25, 26, 28 and 29.
+The pictures below were drawn from the final databases of runs 21, 25, 26, 28, 29, 33 and 34.
 A database without routing gives the clock nets as straight lines from
 driver to load, and the legend counts them.
+
+.. image:: pae_top_33_cells.png
+   :width: 600
+   :alt: pae_top after the thirty-third run, its cells by unit, the clock trunk and the spine's registers, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_top_33_strip.png
+   :width: 300
+   :alt: the west strip and the spine's west end of pae_top in the thirty-third run, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_port_34_cells.png
+   :width: 400
+   :alt: pae_port after the thirty-fourth run, with the designed clock tree, its cells by unit and its SRAMs, drawn by make -f flow/flow.mk port-pictures
+
+.. image:: pae_port_34_clock.png
+   :width: 400
+   :alt: the designed clock tree of pae_port in the thirty-fourth run, the clock gates and their copies as one level, drawn by make -f flow/flow.mk port-pictures
 
 .. image:: pae_top_29_cells.png
    :width: 600

@@ -166,12 +166,65 @@ Hold buffers over the tree and global routing fall from 3,525 to 2,266. The
 setup miss before repair was ``u_assembler/job_addr[5]``, mended by three
 buffers.
 
+Routed (run 34)
+---------------
+
+Run 34 builds the designed tree on run 28's placed database and takes it
+through detailed routing and the routed stages (``PAE_PORT_TREE=designed``
+on the make command line, 6 threads, redo targets of ``flow/flow.mk``).
+Detailed routing reached 0 violations in 20.4 minutes. The routed stages,
+whose extraction counts the vias as sign-off's does, read
+
+.. code-block:: text
+
+   [INFO FLW-0920] hold ECO: 10 endpoints below 5 ps, worst hold -8.56 ps, worst setup 28.27 ps
+   [INFO FLW-0921] hold ECO:     -8.56 ps  u_cfg/stage[96]$_DFF_P_/SI from scan_in[1]
+   [INFO FLW-0921] hold ECO:     -2.92 ps  u_dispatch/held_status[1]$_SDFFE_PN0P_/SI from scan_in[5]
+   [INFO FLW-0960] ECO: before, 10 slew and 0 capacitance violations, worst setup 28.27 ps, worst hold -9.53 ps
+   [INFO FLW-0961] ECO:   over a limit at u_dispatch/g_mid[1].u_gate/u_icg/SE, driven by place7146
+   [INFO FLW-0964] ECO: 1 cells swapped, 2 hold endpoints below 0, 2 slew and 0 capacitance violations, worst setup 28.27 ps, worst hold -9.53 ps
+
+Two scan inputs miss hold at their chains' first flip-flops, and the
+test-enable net that now reaches five copies of one clock gate and the
+registers around them is over the slew limit at ten pins, two of them after
+the stage. The partition stays on the builder's tree (run 28) until those
+are mended: the scan inputs need hold buffers at the block's edge, and the
+test-enable fanout to the copies a buffer tree of its own.
+
+Sign-off's timing groups alone (``signoff run signoff/pae_port.toml --only
+slack`` on run 34's final database, in a folder of its own) read setup
++28.3 ps at SS and the same scan input below zero at every corner and in
+both modes:
+
+.. code-block:: text
+
+   fail hold/func/SS: -0.009798 ns (at least 0), scan_in[1] to u_cfg/stage[96]$_DFF_P_/SI; 1 of 22307 endpoints miss, by 0.009798 ns in all
+   fail hold/func/FF: -0.00924 ns (at least 0), scan_in[1] to u_cfg/stage[96]$_DFF_P_/SI; 3 of 22307 endpoints miss, by 0.01309 ns in all
+   figures: period_ns=1.176 setup_slack_ns=0.028271 hold_slack_ns=-0.009798
+
+In that run's timing report the capture flip-flop is clocked 30 ps after
+the flip-flop whose arrival the input budget counts from, and the port
+buffer's 32 ps (13.7 ps of cell, 18.2 ps of wire) were all the path had;
+the global route's hold repair at a 10 ps margin had read it as met.
+
+Its netlist and extraction, put in the top of run 33 (built on run 28's
+views) by ``make check-flat-timing METRICS_PORT_SIGNOFF=...``, give the
+partitions' registers 547.0 to 600.9 ps at SS over the hierarchy, against
+548.1 to 625.4 ps with run 28's partition: 24.5 ps earlier at the latest,
+and a spread of 53.9 ps for 77.3 ps. The insertion delay over the hierarchy
+stays 667.8 ps, set by the top's own latest register, and the skew 120.8 ps
+(``runs/flat_timing_3.rst``).
+
+.. image:: pae_port_34_clock.png
+   :width: 500
+   :alt: the routed clock nets of pae_port in run 34, the designed tree with the clock gates and their copies as one level, drawn by make -f flow/flow.mk port-pictures PORT_PICTURE_RUN=34
+
 Not checked
 -----------
 
-Every figure is a placement or global-route estimate. The designed tree has
-not been routed, extracted or signed off, so its clock slew, skew and
-insertion delay at sign-off, hold at FF, the ``shift`` mode, the equivalence
+Apart from the routed stages of run 34 and the timing groups and flat timing
+above, every figure is a placement or global-route estimate. The designed tree
+has not been signed off, so its clock slew at sign-off, the equivalence
 check with the gate copies and the partition's views at the top are not
 known. The designed nets get no non-default rule, which the builder gives its
 root nets. The flow's hold repair after the tree stopped at +7.7 ps, short of

@@ -23,16 +23,16 @@ pae_top,bench_peak_end_ns,5873.53
 pae_top,bench_peak_start_ns,1394.15
 pae_top,bench_tag_latency_3block_cycles,288
 pae_top,bench_tag_latency_cycles,225
-pae_top,cell_area_um2,5518.53
+pae_top,cell_area_um2,5523.53
 pae_top,core_area_um2,278487
 pae_top,die_area_um2,280902
 pae_top,excepted_endpoints,5114
 pae_top,exceptions,22
-pae_top,hold_slack_ns,-0.007958
+pae_top,hold_slack_ns,0.001951
 pae_top,max_delays_ns,1.176
 pae_top,period_ns,1.176
 pae_top,power_mw,385.323
-pae_top,setup_slack_ns,0.034371
+pae_top,setup_slack_ns,0.014821
 pae_top,synth_cells,26867
 pae_top,timed_endpoints,26640
-pae_top,wire_length_um,513469
+pae_top,wire_length_um,513569

@@ -162,3 +162,12 @@ ir-table-fails:
 	status=0; $(IR_TABLE) --port $(METRICS_CASES)/ir_table/no_vss_port --top $(METRICS_TOP_SIGNOFF) --out $(METRICS_CASES)/ir_table/no_vss.rst \
 	  > $(METRICS_CASES)/ir_table/no_vss.log || status=$$?; cat $(METRICS_CASES)/ir_table/no_vss.log; \
 	  test $$status -eq 2 && grep -q "^ir_table: cannot run, .*no_vss_port/ir/VSS.voltage.csv cannot be read" $(METRICS_CASES)/ir_table/no_vss.log
+
+# the partition's setup slack on one input against the slew at its pin, alone
+# with sign-off's extraction (runs/flat_timing_3.rst); not a check
+VIEW_SLEW_PORT ?= txo_ready
+VIEW_SLEW_PIN ?= u_txo_emit/skid[1][75]$$_DFFE_PP_/D
+view-input-slew:
+	mkdir -p $(METRICS)/view_input_slew
+	cd $(METRICS)/view_input_slew && VIEW_SLEW_PORT='$(VIEW_SLEW_PORT)' VIEW_SLEW_PIN='$(VIEW_SLEW_PIN)' VIEW_SLEW_SIGNOFF=$(METRICS_PORT_SIGNOFF) \
+	  VIEW_SLEW_ROOT=$(SCRIPTS_ROOT) PLATFORM_DIR=$(METRICS_PLATFORM) $(METRICS_STA) -exit $(SCRIPTS_ROOT)/scripts/view_input_slew.tcl

@@ -20,66 +20,81 @@ Figures are from the runs named, as in `runs/README.rst` (flow) or by the
 testbench run that printed them. Run 28 (`pae_port`) is the partition of
 run 26 with its clock tree and everything after it built again (leaves of
 40 registers within 40 um), from run 26's placed database, since nothing
-before the tree had changed (`runs/pae_port_signoff_7.rst`). Run 29
-(`pae_top`) is the top built from its floorplan on run 28's views, by the
-redo targets of `flow/flow.mk` at commit 0a05f85
-(`runs/pae_top_route_9.rst`). The partition is signed off: `SIGNOFF PASS`
-for run 28. The top is not: its sign-off of run 29 ends in `SIGNOFF OPEN`,
-with every check passed but hold at FF (-8.0 ps on 20 endpoints), which
-stands under its pending row.
+before the tree had changed (`runs/pae_port_signoff_7.rst`). Run 33
+(`pae_top`) is the top of run 29 (built from its floorplan on run 28's
+views, `runs/pae_top_route_9.rst`) with global routing and everything after
+it built again on 6 threads, with the hold feedback's delay cells
+(`runs/pae_top_route_10.rst`). Both levels are signed off: `SIGNOFF PASS`
+for run 28 and for run 33, each level at its own sign-off on the flow's
+databases at commit 14c27fa. Over the hierarchy the design is not: the
+flat timing misses setup by 0.9 ps at SS and the core clock's insertion
+delay and skew at SS (open items below, and `signoff/pending`).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, setup slack | 850 MHz | `pae_port` +40.6 ps at SS; `pae_top` +34.4 ps at SS (run 27: -63.7 ps on the core reset); over the hierarchy +28.1 ps at SS (runs 26 and 27: -87.4 ps) | sign-off of runs 28 and 29, `make check-flat-timing` |
-| hold slack | not negative | `pae_port` +3.1 ps at FF; `pae_top` -8.0 ps at FF on 20 endpoints (the partitions' flow-control inputs and the scheduler's time registers, pending), +35.0 ps at SS; over the hierarchy +23.8 ps at SS, -6.6 ps at FF (the same `txo_ready` path) | sign-off of runs 28 and 29, `make check-flat-timing` |
+| core clock, setup slack | 850 MHz | `pae_port` +40.6 ps at SS; `pae_top` +14.8 ps at SS (run 29: +34.4 ps); over the hierarchy -0.9 ps at SS on `p0_txo_ready` into `u_port0` (runs 28 and 29: +28.1 ps), where the top's sign-off on the partition's view reads +14.8 ps | sign-off of runs 28 and 33, `make check-flat-timing` (`runs/flat_timing_3.rst`) |
+| hold slack | not negative | `pae_port` +3.1 ps at FF; `pae_top` +1.95 ps at FF (run 29: -8.0 ps on 20 endpoints); over the hierarchy +23.8 ps at SS, +2.0 ps at FF (runs 28 and 29: -6.6 ps) | sign-off of runs 28 and 33, `make check-flat-timing` |
 | message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 225 cycles (worst framing) | bench `latency` |
 | three-block message | two-block figure + 65 | 288 cycles | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make test` |
 | partition instances | about 26,000 | 71,468 cells and 2,861 taps, routed | run 28, `make check-utilization` |
-| die area | `pae_port` at most 30,310 um2, `pae_top` at most 280,910 um2 | 30,308.7 um2 (173.232 x 174.960 um); `pae_top` 280,902 um2 (742.068 x 378.540 um) | sign-off of runs 28 and 29 |
-| SLVT share | at most 28% of cells | 10.50% in the partition, 12.61% of the top's own cells, 10.66% over the design | runs 26 and 27, `make check-slvt` |
+| die area | `pae_port` at most 30,310 um2, `pae_top` at most 280,910 um2 | 30,308.7 um2 (173.232 x 174.960 um); `pae_top` 280,902 um2 (742.068 x 378.540 um) | sign-off of runs 28 and 33 |
+| SLVT share | at most 28% of cells | 10.50% in the partition, 12.62% of the top's own cells, 10.65% over the design | runs 28 and 33, `make check-slvt` |
 | partition utilization | 53% (band 50% to 53%, specification: Floorplan) | 51.08%, routed | run 28, `make check-utilization` |
-| plain channels | at most 12 um | 8.016 um | run 27, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 666.2 ps and 121.3 ps at SS (runs 26 and 27: 683.6 and 128.1 ps); the partitions' registers at 544.9 to 622.3 ps, the top's at 570.8 to 666.2 ps (latest `u_handshake/core_data1[12]`) | runs 28 and 29, `make check-flat-timing` |
-| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.354%, VSS 0.334% (run 28); `pae_top` VDD 1.42%, VSS 1.60% at peak load (run 29) | sign-off of runs 28 and 29 |
-| routing | clean | no overflow and no violation after detailed routing at both levels | runs 28 and 29 |
-| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 28 and 29 |
-| DRC | clean | `pae_port` passes (run 28); `pae_top` passes (run 29) | sign-off of runs 28 and 29 |
+| plain channels | at most 12 um | 8.016 um | run 33, `make check-channels` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 667.8 ps and 119.7 ps at SS, 479.3 and 81.5 ps at FF; the partitions' registers at 548.1 to 625.4 ps at SS, the top's at 572.5 to 667.8 ps (latest `u_handshake/core_data1[12]`); with run 34's designed partition tree in run 33's top, the partitions' registers at 547.0 to 600.9 ps and 667.8 and 120.8 ps over the hierarchy | runs 28 and 33, run 34 in run 33, `make check-flat-timing` |
+| static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.354%, VSS 0.334% (run 28); `pae_top` VDD 1.42%, VSS 1.60% at peak load (run 33, as in run 29) | sign-off of runs 28 and 33 |
+| routing | clean | no overflow and no violation after detailed routing at both levels | runs 28 and 33 |
+| equivalence, LVS, crossings | pass | pass at both levels | sign-off of runs 28 and 33 |
+| DRC | clean | `pae_port` passes (run 28); `pae_top` passes (run 33) | sign-off of runs 28 and 33 |
 | reset simulation | no unknown control output | 98 outputs known | `make reset-sim` |
-| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist (run 28); `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists (runs 26 and 27) | `make scan-sim-port`, `make scan-sim-top` |
-| memory BIST | every SRAM passes, status word 8 | all 40 SRAMs pass on the routed netlists of runs 26 and 27, from a zero and a random start (`runs/bist_netlist_27.txt`; runs 21 and 25 likewise) | `make bist-netlist` |
+| scan shift | every chain | `pae_port` 8 chains flushed on its routed netlist (run 28); `pae_top` 67 chains, 89,748 flip-flops, with the partitions' netlists (runs 28 and 33) | `make scan-sim-port`, `make scan-sim-top` |
+| memory BIST | every SRAM passes, status word 8 | all 40 SRAMs pass on the routed netlists of runs 28 and 33, from a zero and a random start (`runs/bist_netlist_33.txt`; runs 21, 25 and 27 likewise) | `make bist-netlist` |
 
-<img src="runs/pae_top_29_cells.png" width="640" alt="pae_top of run 29, its cells by unit, the clock trunk and the spine registers, drawn by make -f flow/flow.mk top-pictures">
+<img src="runs/pae_top_33_cells.png" width="640" alt="pae_top of run 33, its cells by unit, the clock trunk and the spine registers, drawn by make -f flow/flow.mk top-pictures">
 
 Open items, at the commit of this table:
 
-- `pae_top` (run 29) misses hold at FF by 8.0 ps on 20 endpoints, under
-  its pending row: `txo_ready` and `rxo_ready` of `u_port0`, `u_port1`,
-  `u_port4` and `u_port5` (-3.9 to -8.0 ps, 44 to 62 ps of setup at SS),
-  whose only cell at the top is the port buffer, and twelve of the
-  scheduler's time registers (up to -2.9 ps). The partitions' views now
-  carry the derated hold constraint (about 95 ps at FF on these pins), and
-  the second design repair at global routing (254 buffers, 51 cells
-  resized) took the flow's worst hold from +8.2 to -6.0 ps after the hold
-  repair had run. A hold repair after it stopped with EST-0104 on the
-  global route's parasitics and ran out of buffers (RSZ-0060) on the
-  placement's; a routed stage that inserted 38 buffers routed clean, but
-  sign-off then read a trunk net with partial parasitics, so it is kept out
-  of the flow (`runs/pae_top_route_9.rst`).
-- Over the hierarchy (runs 28 and 29) the insertion delay is 666.2 ps and
-  the skew 121.3 ps at SS (runs 26 and 27: 683.6 and 128.1 ps). The
-  partition's own tree takes 214.8 to 270.9 ps from its pin at SS (56.1 ps
-  of spread) against its 220 ps and 40 ps budget, and the top's latest
-  register (`u_handshake/core_data1[12]`, 666.2 ps) comes 43.9 ps after
-  the partitions' latest. The insertion delay is the specification's known
-  risk; run 27 is the first of three designed attempts, and the other two
-  (the partition's clock gates as one balanced level of its tree; the
-  trunk's stages set by calculation, `runs/pae_top_clock_1.rst`) have not
-  been built. Sign-off's extraction does not model wire width (the same
-  resistance and capacitance at 1, 2, 3 and 5 widths on three trunk nets),
-  so the trunk's triple width is not credited there; the trunk keeps it.
+- Over the hierarchy (runs 28 and 33) setup misses by 0.9 ps at SS on
+  the flow-control inputs of `u_port0` (`p0_txo_ready` into
+  `u_txo_emit/skid[1][75]`; `u_port1`, `u_port4` and `u_port5` within a
+  picosecond), which the top's sign-off on the partition's view reads at
+  +14.8 ps. The view's input constraints are scalars timed with a sharp
+  edge at the pin, and the hold feedback's delay cell drives the pin with a
+  73.5 ps edge at SS, which costs 18.5 ps inside the partition
+  (`make view-input-slew`, `runs/flat_timing_3.rst`). The views are to be
+  written with each input's setup constraint timed at a stated slew limit,
+  that limit carried in the view as the pin's `max_transition`, and the
+  hold constraint timed at a sharp edge; not built.
+- Over the hierarchy the insertion delay is 667.8 ps and the skew 119.7 ps
+  at SS (runs 28 and 33; runs 28 and 29: 666.2 and 121.3 ps), against 595
+  and 100; at FF 479.3 and 81.5 ps pass. The latest register is the top's
+  `u_handshake/core_data1[12]` in the west strip, 42.4 ps after the
+  partitions' latest. The insertion delay is the specification's known
+  risk. Three designed attempts were built, each with its run and record:
+  the top's registers balanced to the partitions' latest arrival (run 27,
+  `runs/pae_top_route_8.rst`: 683.6 and 128.1 ps with run 26); the tap
+  repeaters on the trunk's rule (run 31, `runs/pae_top_route_10.rst`: the
+  top's registers 547.7 to 608.8 ps and the partition pins 344.9 to
+  364.0 ps at SS in the top's extraction, about 613 and 78 ps over the
+  hierarchy by estimate, but the flow-control inputs' hold fell to
+  -25.9 ps, so it was not kept); and the partition's tree designed as
+  balanced levels with the clock gates as one (run 34,
+  `runs/pae_port_clock_2.rst`: the partitions' registers 547.0 to
+  600.9 ps over the hierarchy for 548.1 to 625.4 ps, the insertion delay
+  unchanged at 667.8 ps, since the top's strip taps set it; not signed off,
+  two scan inputs miss hold by up to 9.8 ps). The best figure is run 31's
+  estimate, which still misses by about 18 ps. The trunk's stages set by
+  calculation were not built: the estimate from the kit's wire and cell
+  figures puts the best trunk of this length at 290 to 320 ps to the pins
+  before the branch loads, flat between 6 and 8 stages, against 341.9 ps
+  built (`runs/pae_top_clock_1.rst`), 20 to 50 ps off every register, the
+  strip's included. Sign-off's extraction does not model wire
+  width (the same resistance and capacitance at 1, 2, 3 and 5 widths on
+  three trunk nets), so the trunk's triple width is not credited there; the
+  trunk keeps it.
 - The partitions' views take their input constraints from the derated
   timer, but their outputs keep the single clock-to-output table that
   `write_timing_model` writes from the slowest path, so hold on an output
@@ -96,8 +111,13 @@ Open items, at the commit of this table:
   partition's sign-off has ended before it starts. `make signoff` runs them
   in that order.
 - `make signoff` has not been run whole from one clean checkout: run 28
-  restarted from run 26's placed database and run 29 from the top's
-  floorplan on a synthesis of the same inputs, each by the redo targets.
+  restarted from run 26's placed database, run 29 from the top's
+  floorplan on a synthesis of the same inputs, and run 33 from run 29's
+  clock tree, each by the redo targets.
+- The top's hold feedback list (`flow/pae_top/hold_feedback.txt`) is
+  written from a routed top (run 30) and read by the next build's global
+  route; a build whose routing differs may need it written again
+  (`runs/pae_top_route_10.rst`).
 
 ## RTL freeze
 
