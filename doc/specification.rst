@@ -713,6 +713,17 @@ registers differ in depth reads better on the view than it is (137.7 ps on
 (``make check-flat-timing``) is the check of these budgets, and it writes the
 worst slack of each class of partition pins.
 
+The input constraints are scalars, timed with a sharp edge at the pin, since
+the views are written without a driving cell. A slower edge at the top
+delays the partition's port buffer: at ``txo_ready`` 18.5 ps of setup
+between a sharp edge and the 73.5 ps edge of the hold feedback's delay cell
+in run 33, which the top's sign-off did not see and the flat timing did.
+With ``PAE_VIEW_INPUT_SLEW`` set, the views time setup at that slew, hold at
+a sharp edge, and give every data input that slew as its
+``max_transition``, so the top is held to the edge the view assumed. The
+intended limit is 80 ps; the flow does not set it yet, since no top has been
+built on such views.
+
 Clock plan
 ----------
 

@@ -81,11 +81,49 @@ without a driving cell, and sets the slew at ``txo_ready``:
 
 18.5 ps of setup between a sharp edge and the delay cell's. The same holds
 for every partition input: a slower edge than the view assumed costs setup
-that the top does not see, and a sharper one costs hold. The views are to be
-written with each input's setup constraint timed at a stated slew limit,
-that limit written into the view as the pin's ``max_transition`` so the
-top's repair and sign-off hold to it, and the hold constraint timed with a
-sharp edge as now. That has not been built.
+that the top does not see, and a sharper one costs hold.
+
+Views timed at a slew limit
+---------------------------
+
+``flow/tcl/port_views.tcl`` now takes ``PAE_VIEW_INPUT_SLEW`` (ps, unset by
+default, so the flow's views are as before): setup is timed with that slew
+at every data input, hold with a sharp edge, and the view gives each data
+input that slew as its ``max_transition``, which the top's repair and
+sign-off then hold it to. Written at 80 ps from run 28's final database
+(into a folder of their own), the views read
+
+.. code-block:: text
+
+   port views: 1444 input constraints raised to the derated timing
+   port views: setup timed at an input slew of 80 ps, max_transition on 364 input pins of 364
+
+and ``txo_ready``'s setup constraint at SS rose from 286.6 and 295.1 ps
+(rise and fall) to 302.4 and 314.6 ps, the largest of the 363 inputs by
+24.1 ps; the hold constraints did not move. Sign-off's timing and electrical
+groups on run 33 with these views in place of run 28's
+(``signoff run signoff/pae_top.toml --only slack,electrical``, in a folder
+of its own) then read what the flat timing reads, a little more strictly:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004681 ns (at least 0), p0_txo_ready to u_port0/txo_ready; 4 of 10980 endpoints miss, by 0.01618 ns in all
+   fail slew/func/SS: 7 pins over; worst u_port1/cfg_valid 0.2246 ns (at most 0.08), u_port5/cfg_valid 0.186 ns (at most 0.08)
+
+Hold stays +1.95 ps. At SS the slew at the partitions' input pins of run 33
+is under 60 ps on all but 15 of 2,912 (read at the port buffers inside the
+partitions over the hierarchy, where the partition's own wire adds to it):
+``cfg_valid`` of ``u_port1`` and ``u_port5`` (224.8 and 186.1 ps, on a
+400 ps budget), the four ``txo_ready`` behind their delay cells, and the
+scan inputs of ``u_port0``. A top built on such views has to mend those
+seven pins and close the four ``txo_ready`` paths between hold at FF and
+setup at SS, where the delay cell's slow edge now counts. It has not been
+built, so the flow still writes its views with a sharp edge.
+
+With the option unset, the script wrote views byte for byte equal to run
+28's. With ``PAE_VIEW_INPUT_SLEW=abc`` it stops (``port views:
+PAE_VIEW_INPUT_SLEW is abc, not a slew in ps``). Its check that every data
+input got its ``max_transition`` has not been seen to fail.
 
 The latest register over the hierarchy is still the top's
 ``u_handshake/core_data1[12]`` in the west strip, 42.4 ps after the

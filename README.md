@@ -64,10 +64,12 @@ Open items, at the commit of this table:
   +14.8 ps. The view's input constraints are scalars timed with a sharp
   edge at the pin, and the hold feedback's delay cell drives the pin with a
   73.5 ps edge at SS, which costs 18.5 ps inside the partition
-  (`make view-input-slew`, `runs/flat_timing_3.rst`). The views are to be
-  written with each input's setup constraint timed at a stated slew limit,
-  that limit carried in the view as the pin's `max_transition`, and the
-  hold constraint timed at a sharp edge; not built.
+  (`make view-input-slew`, `runs/flat_timing_3.rst`). Views written with
+  `PAE_VIEW_INPUT_SLEW=80` time setup at that slew and carry it as each
+  input's `max_transition`; with them, sign-off of run 33 reads what the
+  flat timing reads (-4.7 ps on the same four inputs, and seven partition
+  pins over 80 ps of slew). No top has been built on them, so the flow
+  still writes its views with a sharp edge.
 - Over the hierarchy the insertion delay is 667.8 ps and the skew 119.7 ps
   at SS (runs 28 and 33; runs 28 and 29: 666.2 and 121.3 ps), against 595
   and 100; at FF 479.3 and 81.5 ps pass. The latest register is the top's
