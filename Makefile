@@ -44,13 +44,18 @@ ci:
 # waits for it, since its levels and power checks read the partition's run.
 .PHONY: port-built top-built
 port-built:
-	$(MAKE) -f flow/flow.mk port-final
+	$(MAKE) -j 1 -f flow/flow.mk port-final
 
 signoff-port: port-built
 	signoff run signoff/pae_port.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_port
 
+# Each goal gets a make of its own at -j 1: under the -j 2 of signoff, one
+# make with all three started the top before the views that it reads were
+# written, and stopped with no rule for them.
 top-built: port-built
-	$(MAKE) -f flow/flow.mk port-views top-final top-net-names
+	$(MAKE) -j 1 -f flow/flow.mk port-views
+	$(MAKE) -j 1 -f flow/flow.mk top-final
+	$(MAKE) -j 1 -f flow/flow.mk top-net-names
 
 signoff-top: signoff-port top-built
 	signoff run signoff/pae_top.toml -j $(SIGNOFF_CORES) --out build/signoff/pae_top
