@@ -527,8 +527,12 @@ The synchronized core reset reaches the partitions through the spine register.
 Clock gates pass the clock while their domain's reset is asserted, so gated
 registers are reset too. The SRAMs are never reset.
 
-While either reset is active, no port on its side accepts a transfer. What
-each reset does alone is given in the interface manual. The clock crossing is
+While either reset is active, no port on its side accepts a transfer. A
+partition's input ``ready``, output ``valid`` and ``sts_rvalid`` (with
+``sts_rdata``) are registers gated with the partition's reset input, so they
+are low from the first cycle in which that input is low, although the
+registers clear only at the next edge. What each reset does alone is given in
+the interface manual. The clock crossing is
 cleared at both ends by either reset: each side sees the other's reset
 through a synchronizer, and a request is raised only once the acknowledge is
 seen low, so a reset on one side never leaves the other waiting.

@@ -387,20 +387,28 @@ module pae_cfg (
     endcase
   end
 
+  logic        read_valid;
+  logic [63:0] read_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sts_rvalid <= 1'b0;
-      sts_rdata <= '0;
+      read_valid <= 1'b0;
+      read_data <= '0;
     end else if (command && beat_cmd == CMD_READ_STAT) begin
-      sts_rvalid <= 1'b1;
-      sts_rdata <= {32'd0, status_word};
+      read_valid <= 1'b1;
+      read_data <= {32'd0, status_word};
     end else if (cf_done && (cf_op == 2'd2 || cf_op == 2'd3)) begin
-      sts_rvalid <= 1'b1;
-      sts_rdata <= cf_rdata;
+      read_valid <= 1'b1;
+      read_data <= cf_rdata;
     end else begin
-      sts_rvalid <= 1'b0;
-      sts_rdata <= '0;
+      read_valid <= 1'b0;
+      read_data <= '0;
     end
   end
+
+  // a read result falls with the reset input, and the data with it, since the top ORs the
+  // partitions' data
+  assign sts_rvalid = read_valid & rst_n;
+  assign sts_rdata = read_data & {64{rst_n}};
 
 endmodule

@@ -282,17 +282,18 @@ module pae_emit #(
   logic [1:0]           skid_head;
   logic [1:0]           skid_tail;
   logic [1:0]           skid_used;
+  logic                 valid_q;
   logic                 out_load;
   logic                 skid_pop;
   logic                 skid_push;
   logic [BEAT_BITS-1:0] next_out;
 
   assign land_beat_word = {land_data, land_index == 5'd0, land_last, land_last ? last_empty : 4'd0, res_status};
-  assign out_load = ~out_valid | out_ready;
+  assign out_load = ~valid_q | out_ready;
   assign skid_pop = out_load & (skid_used != 2'd0);
   assign skid_push = landing & ~(out_load & (skid_used == 2'd0));
   assign next_out = (skid_used != 2'd0) ? skid[skid_head] : land_beat_word;
-  assign held = {2'd0, out_valid} + {1'b0, skid_used};
+  assign held = {2'd0, valid_q} + {1'b0, skid_used};
 
   always_ff @(posedge clk) begin
     if (skid_push) begin
@@ -305,7 +306,7 @@ module pae_emit #(
       skid_head <= 2'd0;
       skid_tail <= 2'd0;
       skid_used <= 2'd0;
-      out_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
       if (skid_push) begin
         skid_tail <= (skid_tail == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_tail + 2'd1;
@@ -315,10 +316,13 @@ module pae_emit #(
       end
       skid_used <= skid_used + {1'b0, skid_push} - {1'b0, skid_pop};
       if (out_load) begin
-        out_valid <= (skid_used != 2'd0) | landing;
+        valid_q <= (skid_used != 2'd0) | landing;
       end
     end
   end
+
+  // valid falls with the reset input, a cycle before the register clears
+  assign out_valid = valid_q & rst_n;
 
   // Framing and outcome load only with a beat, and are reset, so that they
   // are known from reset on although valid is low.
@@ -339,7 +343,7 @@ module pae_emit #(
   // sent frames and freed beats
   logic sent;
 
-  assign sent = out_valid & out_ready;
+  assign sent = valid_q & out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,6 +357,6 @@ module pae_emit #(
     end
   end
 
-  assign idle = ~active & ~out_valid & (skid_used == 2'd0) & ~granted_1 & ~landing;
+  assign idle = ~active & ~valid_q & (skid_used == 2'd0) & ~granted_1 & ~landing;
 
 endmodule

@@ -97,7 +97,8 @@ module pae_parser #(
     end
   end
 
-  assign in_ready = ready_q;
+  // no beat is taken in the first cycle of reset, before ready_q clears
+  assign in_ready = ready_q & rst_n;
 
   logic [0:15][7:0] cap_bytes;
   logic [0:7][15:0] cap_words;
