@@ -17,7 +17,6 @@ module pae_assembler #(
   input  logic [15:0]                      resolve_key_id,
   input  logic [31:0]                      resolve_seq,
   input  logic [HASH_CORES-1:0]            mid_loaded,
-  input  logic [HASH_CORES-1:0]            result_free,
   output logic [HASH_CORES-1:0]            core_free,
   output logic [HASH_CORES-1:0]            outer_accept,
   output logic [HASH_CORES-1:0]            final_valid,
@@ -96,7 +95,7 @@ module pae_assembler #(
       need_block[core] = active[core] & ~dead[core] & ~staged[core] & (built[core] != blocks[core])
                          & ~(job_active & (job_core == 2'(core)));
       need_icv[core] = active[core] & ~dead[core] & ~icv_done[core] & (built[core] == blocks[core])
-                       & result_free[core] & ~(job_active & (job_core == 2'(core)));
+                       & ~(job_active & (job_core == 2'(core)));
     end
 
     pick = 1'b0;
@@ -270,8 +269,8 @@ module pae_assembler #(
       assign block_data[core][511 - 128 * slot -: 128] = stage_word;
     end
 
-    // the received ICV goes straight to the core's result slot, which is free by the time the
-    // capture is picked.
+    // the received ICV goes straight to the core's receive result slot, which its message claimed
+    // at dispatch
     assign icv_write[core] = word_valid & job_icv & (job_core == 2'(core));
   end
 
@@ -282,7 +281,7 @@ module pae_assembler #(
     for (int core = 0; core < HASH_CORES; core++) begin
       outer_now[core] = (taken[core] == blocks[core]);
       block_valid[core] = active[core] & ~dead[core] & mid_ok[core]
-                          & (outer_now[core] ? (icv_done[core] & result_free[core]) : staged[core]);
+                          & (outer_now[core] ? icv_done[core] : staged[core]);
       block_first[core] = outer_now[core] | (taken[core] == 4'd0);
       block_outer[core] = outer_now[core];
       init_state[core] = outer_now[core] ? mid_outer[core] : mid_inner[core];

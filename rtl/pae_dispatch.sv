@@ -77,7 +77,6 @@ module pae_dispatch #(
   output logic [15:0]                      resolve_key_id,
   output logic [31:0]                      resolve_seq,
   output logic [HASH_CORES-1:0]            mid_loaded,
-  output logic [HASH_CORES-1:0]            result_free,
   input  logic [HASH_CORES-1:0]            core_free,
   input  logic [HASH_CORES-1:0]            outer_accept,
   input  logic [HASH_CORES-1:0]            final_valid,
@@ -105,8 +104,9 @@ module pae_dispatch #(
   localparam logic [2:0] LOAD = 3'd5;
 
   localparam logic [1:0] EMPTY = 2'd0;
-  localparam logic [1:0] ARMED = 2'd1;
-  localparam logic [1:0] DONE = 2'd2;
+  localparam logic [1:0] CLAIMED = 2'd1;
+  localparam logic [1:0] ARMED = 2'd2;
+  localparam logic [1:0] DONE = 2'd3;
 
   // descriptor queues
   logic        tx_head_valid;
@@ -220,9 +220,15 @@ module pae_dispatch #(
   logic [15:0] select_key_id;
   logic [31:0] select_seq;
 
+  // result slot states, one slot of each stream in every core
+  logic [HASH_CORES-1:0][1:0] tx_state;
+  logic [HASH_CORES-1:0][1:0] rx_state;
+
   // candidates
-  logic        any_free;
-  logic [1:0]  free_core;
+  logic        tx_core_ok;
+  logic [1:0]  tx_core;
+  logic        rx_core_ok;
+  logic [1:0]  rx_core;
   logic        tx_candidate;
   logic        rx_candidate;
   logic        take_rx;
@@ -232,22 +238,30 @@ module pae_dispatch #(
   logic        tx_error_pass;
   logic        rx_error_pass;
 
+  // A message goes only to a free core whose slot of its stream is unclaimed, so results
+  // waiting for one output never hold the cores that the other stream needs.
   always_comb begin
-    any_free = 1'b0;
-    free_core = 2'd0;
+    tx_core_ok = 1'b0;
+    tx_core = 2'd0;
+    rx_core_ok = 1'b0;
+    rx_core = 2'd0;
     for (int core = HASH_CORES - 1; core >= 0; core--) begin
-      if (core_free[core]) begin
-        any_free = 1'b1;
-        free_core = 2'(core);
+      if (core_free[core] && tx_state[core] == EMPTY) begin
+        tx_core_ok = 1'b1;
+        tx_core = 2'(core);
+      end
+      if (core_free[core] && rx_state[core] == EMPTY) begin
+        rx_core_ok = 1'b1;
+        rx_core = 2'(core);
       end
     end
   end
 
-  assign tx_candidate = tx_head_valid & (tx_head_status == PASS) & tx_order_space;
-  assign rx_candidate = rx_head_valid & (rx_head_status == PASS) & rx_order_space & ~rx_hold;
+  assign tx_candidate = tx_head_valid & (tx_head_status == PASS) & tx_order_space & tx_core_ok;
+  assign rx_candidate = rx_head_valid & (rx_head_status == PASS) & rx_order_space & ~rx_hold & rx_core_ok;
   assign take_rx = rx_candidate & (~tx_candidate | prefer_rx);
 
-  assign lk_valid = (state == IDLE) & any_free & (tx_candidate | rx_candidate);
+  assign lk_valid = (state == IDLE) & (tx_candidate | rx_candidate);
   assign lk_transmit = ~take_rx;
   assign lk_spp = take_rx ? rx_head_spp : tx_head_spp;
   assign lk_phase = tx_head_phase;
@@ -269,7 +283,7 @@ module pae_dispatch #(
 
   // assembler start
   assign start_valid = grant;
-  assign start_core = free_core;
+  assign start_core = take_rx ? rx_core : tx_core;
   assign start_transmit = ~take_rx;
   assign start_addr = take_rx ? rx_head_addr : tx_head_addr;
   assign start_ptp_off = take_rx ? rx_head_ptp_off : tx_head_ptp_off;
@@ -295,7 +309,7 @@ module pae_dispatch #(
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      current_core <= free_core;
+      current_core <= start_core;
       current_phase <= tx_head_phase;
     end
     if (state == SELECT) begin
@@ -387,148 +401,160 @@ module pae_dispatch #(
   end
 
   // result slots
-  logic [HASH_CORES-1:0]        message_transmit;
-  logic [HASH_CORES-1:0][6:0]   message_spp;
-  logic [HASH_CORES-1:0][15:0]  message_key_id;
-  logic [HASH_CORES-1:0][31:0]  message_seq;
-
-  logic [HASH_CORES-1:0][1:0]   result_state;
-  logic [HASH_CORES-1:0]        result_transmit;
-  logic [HASH_CORES-1:0][6:0]   result_spp;
-  logic [HASH_CORES-1:0][15:0]  result_key_id;
-  logic [HASH_CORES-1:0][31:0]  result_seq;
-  logic [HASH_CORES-1:0][127:0] result_icv;
-  logic [HASH_CORES-1:0]        result_match;
-  logic [HASH_CORES-1:0]        result_release;
+  // A slot is claimed at the grant, so no second message of its stream can take the core before
+  // the result has left. It is released when the formatter or the verdict takes the result, or at
+  // resolution if the message dies.
+  logic [HASH_CORES-1:0]        tx_claim;
+  logic [HASH_CORES-1:0]        rx_claim;
+  logic [HASH_CORES-1:0]        tx_release;
+  logic [HASH_CORES-1:0]        rx_release;
+  logic [HASH_CORES-1:0][15:0]  tx_key_id;
+  logic [HASH_CORES-1:0][31:0]  tx_seq;
+  logic [HASH_CORES-1:0][127:0] tx_icv;
+  logic [HASH_CORES-1:0][6:0]   rx_spp;
+  logic [HASH_CORES-1:0][31:0]  rx_seq;
+  logic [HASH_CORES-1:0][127:0] rx_icv;
+  logic [HASH_CORES-1:0]        rx_match;
   logic [HASH_CORES-1:0][127:0] computed_icv;
 
-  for (genvar core = 0; core < HASH_CORES; core++) begin : g_truncate
-    assign computed_icv[core] = digest[core][255:128];
-  end
+  // a core runs one outer block at a time, so at most one of its slots is claimed when the
+  // outer block is taken and at most one is armed when the digest appears
+  function automatic logic [1:0] slot_next(input logic [1:0] current, input logic claim, input logic free,
+                                           input logic outer, input logic final_digest);
+    if (free) begin
+      slot_next = EMPTY;
+    end else if (claim) begin
+      slot_next = CLAIMED;
+    end else if (outer && current == CLAIMED) begin
+      slot_next = ARMED;
+    end else if (final_digest && current == ARMED) begin
+      slot_next = DONE;
+    end else begin
+      slot_next = current;
+    end
+  endfunction
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int core = 0; core < HASH_CORES; core++) begin
-      if (state == RESOLVE && current_core == 2'(core)) begin
-        message_transmit[core] <= current_transmit;
-      end
-      if (outer_accept[core]) begin
-        result_transmit[core] <= message_transmit[core];
-      end
-      if (final_valid[core]) begin
-        result_match[core] <= (computed_icv[core] == result_icv[core]);
-      end
+      tx_claim[core] = grant & ~take_rx & (tx_core == 2'(core));
+      rx_claim[core] = grant & take_rx & (rx_core == 2'(core));
     end
-  end
-
-  for (genvar core = 0; core < HASH_CORES; core++) begin : g_message
-    logic message_load;
-    logic message_clk;
-    logic result_clk;
-    logic [6:0]  spp;
-    logic [15:0] key_id;
-    logic [31:0] seq;
-    logic [6:0]  kept_spp;
-    logic [15:0] kept_key_id;
-    logic [31:0] kept_seq;
-
-    assign message_load = (state == RESOLVE) & (current_core == 2'(core));
-
-    pae_clock_gate u_message_gate (
-      .clk     (clk),
-      .en      (message_load | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (message_clk)
-    );
-
-    pae_clock_gate u_result_gate (
-      .clk     (clk),
-      .en      (outer_accept[core] | ~rst_n),
-      .test_en (scan_en),
-      .gclk    (result_clk)
-    );
-
-    always_ff @(posedge message_clk) begin
-      spp <= current_spp[6:0];
-      key_id <= select_key_id;
-      seq <= select_seq;
-    end
-
-    always_ff @(posedge result_clk) begin
-      kept_spp <= spp;
-      kept_key_id <= key_id;
-      kept_seq <= seq;
-    end
-
-    assign message_spp[core] = spp;
-    assign message_key_id[core] = key_id;
-    assign message_seq[core] = seq;
-    assign result_spp[core] = kept_spp;
-    assign result_key_id[core] = kept_key_id;
-    assign result_seq[core] = kept_seq;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_state <= '0;
+      tx_state <= '0;
+      rx_state <= '0;
     end else begin
       for (int core = 0; core < HASH_CORES; core++) begin
-        if (result_release[core]) begin
-          result_state[core] <= EMPTY;
-        end else if (outer_accept[core]) begin
-          result_state[core] <= ARMED;
-        end else if (final_valid[core] && result_state[core] == ARMED) begin
-          result_state[core] <= DONE;
-        end
+        tx_state[core] <= slot_next(tx_state[core], tx_claim[core], tx_release[core], outer_accept[core],
+                                    final_valid[core]);
+        rx_state[core] <= slot_next(rx_state[core], rx_claim[core], rx_release[core], outer_accept[core],
+                                    final_valid[core]);
       end
     end
   end
 
-  for (genvar core = 0; core < HASH_CORES; core++) begin : g_result
-    logic icv_load;
-    logic icv_clk;
+  for (genvar core = 0; core < HASH_CORES; core++) begin : g_slot
+    logic tx_load;
+    logic rx_load;
+    logic tx_icv_load;
+    logic tx_clk;
+    logic rx_clk;
+    logic tx_icv_clk;
+    logic rx_icv_clk;
 
-    assign result_free[core] = (result_state[core] == EMPTY);
-    assign icv_load = icv_write[core] | (final_valid[core] & result_transmit[core]);
+    assign computed_icv[core] = digest[core][255:128];
+    assign tx_load = (state == RESOLVE) & current_transmit & (current_core == 2'(core));
+    assign rx_load = (state == RESOLVE) & ~current_transmit & (current_core == 2'(core));
+    assign tx_icv_load = final_valid[core] & (tx_state[core] == ARMED);
 
-    pae_clock_gate u_gate (
+    pae_clock_gate u_tx_gate (
       .clk     (clk),
-      .en      (icv_load | ~rst_n),
+      .en      (tx_load | ~rst_n),
       .test_en (scan_en),
-      .gclk    (icv_clk)
+      .gclk    (tx_clk)
     );
 
-    // on receive the slot holds the received ICV until the digest is compared with it, on
-    // transmit it takes the computed ICV.
-    logic [127:0] icv;
+    pae_clock_gate u_rx_gate (
+      .clk     (clk),
+      .en      (rx_load | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (rx_clk)
+    );
 
-    always_ff @(posedge icv_clk) begin
-      icv <= icv_write[core] ? icv_word : computed_icv[core];
+    pae_clock_gate u_tx_icv_gate (
+      .clk     (clk),
+      .en      (tx_icv_load | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (tx_icv_clk)
+    );
+
+    pae_clock_gate u_rx_icv_gate (
+      .clk     (clk),
+      .en      (icv_write[core] | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (rx_icv_clk)
+    );
+
+    logic [15:0]  key_id;
+    logic [31:0]  sent_seq;
+    logic [127:0] sent_icv;
+    logic [6:0]   spp;
+    logic [31:0]  received_seq;
+    logic [127:0] received_icv;
+
+    always_ff @(posedge tx_clk) begin
+      key_id <= select_key_id;
+      sent_seq <= select_seq;
     end
 
-    assign result_icv[core] = icv;
+    always_ff @(posedge rx_clk) begin
+      spp <= current_spp[6:0];
+      received_seq <= select_seq;
+    end
+
+    always_ff @(posedge tx_icv_clk) begin
+      sent_icv <= computed_icv[core];
+    end
+
+    always_ff @(posedge rx_icv_clk) begin
+      received_icv <= icv_word;
+    end
+
+    assign tx_key_id[core] = key_id;
+    assign tx_seq[core] = sent_seq;
+    assign tx_icv[core] = sent_icv;
+    assign rx_spp[core] = spp;
+    assign rx_seq[core] = received_seq;
+    assign rx_icv[core] = received_icv;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int core = 0; core < HASH_CORES; core++) begin
+      if (final_valid[core] && rx_state[core] == ARMED) begin
+        rx_match[core] <= (computed_icv[core] == rx_icv[core]);
+      end
+    end
   end
 
   // a slot counts as finished in the cycle its final digest appears, so a result can leave then.
-  logic [HASH_CORES-1:0] finished;
+  logic [HASH_CORES-1:0] tx_finished;
+  logic [HASH_CORES-1:0] rx_finished;
 
   always_comb begin
     for (int core = 0; core < HASH_CORES; core++) begin
-      finished[core] = (result_state[core] == DONE) | ((result_state[core] == ARMED) & final_valid[core]);
+      tx_finished[core] = (tx_state[core] == DONE) | ((tx_state[core] == ARMED) & final_valid[core]);
+      rx_finished[core] = (rx_state[core] == DONE) | ((rx_state[core] == ARMED) & final_valid[core]);
     end
   end
 
   // transmit results
-  // a core's slot can hold a result of the other stream while this head waits for the same
-  // core, so the slot's stream is checked too. Two messages of one stream never share it.
-  logic tx_ready_slot;
-
-  assign tx_ready_slot = ~tx_order_hashed | (finished[tx_order_core] & result_transmit[tx_order_core]);
-  assign txr_valid = tx_order_valid & tx_ready_slot;
+  assign txr_valid = tx_order_valid & (~tx_order_hashed | tx_finished[tx_order_core]);
   assign txr_status = tx_order_hashed ? PASS : tx_order_status;
-  assign txr_key_id = result_key_id[tx_order_core];
-  assign txr_seq = result_seq[tx_order_core];
-  assign txr_icv = (result_state[tx_order_core] == DONE) ? result_icv[tx_order_core]
-                                                         : computed_icv[tx_order_core];
+  assign txr_key_id = tx_key_id[tx_order_core];
+  assign txr_seq = tx_seq[tx_order_core];
+  assign txr_icv = (tx_state[tx_order_core] == DONE) ? tx_icv[tx_order_core] : computed_icv[tx_order_core];
   assign tx_order_pop = txr_valid & txr_ready;
 
   // receive results and verdicts
@@ -536,13 +562,11 @@ module pae_dispatch #(
   logic [3:0]  held_status;
   logic        verdict_now;
   logic [3:0]  verdict_status;
-  logic        rx_ready_slot;
   logic        rx_output_free;
   logic        rx_direct;
   logic        verdict_wait;
   logic [3:0]  rx_direct_status;
 
-  assign rx_ready_slot = finished[rx_order_core] & ~result_transmit[rx_order_core];
   assign rx_output_free = ~held_valid | rxr_ready;
   assign rx_direct = rx_order_valid & ~rx_order_hashed & ~verdict_wait & rx_output_free;
   assign rx_direct_status = rx_order_status;
@@ -550,10 +574,11 @@ module pae_dispatch #(
   // every hashed receive message takes the verdict path, whose read starts while the digest is
   // still being compared. The match is known by the write-back, which it gates. A verdict
   // starts only with the output register empty, so its result always has a place.
-  assign vd_valid = rx_order_valid & rx_order_hashed & rx_ready_slot & ~verdict_wait & ~held_valid;
-  assign vd_spp = result_spp[rx_order_core];
-  assign vd_seq = result_seq[rx_order_core];
-  assign vd_match = result_match[rx_order_core];
+  assign vd_valid = rx_order_valid & rx_order_hashed & rx_finished[rx_order_core] & ~verdict_wait
+                    & ~held_valid;
+  assign vd_spp = rx_spp[rx_order_core];
+  assign vd_seq = rx_seq[rx_order_core];
+  assign vd_match = rx_match[rx_order_core];
 
   assign rx_order_pop = rx_direct | (verdict_wait & vd_done);
 
@@ -596,12 +621,17 @@ module pae_dispatch #(
   assign rxr_icv = '0;
 
   always_comb begin
-    result_release = '0;
+    tx_release = '0;
+    rx_release = '0;
     if (tx_order_pop && tx_order_hashed) begin
-      result_release[tx_order_core] = 1'b1;
+      tx_release[tx_order_core] = 1'b1;
     end
     if (rx_order_pop && rx_order_hashed) begin
-      result_release[rx_order_core] = 1'b1;
+      rx_release[rx_order_core] = 1'b1;
+    end
+    if (state == RESOLVE && !select_ok) begin
+      tx_release[current_core] = tx_release[current_core] | current_transmit;
+      rx_release[current_core] = rx_release[current_core] | ~current_transmit;
     end
   end
 
@@ -653,6 +683,7 @@ module pae_dispatch #(
   end
 
   assign idle = ~tx_head_valid & ~rx_head_valid & (state == IDLE) & ~tx_order_valid & ~rx_order_valid
-                & ~held_valid & ~verdict_wait & (&core_free) & (result_state == '0);
+                & ~held_valid & ~verdict_wait & (&core_free) & (tx_state == '0)
+                & (rx_state == '0);
 
 endmodule
