@@ -199,6 +199,16 @@ slot in one cycle into the waiting core's own registers. A core therefore
 moves from one message to the next without a gap, and a later write to that
 key slot cannot reach a message already dispatched.
 
+Each core has a result slot for each stream. The transmit slot holds the key
+ID, the sequence number and the computed ICV, and the receive slot holds
+``SPP``, the sequence number, the received ICV and whether it matched. A
+message is granted only to a free core whose slot of its stream is unclaimed,
+the lowest such core, and claims that slot at the grant. The slot is released
+when the formatter or the verdict takes the result, or at resolution if the
+message dies. A message's own slot is therefore free when it captures its
+received ICV and starts its outer block, and results held by a stalled output
+occupy only that stream's slots, so the other stream keeps every core.
+
 The block assembler reads the message from the buffer, aligns it to the PTP
 header, takes ``correctionField`` as zero, substitutes the key ID and sequence
 number on transmit, leaves out the ICV field, and adds SHA-256 padding whose
@@ -243,7 +253,11 @@ A two-block message hashes three blocks: two inner and one outer. The
 association read and the midstate reads of a core's next message overlap its
 current outer block, so a core is occupied 195 cycles a message, and two
 cores complete a message every 97.5 cycles at full load. That leaves 2.5
-cycles a message for arbitration waits against the target of 100.
+cycles a message for arbitration waits against the target of 100. With both
+streams loaded each core alternates between them, so this overlap holds. With
+one stream loaded alone, a core starts the next message of that stream only
+after the formatter or the verdict has released its slot, and a port
+completes a two-block message every 107 to 109 cycles.
 
 The uncontended latency of a message is counted from its last input beat to
 its last output beat. A two-block message hashes up to 119 bytes, which covers
@@ -763,10 +777,11 @@ the partitions' mean. Clock gates are ICG cells behind ``pae_clock_gate`` with
 the test enable on ``scan_en``. There is one in each hash core and the key
 derivation core, and one on each wide register that is only loaded: each
 staging word and context register of a core in the assembler, each core's
-midstate, message and result registers in the dispatcher, the assembler's
-previous-beat register and the configuration staging register, 22 in a
-partition with two cores. Every gate passes the clock while its domain's reset
-is asserted, so every flip-flop sees a clock edge in reset.
+midstate register and the data and ICV registers of its two result slots in
+the dispatcher, the assembler's previous-beat register and the configuration
+staging register, 26 in a partition with two cores. Every gate passes the
+clock while its domain's reset is asserted, so every flip-flop sees a clock
+edge in reset.
 
 The top's trunk (run 20) is 17 SLVT ``BUFx16f`` placed at the floorplan, with
 its long runs held on M7 and M6 by the global router's guides. The top's
@@ -961,3 +976,20 @@ with the change. The changes since the freeze are these.
      - Sign-off's rtl check of run 12: synthesis had replaced these
        registers by constants, while the check starts unreset registers at
        0, so 11 of them had no partner and left 603 registers unproved.
+   * - 8883a58
+     - The parsers' ``in_ready``, the formatters' ``out_valid`` and the
+       configuration block's ``sts_rvalid`` and ``sts_rdata`` are gated with
+       the partition's reset input.
+     - A directed test at the ports: in the first cycle of a partition's
+       reset these registers still showed their values from before it, so
+       input beats were taken and then discarded and output beats were
+       presented.
+   * - f65acc7
+     - Each hash core has a result slot for each stream, claimed at the
+       grant, and the dispatcher grants a message only to a core whose slot
+       of that stream is unclaimed. The assembler no longer waits for a free
+       slot before the ICV capture and the outer block.
+     - A directed test at the ports: with ``txo_ready`` held low and both
+       inputs full, transmit results filled the single slot of both cores
+       and receive verification on that port stopped, and likewise with
+       ``rxo_ready`` held low.
