@@ -1773,16 +1773,22 @@ module pae_tb;
   endtask
 
   task automatic run_latency();
-    int latency [PORTS][8];
+    int latency [PORTS][14];
+    int beats [PORTS][14];
     int worst2;
     int worst3;
+    int worst_trailing;
+    int base;
+    int unsigned seed;
     frame_item f [PORTS];
     rx_number = '{default: 0};
     worst2 = 0;
     worst3 = 0;
-    for (int m = 0; m < 8; m++) begin
+    worst_trailing = 0;
+    for (int m = 0; m < 14; m++) begin
       for (int p = 0; p < port_count; p++) begin
         rx_number[p]++;
+        seed = $urandom;
         case (m)
           0: f[p] = tx_frame(p, SA_TX, 0, 71);
           1: f[p] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 71);
@@ -1791,7 +1797,19 @@ module pae_tb;
           4: f[p] = tx_frame(p, SA_TX_ONE, p % 8, 20);
           5: f[p] = rx_frame(p, SA_RX_ONE, ID_C, rx_number[p], key_c, (p + 3) % 8, 12);
           6: f[p] = tx_frame(p, SA_TX, 0, 82);
-          default: f[p] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 82);
+          7: f[p] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 82);
+
+          // longest headers: two VLAN tags, IPv4 with IHL 15, then messageLength 135 or 199
+          8, 10: f[p] = make_item(p, 0, ipv4_frame(ptp_message(0, m == 8 ? 71 : 135, SA_TX, seed ^ 32'h5A5A_0000, ~seed, seed),
+                                                   15, 319, 0, 2, 0, seed));
+          9, 11: f[p] = make_item(p, 1, sign_frame(ipv4_frame(ptp_message(0, m == 9 ? 71 : 135, SA_RX, ID_A, rx_number[p], seed),
+                                                              15, 319, 0, 2, 0, seed), key_a));
+
+          // the same two-block frames with 116 to 172 bytes after the message, 341 to 397 bytes in all
+          12: f[p] = make_item(p, 0, ipv4_frame(ptp_message(0, 71, SA_TX, seed ^ 32'h5A5A_0000, ~seed, seed),
+                                                15, 319, 0, 2, 116 + 8 * p, seed));
+          default: f[p] = make_item(p, 1, sign_frame(ipv4_frame(ptp_message(0, 71, SA_RX, ID_A, rx_number[p], seed),
+                                                                15, 319, 0, 2, 116 + 8 * p, seed), key_a));
         endcase
         f[p].dispatch_by = 0;
         queue_item(f[p]);
@@ -1799,21 +1817,39 @@ module pae_tb;
       drain();
       for (int p = 0; p < port_count; p++) begin
         latency[p][m] = int'(f[p].out_eop_cycle - f[p].eop_cycle);
-        if (m < 6 && latency[p][m] > worst2) worst2 = latency[p][m];
-        if (m >= 6 && latency[p][m] > worst3) worst3 = latency[p][m];
+        beats[p][m] = f[p].beat_data.size();
+        if (m >= 12) begin
+          if (latency[p][m] > worst_trailing) worst_trailing = latency[p][m];
+        end else if (m == 6 || m == 7 || m == 10 || m == 11) begin
+          if (latency[p][m] > worst3) worst3 = latency[p][m];
+        end else if (latency[p][m] > worst2) begin
+          worst2 = latency[p][m];
+        end
       end
-      note($sformatf("message %0d: latency %0d %0d %0d %0d %0d %0d %0d %0d", m, latency[0][m], latency[1][m],
-                     latency[2][m], latency[3][m], latency[4][m], latency[5][m], latency[6][m], latency[7][m]));
+      note($sformatf("message %0d: %0d bytes, latency %0d %0d %0d %0d %0d %0d %0d %0d", m, f[0].bytes.size(),
+                     latency[0][m], latency[1][m], latency[2][m], latency[3][m], latency[4][m], latency[5][m],
+                     latency[6][m], latency[7][m]));
     end
     $display("FIGURE tag_latency_cycles %0d", worst2);
     $display("FIGURE tag_latency_3block_cycles %0d", worst3);
+    $display("FIGURE tag_latency_trailing_cycles %0d", worst_trailing);
     if (worst2 > 230) fail($sformatf("latency: two-block messages take up to %0d cycles, limit 230", worst2));
+
+    // 65 cycles a further block and one a further beat, against the two-block frame of the same headers
     for (int p = 0; p < port_count; p++)
-      for (int m = 6; m < 8; m++)
-        if (latency[p][m] > latency[p][m - 6] + 65)
-          fail($sformatf("latency: port %0d three-block %s message took %0d cycles, more than the two-block one (%0d) and 65",
-                         p, m == 6 ? "transmit" : "receive", latency[p][m], latency[p][m - 6]));
-    if (worst3 > 281) note($sformatf("three-block messages take up to %0d cycles, over the 281 of the latency table", worst3));
+      for (int m = 6; m < 14; m++) begin
+        if (m == 6 || m == 7 || m == 10 || m == 11) begin
+          base = m < 8 ? m - 6 : m - 2;
+          if (latency[p][m] > latency[p][base] + 65 + beats[p][m] - beats[p][base])
+            fail($sformatf("latency: port %0d three-block %s message took %0d cycles, more than the two-block one (%0d), 65 and %0d beats",
+                           p, m % 2 == 0 ? "transmit" : "receive", latency[p][m], latency[p][base], beats[p][m] - beats[p][base]));
+        end
+        if (m >= 12 && latency[p][m] > latency[p][m - 4] + beats[p][m] - beats[p][m - 4])
+          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, more than %0d and one a further beat",
+                         p, m == 12 ? "transmit" : "receive", beats[p][m], latency[p][m], latency[p][m - 4]));
+      end
+
+    if (worst3 > 230) note($sformatf("three-block messages take up to %0d cycles and miss the 230-cycle requirement", worst3));
     if (worst2 > 216) note($sformatf("two-block messages take up to %0d cycles, over the 216 of the latency table", worst2));
     check_counters(8'hFF);
   endtask
