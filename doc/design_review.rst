@@ -68,10 +68,15 @@ testbench are named by their ``+test`` argument.
        cycles, 55 over the 230-cycle latency. The key is known only from the
        TLV at the end of the message.
      - high
-     - The 230-cycle bound is stated for two-block messages, with 65 cycles
-       more for each further block.
-     - ``latency``: figure ``tag_latency_cycles``, goal at most 230, and a
-       three-block message checked against the two-block figure plus 65 cycles
+     - The 230-cycle bound is stated for two-block messages in frames that
+       end with the message. Each further block adds 65 cycles and each
+       further beat of the frame one, so three-block messages miss the bound
+       (297 cycles at worst).
+     - ``latency``: figure ``tag_latency_cycles``, goal at most 230, and
+       three-block frames and frames with bytes after the message checked
+       against the two-block frame of the same headers plus 65 cycles a block
+       and one a beat, figures
+       ``tag_latency_3block_cycles`` and ``tag_latency_trailing_cycles``
    * - DR7
      - A fabric reset in the middle of a table write cleared one side of the
        crossing while the other still used it, and a core reset left an AHB

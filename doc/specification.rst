@@ -285,15 +285,23 @@ steps are split by the cycle counts of the units. The first block is staged
 only after the association read, because the
 assembler substitutes the key ID and sequence number that the lookup returns.
 Reading the five beats of an unaligned first block takes the seven extra
-cycles. The totals are for an uncontended ten-beat frame. Over every framing
-in the testbench's ``latency`` run the worst is 225 cycles.
+cycles. The totals are for an uncontended ten-beat frame.
 
-A message with more inner blocks takes exactly 65 cycles more for each
-further block. A three-block message (120 to 183 hashed bytes, such as an
-Announce with a path trace) therefore takes the two-block figure plus 65
-cycles, 290 at most. The 230-cycle requirement is met for two-block messages,
-and longer messages exceed it by 65 cycles a block, because the key is known
-only from the TLV at the end of the message.
+Each further inner block adds 65 cycles, and each further beat of the frame
+adds one cycle, because every output beat leaves only after the outcome is
+known. Bytes after ``messageLength`` are carried through and count as beats
+too. In the testbench's ``latency`` run the worst two-block framing, a receive
+frame with two VLAN tags, IPv4 with IHL 15 and ``messageLength`` 135 (15
+beats), takes 228 cycles. A three-block message (120 to 183 hashed bytes, such
+as an Announce with a path trace) in the same framing with ``messageLength``
+199 (19 beats) takes 297 cycles. Two-block messages in that framing followed
+by 116 to 172 further bytes (frames of 341 to 397 bytes) take 233 to 238
+cycles.
+
+The 230-cycle requirement is therefore met for two-block messages in frames
+that end with the message and its Ethernet padding. It is missed by messages
+of three or more blocks, because the key is known only from the TLV at the end
+of the message.
 
 Sizing
 ~~~~~~
