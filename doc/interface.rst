@@ -105,11 +105,12 @@ Frames leave each output stream in the order in which they arrived on its
 input stream. Transmit and receive are independent, so a receive frame may
 overtake a transmit frame that arrived earlier. Frames of at most 512 bytes
 (32 beats) are accepted whole. A frame that reaches a 33rd beat without
-``eop`` is dropped: its beats are taken and discarded up to its ``eop``, and
-it never appears at the output. A beat without ``sop`` outside a frame is
+``eop`` is dropped and never appears at the output. Its beats are taken and
+discarded up to its ``eop``, or up to a beat with ``sop``, which starts a new
+frame. A beat without ``sop`` outside a frame is
 taken and discarded, and is not counted. A beat with ``sop`` inside a frame
 ends the earlier frame, which is dropped, and starts a new one. Each dropped
-frame counts in ``frames_dropped``.
+frame counts once in ``frames_dropped``.
 
 The inputs take no beat while the partition is in reset and from the end of
 a core reset until the ``START`` command (`Commands`_). They stop taking new
@@ -127,7 +128,7 @@ A frame is PTP if it is one of the following, with up to two VLAN tags
   bytes, protocol 17, no fragmentation (MF clear and offset 0), and UDP
   destination port 319 or 320.
 * EtherType 0x86DD, IPv6 with next header 17 (no extension headers) and UDP
-  destination port 319 or 320.
+  destination port 319 or 320. The IPv6 version field is not checked.
 
 The PTP message must have ``versionPTP`` (low nibble of byte 1) equal to 2.
 Its ``messageLength`` (bytes 2 and 3) must not exceed the bytes of the frame
@@ -197,7 +198,8 @@ receive frame is never changed.
    * - 1
      - ``NOT_PTP``
      - the frame is not PTP as defined above, or is too short to hold the
-       headers that identify it
+       headers that identify it, which end with the EtherType 0x88F7 or the
+       UDP destination port
    * - 2
      - ``MALFORMED``
      - the frame ends before byte 4 of the PTP header, or ``versionPTP`` is
@@ -205,12 +207,12 @@ receive frame is never changed.
    * - 3
      - ``NO_AUTH``
      - ``messageLength`` is under 64, or ``tlvType`` at ``messageLength`` - 30
-       is not 0x8009 and there is no AUTHENTICATION TLV without
-       ``sequenceNo`` at ``messageLength`` - 26
+       is not 0x8009 and there is no ``tlvType`` 0x8009 with ``lengthField``
+       22 at ``messageLength`` - 26
    * - 4
      - ``NO_SEQ``
-     - an AUTHENTICATION TLV with ``lengthField`` 22 and ``sequenceNo`` absent
-       stands at ``messageLength`` - 26
+     - ``tlvType`` 0x8009 with ``lengthField`` 22 at ``messageLength`` - 26,
+       and ``tlvType`` at ``messageLength`` - 30 is not 0x8009
    * - 5
      - ``BAD_TLV``
      - ``lengthField`` is not 26, or ``secParamIndicator`` bit 0 or 2 is set,
@@ -559,6 +561,9 @@ One 64-bit word per association (``u_replay``), written only by ``SA_RESET``.
      - 31:0
      - next sequence number, taken by the next ``PASS`` message and then
        incremented modulo 2^32
+   * - transmit
+     - 63:32
+     - kept as written
    * - receive
      - 31:0
      - highest accepted sequence number ``h``
@@ -707,8 +712,10 @@ Partition interface
 
 A command is sent as consecutive beats with ``cfg_index`` counting from 0:
 eight for ``KEY_WRITE`` (inner midstate words 0 to 3, then outer 0 to 3, most
-significant word first), two for ``SA_RESET`` (association word, then sequence
-word) and one for the others. A beat with index 0 starts a new command. The
+significant word first, with H0 in bits 255:224 so that word 0 holds H0 and
+H1), two for ``SA_RESET`` (association word, then sequence
+word) and one for the others. ``START`` carries the key phase in
+``cfg_data[0]``. A beat with index 0 starts a new command. The
 partition registers the configuration pins and takes a beat in every cycle,
 so it never stalls the bus, and a beat acts one cycle after it reaches the
 pins. It raises ``sts_busy`` in the cycle after the last beat and holds it
