@@ -1780,6 +1780,7 @@ module pae_tb;
     int worst_trailing;
     int base;
     int unsigned seed;
+    string direction [2] = '{"transmit", "receive"};
     frame_item f [PORTS];
     rx_number = '{default: 0};
     worst2 = 0;
@@ -1842,11 +1843,11 @@ module pae_tb;
           base = m < 8 ? m - 6 : m - 2;
           if (latency[p][m] > latency[p][base] + 65 + beats[p][m] - beats[p][base])
             fail($sformatf("latency: port %0d three-block %s message took %0d cycles, more than the two-block one (%0d), 65 and %0d beats",
-                           p, m % 2 == 0 ? "transmit" : "receive", latency[p][m], latency[p][base], beats[p][m] - beats[p][base]));
+                           p, direction[m % 2], latency[p][m], latency[p][base], beats[p][m] - beats[p][base]));
         end
         if (m >= 12 && latency[p][m] > latency[p][m - 4] + beats[p][m] - beats[p][m - 4])
           fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, more than %0d and one a further beat",
-                         p, m == 12 ? "transmit" : "receive", beats[p][m], latency[p][m], latency[p][m - 4]));
+                         p, direction[m % 2], beats[p][m], latency[p][m], latency[p][m - 4]));
       end
 
     if (worst3 > 230) note($sformatf("three-block messages take up to %0d cycles and miss the 230-cycle requirement", worst3));
