@@ -17,6 +17,7 @@ module pae_distribute (
   output logic         arm,
   output logic         disarm,
   input  logic         switch_pulse,
+  input  logic         armed,
 
   output logic         port_rst_n,
   output logic [7:0]   cfg_valid,
@@ -32,7 +33,8 @@ module pae_distribute (
 
   output logic         key_phase,
   output logic         running,
-  output logic         tx_old_phase
+  output logic         tx_old_phase,
+  output logic         status_armed
 );
 
   localparam logic [3:0] OP_KEY_WRITE = 4'd1;
@@ -50,6 +52,13 @@ module pae_distribute (
   // A partition's busy for the last beat arrives here four cycles after that beat leaves the
   // beat register, through the spine register, the partition and two OR tree levels.
   localparam logic [1:0] ROUND_TRIP_LAST = 2'd3;
+
+  // Edges after the partitions' phase is written. Status bits that change six or more core
+  // cycles apart cross in that order, because the wire (one core period by the SDC), a late first
+  // stage (one fabric_clk period) and a second stage take 5.88 ns, less than 7.06 ns. The OR tree
+  // shows the latest old-phase first beat three edges after the write.
+  localparam logic [3:0] PHASE_SHOWN = 4'd6;
+  localparam logic [3:0] OLD_HOLD = 4'd13;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -136,6 +145,7 @@ module pae_distribute (
 
   // status return
   logic        status_busy;
+  logic [3:0]  phase_age;
   logic        status_rvalid;
   logic [63:0] status_rdata;
 
@@ -184,7 +194,7 @@ module pae_distribute (
           end
         end
         DRAIN: begin
-          if (!status_busy) begin
+          if (!status_busy && phase_age >= PHASE_SHOWN) begin
             state <= IDLE;
             cmd_done <= 1'b1;
           end
@@ -254,30 +264,90 @@ module pae_distribute (
     cfg_data <= beat_data;
   end
 
-  // key phase and running, updated at the same edge as the partitions
+  // key phase and running
+  // The partitions register a beat and act on it one edge later, so START is applied from a
+  // registered copy of the beat, at the same edge as their phase and run flip-flops.
   logic start_seen;
   logic stop_seen;
+  logic start_beat;
+  logic stop_beat;
+  logic start_phase;
+  logic phase_load;
+  logic port_phase;
 
   assign start_seen = (|cfg_valid) & (cfg_cmd == OP_START);
   assign stop_seen = (|cfg_valid) & (cfg_cmd == OP_STOP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      key_phase <= 1'b0;
+      start_beat <= 1'b0;
+      stop_beat <= 1'b0;
+    end else begin
+      start_beat <= start_seen;
+      stop_beat <= stop_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_phase <= cfg_data[0];
+  end
+
+  assign phase_load = start_beat | cfg_switch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_phase <= 1'b0;
       running <= 1'b0;
     end else begin
-      if (start_seen) begin
-        key_phase <= cfg_data[0];
+      if (start_beat) begin
+        port_phase <= start_phase;
       end else if (cfg_switch) begin
-        key_phase <= ~key_phase;
+        port_phase <= ~port_phase;
       end
-      if (start_seen) begin
+      if (start_beat) begin
         running <= 1'b1;
-      end else if (stop_seen) begin
+      end else if (stop_beat) begin
         running <= 1'b0;
       end
     end
   end
+
+  // status copies
+  // tx_old_phase is forced from the edge before the partitions' phase is written until OLD_HOLD,
+  // and key_phase follows at PHASE_SHOWN, so a read never pairs the new phase with a clear bit
+  // too early. A fired switch reads as armed until key_phase follows.
+  logic       switch_flight;
+  logic       old_forced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_age <= OLD_HOLD;
+    end else if (phase_load) begin
+      phase_age <= 4'd1;
+    end else if (phase_age != OLD_HOLD) begin
+      phase_age <= phase_age + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_phase <= 1'b0;
+      switch_flight <= 1'b0;
+      status_armed <= 1'b0;
+    end else begin
+      if (phase_age >= PHASE_SHOWN) begin
+        key_phase <= port_phase;
+      end
+      if (cfg_switch) begin
+        switch_flight <= 1'b1;
+      end else if (phase_age >= PHASE_SHOWN) begin
+        switch_flight <= 1'b0;
+      end
+      status_armed <= armed | switch_pulse | cfg_switch | switch_flight;
+    end
+  end
+
+  assign old_forced = switch_pulse | start_seen | phase_load | (phase_age != OLD_HOLD);
 
   // OR tree, first level at the quarter points of the spine
   logic        west_busy;
@@ -321,7 +391,7 @@ module pae_distribute (
     end else begin
       status_busy <= west_busy | east_busy;
       status_rvalid <= west_rvalid | east_rvalid;
-      tx_old_phase <= west_tx_old | east_tx_old;
+      tx_old_phase <= west_tx_old | east_tx_old | old_forced;
     end
   end
 

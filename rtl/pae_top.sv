@@ -272,7 +272,7 @@ module pae_top (
   logic [63:0]  read_data;
   logic         key_phase;
   logic         tx_old_phase;
-  logic         armed;
+  logic         status_armed;
   logic         running;
 
   pae_ahb_regs u_ahb_regs (
@@ -302,7 +302,7 @@ module pae_top (
     .read_data         (read_data),
     .core_key_phase    (key_phase),
     .core_tx_old_phase (tx_old_phase),
-    .core_armed        (armed),
+    .core_armed        (status_armed),
     .core_running      (running)
   );
 
@@ -352,6 +352,7 @@ module pae_top (
   logic arm;
   logic disarm;
   logic switch_pulse;
+  logic armed;
 
   pae_scheduler u_scheduler (
     .clk           (core_clk),
@@ -396,6 +397,7 @@ module pae_top (
     .arm          (arm),
     .disarm       (disarm),
     .switch_pulse (switch_pulse),
+    .armed        (armed),
     .port_rst_n   (port_rst_n),
     .cfg_valid    (cfg_valid),
     .cfg_cmd      (cfg_cmd),
@@ -409,7 +411,8 @@ module pae_top (
     .sts_tx_old   (sts_tx_old),
     .key_phase    (key_phase),
     .running      (running),
-    .tx_old_phase (tx_old_phase)
+    .tx_old_phase (tx_old_phase),
+    .status_armed (status_armed)
   );
 
   // partitions
