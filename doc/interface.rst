@@ -346,7 +346,9 @@ Register map
        command is in progress. [2] ``cmd_error``: the last command was
        aborted by a core reset. [3] ``key_phase``. [4] ``tx_old_phase``:
        some partition holds a transmit frame whose first beat was taken under
-       the other key phase and which is not yet dispatched. [5] ``armed``: a key switch is armed.
+       the other key phase and which is not yet dispatched, or the key phase
+       has just changed (`Key phase and first beats`_). [5] ``armed``: a key
+       switch is armed, or has fired and ``key_phase`` does not show it yet.
        [6] ``running``: the streams take frames (after ``START``, before
        ``STOP`` or a core reset)
    * - 0x008
@@ -622,9 +624,21 @@ Key phase and first beats
   clear, every transmit message of the old phase has its key ID and
   midstates.
 
+  ``STATUS`` shows the pair consistently. When a switch or a ``START`` writes
+  the partitions' phase, ``tx_old_phase`` is set from the ``core_clk`` cycle
+  before the write until at least 12 cycles after it, and ``key_phase``
+  follows the partitions 6 cycles after the write. A read therefore never
+  shows the new phase with ``tx_old_phase`` clear while a message of the old
+  phase is pending. ``armed`` stays set until the new phase is shown, so a
+  read with ``armed`` and ``tx_old_phase`` clear shows the phase in use. A
+  read may show the old phase with ``tx_old_phase`` set for a few cycles
+  before the new phase appears.
+
 ``START`` and the key switch
   When a ``START`` reaches the partitions in the same cycle as a switch, the
-  phase becomes ``CMD_DATA0[0]`` and the switch is lost.
+  phase becomes ``CMD_DATA0[0]`` and the switch is lost. ``STATUS.key_phase``
+  follows the partitions in every order of the two, and a ``START`` ends only
+  once it shows the new phase.
 
 AHB-Lite during resets
   See `AHB-Lite`_. Status bits that come from the core domain pass two

@@ -401,7 +401,8 @@ later while ``txo_ready`` is low. Software must therefore not rewrite the
 reference of the retired phase or its key slot until every such message has
 been dispatched. Each partition reports ``sts_tx_old`` while a transmit
 frame of the other phase is still arriving or waits for dispatch, and the
-register block shows the OR of all partitions as ``STATUS.tx_old_phase``. The
+register block shows the OR of all partitions as ``STATUS.tx_old_phase``,
+held set around each change of the phase (`Top level`_). The
 transmit parser counts frames of each phase from the first beat until the
 dispatcher takes the descriptor, and the dispatcher covers the rest.
 
@@ -516,6 +517,45 @@ directly, at edge 4. A first beat accepted in cycle 4 uses the new key. That
 is four cycles, on the same cycle at every port, one inside the limit of five.
 The configuration bus and the synchronized core reset pass the same spine
 register.
+
+``pae_distribute`` keeps a copy of the partitions' key phase and run state,
+written at the same edge as theirs: from the spine register's switch pulse,
+and from a registered copy of a ``START`` or ``STOP`` beat, since a partition
+registers the beat and acts on it one edge later. The key phase, old-phase,
+armed and running bits of ``STATUS`` each cross to ``fabric_clk`` through a
+two-stage synchronizer of their own, so bits that change in the same cycle
+can be read in either order. Software reads ``key_phase`` and
+``tx_old_phase`` as a pair, so the core side spaces their changes instead.
+Two bits that change at least six ``core_clk`` cycles apart (7.06 ns) are
+read in that order, because the wire is bounded to one core period in the
+SDC and a late first stage and the second stage take a ``fabric_clk`` period
+each, 5.88 ns in all. Counting edges from the one that writes the partitions'
+phase as 0, the status copies change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - -1
+     - ``tx_old_phase`` forced high, from the switch pulse or the ``START``
+       beat on the partitions' pins
+   * - 0
+     - the partitions' phase is written
+   * - 3
+     - the OR tree's output counts the last old-phase first beat, taken in
+       the cycle before edge 0, captured at edge 0 and then passing the
+       parser's frame count and the tree's two levels
+   * - 6
+     - ``key_phase`` follows the partitions
+   * - 7
+     - ``armed`` falls after a fired switch
+   * - 13
+     - ``tx_old_phase`` follows the OR tree alone
+
+``tx_old_phase`` thus rises seven cycles before ``key_phase`` changes and can
+fall only seven cycles after it, six after ``armed``, and ten cycles after the
+tree has counted every old-phase frame. No command ends before edge 6, so ``STATUS`` shows the phase of a ``START`` once ``cmd_busy`` clears.
 
 Resets
 ------

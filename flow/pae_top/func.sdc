@@ -100,9 +100,10 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # clock crossings
-# Every path between the clocks ends in a handshake synchronizer or in a data
-# register held stable across the handshake. One core period bounds each, so
-# data settles before the synchronized request is seen.
+# Every path between the clocks ends in a synchronizer or in a data register
+# held stable across the handshake. One core period bounds each, so data
+# settles before the synchronized request is seen, and the status bits whose
+# changes the core side spaces six core cycles apart cross in that order.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # fabric to core crossings, bounded as above
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
