@@ -88,3 +88,9 @@ reason = "the configuration address is the command word's eight-bit field, and t
 top = "pae_port_tb"
 files = ["tb/pae_tb_pkg.sv", "tb/pae_port_tb.sv"]
 plusargs = ["+test=tx_tagged"]
+
+# the partition's own pins in the first cycles of its reset
+[[extra_bench]]
+top = "pae_port_tb"
+files = ["tb/pae_tb_pkg.sv", "tb/pae_port_tb.sv"]
+plusargs = ["+test=reset_entry +seed=2"]

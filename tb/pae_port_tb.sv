@@ -11,6 +11,7 @@ module pae_port_tb;
 
   // enough tagged frames to set bit 14 of the 32-bit counters
   localparam int TAGGED_FRAMES = 16384;
+  localparam int ENTRY_RESETS = 8;
 
   string test_name;
   int seed;
@@ -258,6 +259,8 @@ module pae_port_tb;
   bit in_frame;
   bit held;
   logic [136:0] held_beat;
+  bit compare;
+  int left;
 
   always @(posedge core_clk) begin
     logic [136:0] now;
@@ -265,31 +268,44 @@ module pae_port_tb;
     if (core_rst_n === 1'b1 && running_input) begin
       if (held && (txo_valid !== 1'b1 || now !== held_beat)) fail("txo: beat changed while ready was low");
       held = 0;
+      if (txo_valid === 1'b1 && txo_ready === 1'b1 && txo_eop === 1'b1) left++;
       if (txo_valid === 1'b1 && txo_ready === 1'b1) begin
-        if (txo_sop === 1'b1) begin
-          if (in_frame) fail("txo: sop inside a frame");
-          in_frame = 1;
-          seen.delete();
-        end else if (!in_frame) begin
-          fail("txo: beat outside a frame");
-        end
-        if (txo_status !== 4'(PASS)) fail($sformatf("txo: frame %0d leaves with outcome %0d", received, txo_status));
-        for (int i = 0; i < 16 - (txo_eop === 1'b1 ? txo_empty : 0); i++) seen.push_back(txo_data[127 - 8 * i -: 8]);
-        if (txo_eop === 1'b1) begin
-          in_frame = 0;
-          if (expected.size() == 0) fail("txo: a frame with none expected");
-          else if (seen != expected.pop_front()) fail($sformatf("txo: frame %0d differs from the model", received));
-          received++;
+        if (compare) begin
+          if (txo_sop === 1'b1) begin
+            if (in_frame) fail("txo: sop inside a frame");
+            in_frame = 1;
+            seen.delete();
+          end else if (!in_frame) begin
+            fail("txo: beat outside a frame");
+          end
+          if (txo_status !== 4'(PASS)) fail($sformatf("txo: frame %0d leaves with outcome %0d", received, txo_status));
+          for (int i = 0; i < 16 - (txo_eop === 1'b1 ? txo_empty : 0); i++) seen.push_back(txo_data[127 - 8 * i -: 8]);
+          if (txo_eop === 1'b1) begin
+            in_frame = 0;
+            if (expected.size() == 0) fail("txo: a frame with none expected");
+            else if (seen != expected.pop_front()) fail($sformatf("txo: frame %0d differs from the model", received));
+            received++;
+          end
         end
       end else if (txo_valid === 1'b1) begin
         held = 1;
         held_beat = now;
       end
+    end else begin
+      held = 0;
     end
     if (cycle > 2 && !running_input && txo_valid !== 1'b0) fail("txo: valid in reset or before START");
     if (cycle > 2 && rxo_valid !== 1'b0) fail("rxo: valid with no receive input");
     txo_ready <= ($urandom_range(3) != 0);
   end
+
+  // nothing passes in a cycle in which the reset input is low
+  always @(posedge core_clk)
+    if (cycle > 2 && core_rst_n === 1'b0) begin
+      if (txi_valid === 1'b1 && txi_ready === 1'b1) fail("txi: beat taken while core_rst_n is low");
+      if (txo_valid === 1'b1) fail("txo: valid while core_rst_n is low");
+      if (rxo_valid === 1'b1) fail("rxo: valid while core_rst_n is low");
+    end
 
   // test
   initial begin
@@ -317,8 +333,10 @@ module pae_port_tb;
     received = 0;
     in_frame = 0;
     held = 0;
+    compare = (test_name == "tx_tagged");
+    left = 0;
     key_a = make_key(101, 32);
-    if (test_name != "tx_tagged") begin
+    if (test_name != "tx_tagged" && test_name != "reset_entry") begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -335,6 +353,27 @@ module pae_port_tb;
     closed = 0;
     command(OP_START, 0, beats, value);
     running_input = 1;
+
+    // Resets in mid-traffic, with the beat on txi kept presented. The tables are kept, so
+    // START alone resumes, and the frames cut by a reset are not compared.
+    if (test_name == "reset_entry") begin
+      // even resets fall while the empty buffer still takes beats, odd ones under backpressure
+      for (int round = 0; round < ENTRY_RESETS; round++) begin
+        repeat (round % 2 ? 300 + $urandom_range(400) : 20 + $urandom_range(100)) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (16) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (4) @(posedge core_clk);
+        beats = {64'd0};
+        command(OP_START, 0, beats, value);
+      end
+      quiet = left;
+      repeat (2000) @(posedge core_clk);
+      if (left == quiet) fail("no frame left txo in 2,000 cycles after the last START");
+      finish_run();
+    end
 
     // frames until every one has left
     quiet = 0;

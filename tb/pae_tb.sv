@@ -234,6 +234,9 @@ module pae_tb;
   int input_number [STREAMS];
   frame_item vector_input [int];
   longint last_taken [STREAMS];
+  int beat_gap_min [STREAMS];
+  int beat_gap_max [STREAMS];
+  longint next_beat_cycle [STREAMS];
   bit align_waiting [PORTS];
   longint align_taken [PORTS];
 
@@ -606,6 +609,7 @@ module pae_tb;
     if (taken) begin
       f = current[s];
       last_taken[s] = cycle;
+      if (beat_gap_max[s] > 0) next_beat_cycle[s] = cycle + $urandom_range(beat_gap_max[s], beat_gap_min[s]);
       if (f == null) begin
         fail($sformatf("%s: beat taken with no frame presented", stream_name(s, 0)));
       end else begin
@@ -639,6 +643,7 @@ module pae_tb;
       end
       f = current[s];
       if (f != null && !core_held && !(beat_index[s] == 0 && cycle + 1 < release_cycle[s]) &&
+          !(beat_index[s] > 0 && cycle + 1 < next_beat_cycle[s]) &&
           !(gap_percent[s] > 0 && $urandom_range(99) < gap_percent[s])) begin
         presenting[s] = 1;
         in_valid[s] <= 1'b1;
@@ -3025,6 +3030,359 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
+  // Two cores complete a two-block message every 97.5 cycles, so a stream that has both cores
+  // to itself passes about 150 messages in 15,000 cycles. The floor of 100 leaves room for the
+  // first message's latency and for one core still holding a result of the held stream.
+  localparam int HOLD_CYCLES = 15000;
+  localparam int HOLD_FLOOR = 100;
+  localparam int HOLD_FLOWING = 200;
+  localparam int HOLD_BLOCKED = 40;
+
+  // one output held low on every port while both inputs stay full
+  task automatic hold_output(input bit held_rx);
+    longint from;
+    int moved;
+    int flowing;
+    int blocked;
+    frame_item f;
+    keep_done = 1;
+    for (int p = 0; p < port_count; p++) begin
+      flowing = 2 * p + !held_rx;
+      blocked = 2 * p + held_rx;
+      ready_low[blocked] = 1;
+      for (int i = 0; i < HOLD_FLOWING + HOLD_BLOCKED; i++) begin
+        if ((i < HOLD_FLOWING) == held_rx) begin
+          f = tx_frame(p, SA_TX, (p + i) % 8, 20 + (i % 4) * 8);
+        end else begin
+          rx_number[p]++;
+          f = rx_frame(p, SA_RX, (i % 2) ? ID_B : ID_A, rx_number[p], (i % 2) ? key_b : key_a, (p + i + 3) % 8,
+                       20 + (i % 4) * 8);
+        end
+        queue_item(f);
+      end
+    end
+    wait_cycles(2);
+    from = cycle;
+    wait_cycles(HOLD_CYCLES);
+
+    for (int p = 0; p < port_count; p++) begin
+      flowing = 2 * p + !held_rx;
+      blocked = 2 * p + held_rx;
+      moved = 0;
+      foreach (done_frames[flowing][i])
+        if (done_frames[flowing][i].out_eop_cycle >= from && done_frames[flowing][i].out_eop_cycle < from + HOLD_CYCLES)
+          moved++;
+      note($sformatf("%s: %0d frames in %0d cycles with %s held low", stream_name(flowing, 1), moved, HOLD_CYCLES,
+                     stream_name(blocked, 1)));
+      if (moved < HOLD_FLOOR)
+        fail($sformatf("%s: %0d frames left in %0d cycles while %s_ready was held low, at least %0d expected",
+                       stream_name(flowing, 1), moved, HOLD_CYCLES, stream_name(blocked, 1), HOLD_FLOOR));
+      if (send_queue[flowing].size() == 0 || send_queue[blocked].size() == 0)
+        fail($sformatf("bench: port %0d ran out of input frames during the hold", p));
+    end
+
+    for (int p = 0; p < port_count; p++) ready_low[2 * p + held_rx] = 0;
+    drain(60000);
+    keep_done = 0;
+    for (int s = 0; s < stream_count; s++) done_frames[s].delete();
+  endtask
+
+  task automatic run_stream_hold();
+    rx_number = '{default: 0};
+    hold_output(0);
+    hold_output(1);
+    check_sequence(8'hFF, SA_RX, 0);
+    check_sequence(8'hFF, SA_TX, 1);
+    check_counters(8'hFF);
+  endtask
+
+  // STATUS read in every fabric cycle until it shows the new key phase with tx_old_phase clear
+  task automatic status_trace(input bit new_phase, input frame_item watched [$], input int limit, output bit found);
+    logic [31:0] status;
+    int reads;
+    found = 0;
+    reads = 0;
+    while (op_busy) @(op_finished);
+    @(posedge fabric_clk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= REG_STATUS;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize <= 3'd2;
+    @(posedge fabric_clk);
+    while (!found && reads < limit) begin
+      // read data sampled in the middle of its data phase, while the next address phase runs
+      @(negedge fabric_clk);
+      status = ahb_hrdata;
+      reads++;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("back-to-back STATUS read %0d: hreadyout %b hresp %b", reads, ahb_hreadyout, ahb_hresp));
+      if (status[ST_KEY_PHASE] === new_phase && status[ST_TX_OLD] === 1'b0) begin
+        found = 1;
+        note($sformatf("STATUS reads 0x%08x at read %0d, %0d cycles after cycle 0 of the switch", status, reads,
+                       switch_origin.size() > 0 ? cycle - switch_origin[$] : -1));
+        foreach (watched[i])
+          if (watched[i].taken && watched[i].phase != new_phase && watched[i].eop_cycle < 0)
+            fail($sformatf("STATUS reads 0x%08x (key_phase %0d, tx_old_phase clear) while %s frame %0d of phase %0d, first beat in cycle %0d, is still arriving",
+                           status, new_phase, stream_name(2 * watched[i].port, 0), watched[i].number,
+                           watched[i].phase, watched[i].sop_cycle));
+      end
+      @(posedge fabric_clk);
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    @(posedge fabric_clk);
+    if (!found) fail($sformatf("STATUS never showed key_phase %0d with tx_old_phase clear in %0d reads", new_phase, reads));
+  endtask
+
+  // an association of its own whose retired reference moves on to a fresh key ID and slot
+  localparam int SA_ROLL = 66;
+  localparam int SLOT_ROLL = 50;
+  localparam int ROLL_ROUNDS = 6;
+
+  task automatic run_status_pair();
+    logic [15:0] ref_id [2];
+    int ref_slot [2];
+    logic [511:0] ref_key [2];
+    int spare_slot;
+    logic [511:0] spare_key;
+    int freed;
+    logic [15:0] fresh_id;
+    logic [511:0] fresh_key;
+    int offset [PORTS];
+    frame_item watched [$];
+    frame_item f;
+    parse_t parsed;
+    logic [77:0] when;
+    longint origin;
+    bit old;
+    bit found;
+    for (int k = 0; k < 2; k++) begin
+      ref_id[k] = 16'h2000 + 16'(k);
+      ref_slot[k] = SLOT_ROLL + k;
+      ref_key[k] = make_key(700 + k, 32 + 16 * k);
+      key_write(8'hFF, ref_slot[k], ref_key[k]);
+    end
+    spare_slot = SLOT_ROLL + 2;
+    spare_key = make_key(702, 40);
+    key_write(8'hFF, spare_slot, spare_key);
+    sa_reset(8'hFF, SA_ROLL, sa_word(1, 1, ref_id[0], ref_slot[0], 1, ref_id[1], ref_slot[1], 1), 64'h0000_0000_0000_1000);
+    for (int p = 0; p < port_count; p++) begin
+      beat_gap_min[2 * p] = 4;
+      beat_gap_max[2 * p] = 15;
+    end
+
+    for (int round = 0; round < ROLL_ROUNDS; round++) begin
+      old = model_phase;
+      watched.delete();
+      keep_done = 1;
+      for (int p = 0; p < port_count; p++) begin
+        offset[p] = 1 + (p + round) % 3;
+        f = tx_frame(p, SA_ROLL, p % 8, 40);
+        f.align = 1;
+        queue_item(f);
+        watched.push_back(f);
+      end
+      when = time_advance(time_now, 200000);
+      arm(when);
+      fork
+        place_switch(when, offset, origin);
+        status_trace(!old, watched, 3000, found);
+      join
+
+      // rollover as soon as STATUS allows it: the retired reference names the spare slot
+      fresh_id = 16'h2000 + 16'(round + 2);
+      fresh_key = make_key(710 + round, 64);
+      if (found) begin
+        sa_write(8'hFF, SA_ROLL, old ? sa_word(1, 1, ref_id[0], ref_slot[0], 1, fresh_id, spare_slot, 1)
+                                      : sa_word(1, 1, fresh_id, spare_slot, 1, ref_id[1], ref_slot[1], 1));
+        key_write(8'hFF, ref_slot[old], fresh_key);
+      end
+      drain();
+      keep_done = 0;
+      foreach (watched[i]) begin
+        f = watched[i];
+        parsed = parse_frame(f.seen);
+        if (f.phase != old || f.code != PASS || parsed.code != -1) begin
+          fail($sformatf("%s frame %0d: phase %0d, outcome %s, phase %0d and PASS expected", stream_name(2 * f.port, 1),
+                         f.number, f.phase, code_name(f.code), old));
+        end else if (parsed.key_id != {16'h0000, ref_id[old]} ||
+                     icv_of(f.seen, parsed.ptp, parsed.length, ref_key[old]) != icv_field(f.seen, parsed.tlv)) begin
+          fail($sformatf("%s frame %0d of phase %0d (first beat in cycle %0d of the switch) left with key ID 0x%04x, key ID 0x%04x and its key expected",
+                         stream_name(2 * f.port, 1), f.number, old, f.sop_cycle - origin, parsed.key_id[15:0],
+                         ref_id[old]));
+        end
+      end
+      for (int s = 0; s < stream_count; s++) done_frames[s].delete();
+
+      // the rewritten reference takes the spare slot, and the retired slot becomes the spare
+      if (found) begin
+        freed = ref_slot[old];
+        ref_id[old] = fresh_id;
+        ref_slot[old] = spare_slot;
+        ref_key[old] = spare_key;
+        spare_slot = freed;
+        spare_key = fresh_key;
+      end
+    end
+    for (int p = 0; p < port_count; p++) beat_gap_max[2 * p] = 0;
+    check_counters(8'hFF);
+  endtask
+
+  // configuration pins of the partitions, watched only to place a START against a switch
+  bit pins_watch;
+  longint pins_start;
+  longint pins_switch;
+
+  always @(posedge core_clk)
+    if (pins_watch) begin
+      if (pins_start < 0 && dut.cfg_valid != 8'd0 && dut.cfg_cmd == 4'(OP_START)) pins_start = cycle;
+      if (pins_switch < 0 && dut.cfg_switch === 1'b1) pins_switch = cycle;
+    end
+
+  // STATUS.key_phase against status word 9 of every partition and the reference of transmit frames
+  task automatic check_phase_pair(input string when);
+    logic [31:0] status;
+    logic [63:0] value;
+    read_status(status);
+    for (int p = 0; p < port_count; p++) begin
+      read_result(OP_READ_STAT, p, 9, value);
+      if (value[1] !== status[ST_KEY_PHASE])
+        fail($sformatf("%s: STATUS.key_phase is %b, port %0d status word 9 gives key phase %b", when,
+                       status[ST_KEY_PHASE], p, value[1]));
+      else if (value[1] !== model_phase)
+        fail($sformatf("%s: port %0d is in key phase %b, phase %b expected", when, p, value[1], model_phase));
+    end
+    for (int p = 0; p < port_count; p++) queue_item(tx_frame(p, SA_TX, p % 8, 20));
+    drain();
+  endtask
+
+  // START of phase value placed so that cfg_switch comes order cycles after the START beat
+  // reaches the partitions' pins, and the order as it came
+  task automatic start_against_switch(input bit value, input int order, input int adjust, output int seen_order);
+    logic [77:0] when;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit error;
+    bit expected;
+    when = time_advance(time_now, 200000);
+    arm(when);
+    wait_idle(status);
+    reg_write(REG_DATA0_LO, {31'd0, value});
+    pins_start = -1;
+    pins_switch = -1;
+    pins_watch = 1;
+    wait (dut.u_handshake.request === 1'b0);
+    fork
+      ahb_access(1, REG_CMD, {24'h0000FF, 4'h0, 4'(OP_START)}, 3'd2, rdata, error);
+      begin
+        // The request reaches the partitions' pins six core cycles after the cycle in which it
+        // rises, and cfg_switch follows cycle 0 of the switch by three.
+        wait (dut.u_handshake.request === 1'b1);
+        time_jump_value = when;
+        time_jump_cycle = cycle + 3 + order + adjust;
+      end
+    join
+    wait_cycles(20);
+    pins_watch = 0;
+    time_clamp = 0;
+    if (error) fail("START answered ERROR");
+    wait_idle(status);
+    if (pins_start < 0 || pins_switch < 0) begin
+      fail($sformatf("bench: START on the pins in cycle %0d, cfg_switch in cycle %0d", pins_start, pins_switch));
+      seen_order = 99;
+      return;
+    end
+    seen_order = int'(pins_switch - pins_start);
+
+    // a START acts one cycle after it reaches the pins and wins over a switch in that cycle
+    expected = (pins_switch <= pins_start + 1) ? value : !value;
+    model_phase = expected;
+    check_phase_pair($sformatf("START of phase %0d with cfg_switch %0d cycles after its beat", value, seen_order));
+
+    // a later switch
+    when = time_advance(time_now, 200000);
+    arm(when);
+    time_jump_value = when;
+    time_jump_cycle = cycle + 2;
+    wait_cycles(12);
+    time_clamp = 0;
+    check_phase_pair($sformatf("switch after a START of phase %0d with cfg_switch %0d cycles after its beat", value,
+                               seen_order));
+  endtask
+
+  task automatic run_start_switch();
+    int adjust;
+    int seen_order;
+    bit covered;
+    adjust = 0;
+    for (int order = -1; order <= 2; order++)
+      for (int value = 0; value < 2; value++) begin
+        covered = 0;
+        for (int attempt = 0; attempt < 4 && !covered; attempt++) begin
+          start_against_switch(value[0], order, adjust, seen_order);
+          note($sformatf("START of phase %0d: cfg_switch %0d cycles after the START beat, %0d planned", value,
+                         seen_order, order));
+          if (seen_order == order) covered = 1;
+          else if (seen_order != 99) adjust += order - seen_order;
+        end
+        if (!covered) fail($sformatf("bench: no START of phase %0d placed %0d cycles before cfg_switch", value, order));
+      end
+    check_counters(8'hFF);
+  endtask
+
+  // reset entry: edges of core_clk counted from the fall of core_rst_n
+  bit entry_watch;
+  int entry_edge;
+
+  always @(posedge core_clk)
+    if (entry_watch) begin
+      entry_edge++;
+      // the partitions are in reset from edge 3, so nothing may pass at edge 4 or later
+      if (entry_edge >= 4)
+        for (int s = 0; s < stream_count; s++) begin
+          if (in_valid[s] === 1'b1 && in_ready[s] === 1'b1)
+            fail($sformatf("%s took a beat at edge %0d after core_rst_n fell, in reset from edge 3", stream_name(s, 0),
+                           entry_edge));
+          if (out_valid[s] === 1'b1)
+            fail($sformatf("%s: valid high at edge %0d after core_rst_n fell, in reset from edge 3", stream_name(s, 1),
+                           entry_edge));
+        end
+    end
+
+  localparam int ENTRY_RESETS = 12;
+
+  task automatic run_reset_entry();
+    rx_number = '{default: 0};
+    for (int round = 0; round < ENTRY_RESETS; round++) begin
+      queue_traffic(10);
+      wait_cycles(20 + $urandom_range(300));
+
+      // The inputs keep their beats presented as a MAC would, so the bench's own reset
+      // handling, which withdraws them, starts only after edge 8.
+      #(core_period * (0.05 + 0.9 * $urandom_range(999) / 1000.0));
+      core_rst_n = 1'b0;
+      entry_edge = 0;
+      entry_watch = 1;
+      repeat (8) @(posedge core_clk);
+      #(core_period * 0.1);
+      core_reset_assert();
+      repeat (8) @(posedge core_clk);
+      #(core_period * (0.05 + 0.9 * $urandom_range(999) / 1000.0));
+      core_reset_release();
+      repeat (4) @(posedge core_clk);
+      entry_watch = 0;
+
+      wait_cycles(40);
+      wait_core_ready();
+      start(round % 2);
+      recover_sequences(8'hFF);
+    end
+    queue_traffic(3);
+    drain();
+    check_counters(8'hFF);
+  endtask
+
   // test selection
   initial begin
     core_rst_n = 1'b0;
@@ -3063,6 +3421,10 @@ module pae_tb;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
+      "stream_hold": run_stream_hold();
+      "status_pair": run_status_pair();
+      "start_switch": run_start_switch();
+      "reset_entry": run_reset_entry();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(50);
