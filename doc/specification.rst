@@ -1041,3 +1041,14 @@ with the change. The changes since the freeze are these.
        inputs full, transmit results filled the single slot of both cores
        and receive verification on that port stopped, and likewise with
        ``rxo_ready`` held low.
+   * - c88f0b1
+     - The distribution applies ``START`` and ``STOP`` to its key phase and
+       run copies from a registered copy of the beat, at the edge at which
+       the partitions act on it. ``STATUS.tx_old_phase`` is set from the
+       switch or ``START`` for 13 edges, and the status copy of the key
+       phase follows the partitions six edges after they change.
+     - Directed tests at the ports: a ``START`` whose beat reached the
+       partitions one cycle before the switch left ``STATUS.key_phase``
+       inverted, and a read about eight cycles after a switch showed the
+       new phase with ``tx_old_phase`` clear while a transmit frame of the
+       old phase was still arriving.
