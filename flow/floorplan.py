@@ -17,6 +17,9 @@ CORE_MARGIN = 1.08
 WIDTH_STEP = 0.432
 HEIGHT_STEP = 2.16
 
+# the specification's die area limit of pae_port
+DIE_AREA_LIMIT = 30310.0
+
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
 KEEPOUT_FILL = 0.6
@@ -93,6 +96,14 @@ def partition_plan(db, block):
     side = math.sqrt(core_area)
     width = round_up(side, WIDTH_STEP)
     height = round_up(max(side, west_height + 2.0, east_height + 2.0), HEIGHT_STEP)
+
+    # The square estimate ignores the macro stacks' extra height, so the
+    # width is taken back a step at a time until the die meets the limit.
+    while (width + 2 * CORE_MARGIN) * (height + 2 * CORE_MARGIN) > DIE_AREA_LIMIT:
+        width -= WIDTH_STEP
+    if width * height < macro_area + cells:
+        raise SystemExit(f"floorplan: {macro_area + cells:.1f} um2 of macros and cells do not fit "
+                         f"a core of {width:.3f} x {height:.3f} um within the die area limit")
 
     # keep-out band on each pin edge for the hold buffers
     buffer_width, buffer_height = master_size(db, HOLD_BUFFER)
