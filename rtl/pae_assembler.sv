@@ -17,6 +17,7 @@ module pae_assembler #(
   input  logic [15:0]                      resolve_key_id,
   input  logic [31:0]                      resolve_seq,
   input  logic [HASH_CORES-1:0]            mid_loaded,
+  input  logic [HASH_CORES-1:0]            icv_hold,
   output logic [HASH_CORES-1:0]            core_free,
   output logic [HASH_CORES-1:0]            outer_accept,
   output logic [HASH_CORES-1:0]            final_valid,
@@ -95,7 +96,7 @@ module pae_assembler #(
       need_block[core] = active[core] & ~dead[core] & ~staged[core] & (built[core] != blocks[core])
                          & ~(job_active & (job_core == 2'(core)));
       need_icv[core] = active[core] & ~dead[core] & ~icv_done[core] & (built[core] == blocks[core])
-                       & ~(job_active & (job_core == 2'(core)));
+                       & ~icv_hold[core] & ~(job_active & (job_core == 2'(core)));
     end
 
     pick = 1'b0;
@@ -270,7 +271,7 @@ module pae_assembler #(
     end
 
     // the received ICV goes straight to the core's receive result slot, which its message claimed
-    // at dispatch
+    // at dispatch, once any parked result of the core has been compared
     assign icv_write[core] = word_valid & job_icv & (job_core == 2'(core));
   end
 

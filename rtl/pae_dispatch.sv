@@ -77,6 +77,7 @@ module pae_dispatch #(
   output logic [15:0]                      resolve_key_id,
   output logic [31:0]                      resolve_seq,
   output logic [HASH_CORES-1:0]            mid_loaded,
+  output logic [HASH_CORES-1:0]            icv_hold,
   input  logic [HASH_CORES-1:0]            core_free,
   input  logic [HASH_CORES-1:0]            outer_accept,
   input  logic [HASH_CORES-1:0]            final_valid,
@@ -220,9 +221,12 @@ module pae_dispatch #(
   logic [15:0] select_key_id;
   logic [31:0] select_seq;
 
-  // result slot states, one slot of each stream in every core
+  // result slot states, one slot of each stream in every core, and one parking register of
+  // each stream
   logic [HASH_CORES-1:0][1:0] tx_state;
   logic [HASH_CORES-1:0][1:0] rx_state;
+  logic [1:0]                 tx_park_state;
+  logic [1:0]                 rx_park_state;
 
   // candidates
   logic        tx_core_ok;
@@ -238,13 +242,24 @@ module pae_dispatch #(
   logic        tx_error_pass;
   logic        rx_error_pass;
 
-  // A message goes only to a free core whose slot of its stream is unclaimed, so results
-  // waiting for one output never hold the cores that the other stream needs.
+  // A message goes to the lowest free core whose slot of its stream is unclaimed, else to the
+  // lowest free core if its stream's parking register is empty. Results waiting for one output
+  // therefore never hold the cores that the other stream needs.
   always_comb begin
     tx_core_ok = 1'b0;
     tx_core = 2'd0;
     rx_core_ok = 1'b0;
     rx_core = 2'd0;
+    for (int core = HASH_CORES - 1; core >= 0; core--) begin
+      if (core_free[core] && tx_park_state == EMPTY) begin
+        tx_core_ok = 1'b1;
+        tx_core = 2'(core);
+      end
+      if (core_free[core] && rx_park_state == EMPTY) begin
+        rx_core_ok = 1'b1;
+        rx_core = 2'(core);
+      end
+    end
     for (int core = HASH_CORES - 1; core >= 0; core--) begin
       if (core_free[core] && tx_state[core] == EMPTY) begin
         tx_core_ok = 1'b1;
@@ -401,9 +416,9 @@ module pae_dispatch #(
   end
 
   // result slots
-  // A slot is claimed at the grant, so no second message of its stream can take the core before
-  // the result has left. It is released when the formatter or the verdict takes the result, or at
-  // resolution if the message dies.
+  // A slot is claimed at the grant. A result still in it then moves to the stream's parking
+  // register, where one still being hashed completes. Either is released when the formatter or
+  // the verdict takes the result, and a slot also at resolution if its message dies.
   logic [HASH_CORES-1:0]        tx_claim;
   logic [HASH_CORES-1:0]        rx_claim;
   logic [HASH_CORES-1:0]        tx_release;
@@ -411,20 +426,38 @@ module pae_dispatch #(
   logic [HASH_CORES-1:0][15:0]  tx_key_id;
   logic [HASH_CORES-1:0][31:0]  tx_seq;
   logic [HASH_CORES-1:0][127:0] tx_icv;
+  logic [HASH_CORES-1:0][127:0] tx_result_icv;
   logic [HASH_CORES-1:0][6:0]   rx_spp;
   logic [HASH_CORES-1:0][31:0]  rx_seq;
   logic [HASH_CORES-1:0][127:0] rx_icv;
   logic [HASH_CORES-1:0]        rx_match;
+  logic [HASH_CORES-1:0]        rx_compare;
   logic [HASH_CORES-1:0][127:0] computed_icv;
 
-  // a core runs one outer block at a time, so at most one of its slots is claimed when the
-  // outer block is taken and at most one is armed when the digest appears
+  logic         tx_park_load;
+  logic         tx_park_final;
+  logic         tx_park_release;
+  logic [1:0]   tx_park_core;
+  logic [15:0]  tx_park_key_id;
+  logic [31:0]  tx_park_seq;
+  logic [127:0] tx_park_icv;
+  logic         rx_park_load;
+  logic         rx_park_final;
+  logic         rx_park_release;
+  logic [1:0]   rx_park_core;
+  logic [6:0]   rx_park_spp;
+  logic [31:0]  rx_park_seq;
+  logic         rx_park_match;
+
+  // A core runs one outer block at a time, so at most one of its slots is claimed when the outer
+  // block is taken, and at most one of its slots and the parking registers that name it is armed
+  // when the digest appears. A claim wins over a release, whose result leaves in that cycle.
   function automatic logic [1:0] slot_next(input logic [1:0] current, input logic claim, input logic free,
                                            input logic outer, input logic final_digest);
-    if (free) begin
-      slot_next = EMPTY;
-    end else if (claim) begin
+    if (claim) begin
       slot_next = CLAIMED;
+    end else if (free) begin
+      slot_next = EMPTY;
     end else if (outer && current == CLAIMED) begin
       slot_next = ARMED;
     end else if (final_digest && current == ARMED) begin
@@ -441,10 +474,17 @@ module pae_dispatch #(
     end
   end
 
+  assign tx_park_load = grant & ~take_rx & (tx_state[tx_core] != EMPTY) & ~tx_release[tx_core];
+  assign rx_park_load = grant & take_rx & (rx_state[rx_core] != EMPTY) & ~rx_release[rx_core];
+  assign tx_park_final = (tx_park_state == ARMED) & final_valid[tx_park_core];
+  assign rx_park_final = (rx_park_state == ARMED) & final_valid[rx_park_core];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_state <= '0;
       rx_state <= '0;
+      tx_park_state <= EMPTY;
+      rx_park_state <= EMPTY;
     end else begin
       for (int core = 0; core < HASH_CORES; core++) begin
         tx_state[core] <= slot_next(tx_state[core], tx_claim[core], tx_release[core], outer_accept[core],
@@ -452,6 +492,24 @@ module pae_dispatch #(
         rx_state[core] <= slot_next(rx_state[core], rx_claim[core], rx_release[core], outer_accept[core],
                                     final_valid[core]);
       end
+      if (tx_park_load) begin
+        tx_park_state <= slot_next(tx_state[tx_core], 1'b0, 1'b0, outer_accept[tx_core], final_valid[tx_core]);
+      end else begin
+        tx_park_state <= slot_next(tx_park_state, 1'b0, tx_park_release, 1'b0, final_valid[tx_park_core]);
+      end
+      if (rx_park_load) begin
+        rx_park_state <= slot_next(rx_state[rx_core], 1'b0, 1'b0, outer_accept[rx_core], final_valid[rx_core]);
+      end else begin
+        rx_park_state <= slot_next(rx_park_state, 1'b0, rx_park_release, 1'b0, final_valid[rx_park_core]);
+      end
+    end
+  end
+
+  // A parked receive result still being hashed is compared with the received ICV in its core's
+  // slot, so that core's next ICV capture waits for the digest.
+  always_comb begin
+    for (int core = 0; core < HASH_CORES; core++) begin
+      icv_hold[core] = (rx_park_state == ARMED) & (rx_park_core == 2'(core));
     end
   end
 
@@ -525,22 +583,78 @@ module pae_dispatch #(
     assign tx_key_id[core] = key_id;
     assign tx_seq[core] = sent_seq;
     assign tx_icv[core] = sent_icv;
+    assign tx_result_icv[core] = (tx_state[core] == DONE) ? sent_icv : computed_icv[core];
     assign rx_spp[core] = spp;
     assign rx_seq[core] = received_seq;
     assign rx_icv[core] = received_icv;
+    assign rx_compare[core] = (computed_icv[core] == received_icv);
   end
 
   always_ff @(posedge clk) begin
     for (int core = 0; core < HASH_CORES; core++) begin
       if (final_valid[core] && rx_state[core] == ARMED) begin
-        rx_match[core] <= (computed_icv[core] == rx_icv[core]);
+        rx_match[core] <= rx_compare[core];
       end
+    end
+  end
+
+  // parking registers
+  logic tx_park_clk;
+  logic tx_park_icv_clk;
+  logic rx_park_clk;
+
+  pae_clock_gate u_tx_park_gate (
+    .clk     (clk),
+    .en      (tx_park_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (tx_park_clk)
+  );
+
+  pae_clock_gate u_tx_park_icv_gate (
+    .clk     (clk),
+    .en      (tx_park_load | tx_park_final | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (tx_park_icv_clk)
+  );
+
+  pae_clock_gate u_rx_park_gate (
+    .clk     (clk),
+    .en      (rx_park_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (rx_park_clk)
+  );
+
+  always_ff @(posedge tx_park_clk) begin
+    tx_park_key_id <= tx_key_id[tx_core];
+    tx_park_seq <= tx_seq[tx_core];
+  end
+
+  always_ff @(posedge tx_park_icv_clk) begin
+    tx_park_icv <= tx_park_load ? tx_result_icv[tx_core] : computed_icv[tx_park_core];
+  end
+
+  always_ff @(posedge rx_park_clk) begin
+    rx_park_spp <= rx_spp[rx_core];
+    rx_park_seq <= rx_seq[rx_core];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_park_load) begin
+      tx_park_core <= tx_core;
+    end
+    if (rx_park_load) begin
+      rx_park_core <= rx_core;
+      rx_park_match <= (rx_state[rx_core] == DONE) ? rx_match[rx_core] : rx_compare[rx_core];
+    end else if (rx_park_final) begin
+      rx_park_match <= rx_compare[rx_park_core];
     end
   end
 
   // a slot counts as finished in the cycle its final digest appears, so a result can leave then.
   logic [HASH_CORES-1:0] tx_finished;
   logic [HASH_CORES-1:0] rx_finished;
+  logic                  tx_park_finished;
+  logic                  rx_park_finished;
 
   always_comb begin
     for (int core = 0; core < HASH_CORES; core++) begin
@@ -549,12 +663,28 @@ module pae_dispatch #(
     end
   end
 
+  assign tx_park_finished = (tx_park_state == DONE) | tx_park_final;
+  assign rx_park_finished = (rx_park_state == DONE) | rx_park_final;
+
+  // A parking register that names the head's core holds the head's result, since a parked result
+  // is older than the one in its core's slot.
+  logic tx_from_park;
+  logic rx_from_park;
+  logic tx_order_finished;
+  logic rx_order_finished;
+
+  assign tx_from_park = (tx_park_state != EMPTY) & (tx_park_core == tx_order_core);
+  assign rx_from_park = (rx_park_state != EMPTY) & (rx_park_core == rx_order_core);
+  assign tx_order_finished = tx_from_park ? tx_park_finished : tx_finished[tx_order_core];
+  assign rx_order_finished = rx_from_park ? rx_park_finished : rx_finished[rx_order_core];
+
   // transmit results
-  assign txr_valid = tx_order_valid & (~tx_order_hashed | tx_finished[tx_order_core]);
+  assign txr_valid = tx_order_valid & (~tx_order_hashed | tx_order_finished);
   assign txr_status = tx_order_hashed ? PASS : tx_order_status;
-  assign txr_key_id = tx_key_id[tx_order_core];
-  assign txr_seq = tx_seq[tx_order_core];
-  assign txr_icv = (tx_state[tx_order_core] == DONE) ? tx_icv[tx_order_core] : computed_icv[tx_order_core];
+  assign txr_key_id = tx_from_park ? tx_park_key_id : tx_key_id[tx_order_core];
+  assign txr_seq = tx_from_park ? tx_park_seq : tx_seq[tx_order_core];
+  assign txr_icv = ~tx_from_park ? tx_result_icv[tx_order_core]
+                   : ((tx_park_state == DONE) ? tx_park_icv : computed_icv[tx_order_core]);
   assign tx_order_pop = txr_valid & txr_ready;
 
   // receive results and verdicts
@@ -574,11 +704,10 @@ module pae_dispatch #(
   // every hashed receive message takes the verdict path, whose read starts while the digest is
   // still being compared. The match is known by the write-back, which it gates. A verdict
   // starts only with the output register empty, so its result always has a place.
-  assign vd_valid = rx_order_valid & rx_order_hashed & rx_finished[rx_order_core] & ~verdict_wait
-                    & ~held_valid;
-  assign vd_spp = rx_spp[rx_order_core];
-  assign vd_seq = rx_seq[rx_order_core];
-  assign vd_match = rx_match[rx_order_core];
+  assign vd_valid = rx_order_valid & rx_order_hashed & rx_order_finished & ~verdict_wait & ~held_valid;
+  assign vd_spp = rx_from_park ? rx_park_spp : rx_spp[rx_order_core];
+  assign vd_seq = rx_from_park ? rx_park_seq : rx_seq[rx_order_core];
+  assign vd_match = rx_from_park ? rx_park_match : rx_match[rx_order_core];
 
   assign rx_order_pop = rx_direct | (verdict_wait & vd_done);
 
@@ -623,10 +752,10 @@ module pae_dispatch #(
   always_comb begin
     tx_release = '0;
     rx_release = '0;
-    if (tx_order_pop && tx_order_hashed) begin
+    if (tx_order_pop && tx_order_hashed && !tx_from_park) begin
       tx_release[tx_order_core] = 1'b1;
     end
-    if (rx_order_pop && rx_order_hashed) begin
+    if (rx_order_pop && rx_order_hashed && !rx_from_park) begin
       rx_release[rx_order_core] = 1'b1;
     end
     if (state == RESOLVE && !select_ok) begin
@@ -634,6 +763,9 @@ module pae_dispatch #(
       rx_release[current_core] = rx_release[current_core] | ~current_transmit;
     end
   end
+
+  assign tx_park_release = tx_order_pop & tx_order_hashed & tx_from_park;
+  assign rx_park_release = rx_order_pop & rx_order_hashed & rx_from_park;
 
   assign rx_drained = ~rx_in_flight & ~rx_order_valid & ~verdict_wait;
 
@@ -683,7 +815,7 @@ module pae_dispatch #(
   end
 
   assign idle = ~tx_head_valid & ~rx_head_valid & (state == IDLE) & ~tx_order_valid & ~rx_order_valid
-                & ~held_valid & ~verdict_wait & (&core_free) & (tx_state == '0)
-                & (rx_state == '0);
+                & ~held_valid & ~verdict_wait & (&core_free) & (tx_state == '0) & (rx_state == '0)
+                & (tx_park_state == EMPTY) & (rx_park_state == EMPTY);
 
 endmodule

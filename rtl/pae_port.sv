@@ -214,6 +214,7 @@ module pae_port #(
   logic [15:0]                  resolve_key_id;
   logic [31:0]                  resolve_seq;
   logic [HASH_CORES-1:0]        mid_loaded;
+  logic [HASH_CORES-1:0]        icv_hold;
   logic [HASH_CORES-1:0]        core_free;
   logic [HASH_CORES-1:0]        outer_accept;
   logic [HASH_CORES-1:0]        final_valid;
@@ -438,6 +439,7 @@ module pae_port #(
     .resolve_key_id   (resolve_key_id),
     .resolve_seq      (resolve_seq),
     .mid_loaded       (mid_loaded),
+    .icv_hold         (icv_hold),
     .core_free        (core_free),
     .outer_accept     (outer_accept),
     .final_valid      (final_valid),
@@ -469,6 +471,7 @@ module pae_port #(
     .resolve_key_id   (resolve_key_id),
     .resolve_seq      (resolve_seq),
     .mid_loaded       (mid_loaded),
+    .icv_hold         (icv_hold),
     .core_free        (core_free),
     .outer_accept     (outer_accept),
     .final_valid      (final_valid),
