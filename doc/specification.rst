@@ -199,15 +199,28 @@ slot in one cycle into the waiting core's own registers. A core therefore
 moves from one message to the next without a gap, and a later write to that
 key slot cannot reach a message already dispatched.
 
-Each core has a result slot for each stream. The transmit slot holds the key
-ID, the sequence number and the computed ICV, and the receive slot holds
-``SPP``, the sequence number, the received ICV and whether it matched. A
-message is granted only to a free core whose slot of its stream is unclaimed,
-the lowest such core, and claims that slot at the grant. The slot is released
-when the formatter or the verdict takes the result, or at resolution if the
-message dies. A message's own slot is therefore free when it captures its
-received ICV and starts its outer block, and results held by a stalled output
-occupy only that stream's slots, so the other stream keeps every core.
+Each core has a result slot for each stream, and each stream has one parking
+register beside the cores. The transmit slot holds the key ID, the sequence
+number and the computed ICV, and the receive slot holds ``SPP``, the sequence
+number, the received ICV and whether it matched. The transmit parking register
+holds the same fields as its slot, and the receive parking register all but
+the received ICV. A message is granted to the lowest free core whose slot of
+its stream is unclaimed. If there is none, it is granted to the lowest free
+core while the stream's parking register is empty. The message claims the
+slot at the grant, and a result still in the slot moves to the parking
+register, where a result still in its outer block completes. A message's own
+slot is therefore free when it captures its received ICV and starts its outer
+block. A parked receive result is compared with the received ICV left in its
+core's slot, so that core's next ICV capture waits for the parked result's
+digest.
+
+Results leave in the order of their stream. The head of the order is read from
+the parking register when this holds a result of the head's core, which is
+then older than the one in the slot, and otherwise from the core's slot. A
+slot or parking register is released when the formatter or the verdict takes
+the result, and a slot also at resolution if its message dies. Results held by
+a stalled output occupy at most that stream's slots and its parking register,
+so the other stream keeps every core.
 
 The block assembler reads the message from the buffer, aligns it to the PTP
 header, takes ``correctionField`` as zero, substitutes the key ID and sequence
@@ -253,11 +266,12 @@ A two-block message hashes three blocks: two inner and one outer. The
 association read and the midstate reads of a core's next message overlap its
 current outer block, so a core is occupied 195 cycles a message, and two
 cores complete a message every 97.5 cycles at full load. That leaves 2.5
-cycles a message for arbitration waits against the target of 100. With both
-streams loaded each core alternates between them, so this overlap holds. With
-one stream loaded alone, a core starts the next message of that stream only
-after the formatter or the verdict has released its slot, and a port
-completes a two-block message every 107 to 109 cycles.
+cycles a message for arbitration waits against the target of 100. The overlap
+holds with one stream loaded alone as with both, because a core takes the next
+message of a stream while its slot still holds the previous result, which
+then moves to the stream's parking register. With every port loaded with
+two-block messages on the top's testbench, a port completes one every 97.5
+cycles with transmit alone, 97.3 with receive alone and 97.5 with both.
 
 The uncontended latency of a message is counted from its last input beat to
 its last output beat. A two-block message hashes up to 119 bytes, which covers
@@ -786,10 +800,11 @@ the test enable on ``scan_en``. There is one in each hash core and the key
 derivation core, and one on each wide register that is only loaded: each
 staging word and context register of a core in the assembler, each core's
 midstate register and the data and ICV registers of its two result slots in
-the dispatcher, the assembler's previous-beat register and the configuration
-staging register, 26 in a partition with two cores. Every gate passes the
-clock while its domain's reset is asserted, so every flip-flop sees a clock
-edge in reset.
+the dispatcher, the data registers of the two parking registers and the ICV
+register of the transmit one, the assembler's previous-beat register and the
+configuration staging register, 29 in a partition with two cores. Every gate
+passes the clock while its domain's reset is asserted, so every flip-flop sees
+a clock edge in reset.
 
 The top's trunk (run 20) is 17 SLVT ``BUFx16f`` placed at the floorplan, with
 its long runs held on M7 and M6 by the global router's guides. The top's
@@ -1001,3 +1016,13 @@ with the change. The changes since the freeze are these.
        inputs full, transmit results filled the single slot of both cores
        and receive verification on that port stopped, and likewise with
        ``rxo_ready`` held low.
+   * - a272945
+     - Each stream has a parking register in the dispatcher. A message may
+       be granted to a free core whose slot of its stream still holds a
+       result while that register is empty, and the result moves there. A
+       core's ICV capture waits while the receive parking register holds an
+       unfinished result of that core.
+     - A measurement at the ports on the top's testbench: with one stream
+       loaded alone a port completed a two-block message every 107 to 109
+       cycles, because a core waited for its slot's release before the next
+       message of that stream.
