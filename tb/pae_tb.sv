@@ -3266,16 +3266,12 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
-  // configuration pins of the partitions, watched only to place a START against a switch
-  bit pins_watch;
-  longint pins_start;
-  longint pins_switch;
+  // first cycle in which port 0 takes beats again after a START
+  bit ready_watch;
+  longint ready_rise;
 
   always @(posedge core_clk)
-    if (pins_watch) begin
-      if (pins_start < 0 && dut.cfg_valid != 8'd0 && dut.cfg_cmd == 4'(OP_START)) pins_start = cycle;
-      if (pins_switch < 0 && dut.cfg_switch === 1'b1) pins_switch = cycle;
-    end
+    if (ready_watch && ready_rise < 0 && in_ready[0] === 1'b1) ready_rise = cycle;
 
   // STATUS.key_phase against status word 9 of every partition and the reference of transmit frames
   task automatic check_phase_pair(input string when);
@@ -3296,40 +3292,50 @@ module pae_tb;
 
   // START of phase value placed so that cfg_switch comes order cycles after the START beat
   // reaches the partitions' pins, and the order as it came
+  localparam int START_TO_READY = 3;
+
   task automatic start_against_switch(input bit value, input int order, input int adjust, output int seen_order);
     logic [77:0] when;
     logic [31:0] status;
     logic [31:0] rdata;
     bit error;
     bit expected;
+    longint pins_start;
+    longint pins_switch;
     when = time_advance(time_now, 200000);
     arm(when);
+    stop();
     wait_idle(status);
     reg_write(REG_DATA0_LO, {31'd0, value});
-    pins_start = -1;
-    pins_switch = -1;
-    pins_watch = 1;
-    wait (dut.u_handshake.request === 1'b0);
-    fork
-      ahb_access(1, REG_CMD, {24'h0000FF, 4'h0, 4'(OP_START)}, 3'd2, rdata, error);
-      begin
-        // The request reaches the partitions' pins six core cycles after the cycle in which it
-        // rises, and cfg_switch follows cycle 0 of the switch by three.
-        wait (dut.u_handshake.request === 1'b1);
-        time_jump_value = when;
-        time_jump_cycle = cycle + 3 + order + adjust;
-      end
-    join
+    repeat (10) @(posedge fabric_clk);
+    for (int p = 0; p < port_count; p++)
+      if (in_ready[2 * p] !== 1'b0) fail($sformatf("bench: %s ready after STOP, so START cannot be placed by it",
+                                                  stream_name(2 * p, 0)));
+    ready_rise = -1;
+    ready_watch = 1;
+
+    // The stopped partitions raise txi_ready three cycles after the START beat on their pins,
+    // which the bench cannot see. The request rises one fabric_clk cycle after the CMD write,
+    // and its synchronizer makes the START beat a fixed number of core cycles after the first
+    // core_clk edge that follows.
+    ahb_access(1, REG_CMD, {24'h0000FF, 4'h0, 4'(OP_START)}, 3'd2, rdata, error);
+    @(posedge fabric_clk);
+    @(posedge core_clk);
+    time_jump_value = when;
+    time_jump_cycle = cycle + 3 + order + adjust;
     wait_cycles(20);
-    pins_watch = 0;
+    ready_watch = 0;
     time_clamp = 0;
     if (error) fail("START answered ERROR");
     wait_idle(status);
-    if (pins_start < 0 || pins_switch < 0) begin
-      fail($sformatf("bench: START on the pins in cycle %0d, cfg_switch in cycle %0d", pins_start, pins_switch));
+    if (ready_rise < 0 || switch_origin.size() == 0 || switch_origin[$] != time_jump_cycle) begin
+      fail($sformatf("bench: txi_ready rose in cycle %0d, the switch time reached in cycle %0d, planned %0d",
+                     ready_rise, switch_origin.size() ? switch_origin[$] : -1, time_jump_cycle));
       seen_order = 99;
       return;
     end
+    pins_start = ready_rise - START_TO_READY;
+    pins_switch = switch_origin[$] + 3;
     seen_order = int'(pins_switch - pins_start);
 
     // a START acts one cycle after it reaches the pins and wins over a switch in that cycle
@@ -3356,7 +3362,7 @@ module pae_tb;
     for (int order = -1; order <= 2; order++)
       for (int value = 0; value < 2; value++) begin
         covered = 0;
-        for (int attempt = 0; attempt < 4 && !covered; attempt++) begin
+        for (int attempt = 0; attempt < 6 && !covered; attempt++) begin
           start_against_switch(value[0], order, adjust, seen_order);
           note($sformatf("START of phase %0d: cfg_switch %0d cycles after the START beat, %0d planned", value,
                          seen_order, order));
