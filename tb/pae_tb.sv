@@ -1777,12 +1777,18 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
+  // ten-beat frames of the latency table, then the longest headers with two and three blocks
+  localparam int LATENCY_MESSAGE [4] = '{0, 1, 9, 11};
+  localparam int LATENCY_BEATS [4] = '{10, 10, 15, 19};
+  localparam int LATENCY_CYCLES [4] = '{221, 223, 228, 297};
+
   task automatic run_latency();
     int latency [PORTS][14];
     int beats [PORTS][14];
     int worst2;
     int worst3;
     int worst_trailing;
+    int best_trailing;
     int base;
     int unsigned seed;
     string direction [2] = '{"transmit", "receive"};
@@ -1791,6 +1797,7 @@ module pae_tb;
     worst2 = 0;
     worst3 = 0;
     worst_trailing = 0;
+    best_trailing = 1000;
     for (int m = 0; m < 14; m++) begin
       for (int p = 0; p < port_count; p++) begin
         rx_number[p]++;
@@ -1826,6 +1833,7 @@ module pae_tb;
         beats[p][m] = f[p].beat_data.size();
         if (m >= 12) begin
           if (latency[p][m] > worst_trailing) worst_trailing = latency[p][m];
+          if (latency[p][m] < best_trailing) best_trailing = latency[p][m];
         end else if (m == 6 || m == 7 || m == 10 || m == 11) begin
           if (latency[p][m] > worst3) worst3 = latency[p][m];
         end else if (latency[p][m] > worst2) begin
@@ -1841,17 +1849,30 @@ module pae_tb;
     $display("FIGURE tag_latency_trailing_cycles %0d", worst_trailing);
     if (worst2 > 230) fail($sformatf("latency: two-block messages take up to %0d cycles, limit 230", worst2));
 
+    // the as-built figures of the specification, exactly, in both directions
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 4; k++) begin
+        int m;
+        m = LATENCY_MESSAGE[k];
+        if (beats[p][m] != LATENCY_BEATS[k] || latency[p][m] != LATENCY_CYCLES[k])
+          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, %0d beats and exactly %0d cycles expected",
+                         p, direction[m % 2], beats[p][m], latency[p][m], LATENCY_BEATS[k], LATENCY_CYCLES[k]));
+      end
+    if (best_trailing != 233 || worst_trailing != 238)
+      fail($sformatf("latency: frames with 116 to 172 bytes after the message took %0d to %0d cycles, 233 to 238 expected",
+                     best_trailing, worst_trailing));
+
     // 65 cycles a further block and one a further beat, against the two-block frame of the same headers
     for (int p = 0; p < port_count; p++)
       for (int m = 6; m < 14; m++) begin
         if (m == 6 || m == 7 || m == 10 || m == 11) begin
           base = m < 8 ? m - 6 : m - 2;
-          if (latency[p][m] > latency[p][base] + 65 + beats[p][m] - beats[p][base])
-            fail($sformatf("latency: port %0d three-block %s message took %0d cycles, more than the two-block one (%0d), 65 and %0d beats",
+          if (latency[p][m] != latency[p][base] + 65 + beats[p][m] - beats[p][base])
+            fail($sformatf("latency: port %0d three-block %s message took %0d cycles, not the two-block one's %0d, 65 and %0d beats",
                            p, direction[m % 2], latency[p][m], latency[p][base], beats[p][m] - beats[p][base]));
         end
-        if (m >= 12 && latency[p][m] > latency[p][m - 4] + beats[p][m] - beats[p][m - 4])
-          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, more than %0d and one a further beat",
+        if (m >= 12 && latency[p][m] != latency[p][m - 4] + beats[p][m] - beats[p][m - 4])
+          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, not %0d and one a further beat",
                          p, direction[m % 2], beats[p][m], latency[p][m], latency[p][m - 4]));
       end
 
@@ -2711,6 +2732,9 @@ module pae_tb;
     int old_count;
     int new_count;
     longint origin;
+    frame_item lone;
+    int late_reads;
+    bit shown_new;
     rx_number = '{default: 0};
 
     // tagged transmit frames of the even ports looped back into the odd ports' receivers
@@ -2799,6 +2823,44 @@ module pae_tb;
     new_count = 0;
     foreach (held[i]) if (held[i].phase) new_count++;
     note($sformatf("held messages: %0d under phase 0, %0d under phase 1", held.size() - new_count, new_count));
+
+    // one port at a time with an old-phase frame still arriving across a switch
+    for (int p = 0; p < port_count; p++) begin
+      beat_gap_min[2 * p] = 30;
+      beat_gap_max[2 * p] = 30;
+      lone = tx_frame(p, SA_TX, 0, 71);
+      arm(time_advance(time_now, 100000));
+      queue_item(lone);
+      wait_taken(lone, 0);
+      time_jump_value = time_limit;
+      time_jump_cycle = cycle + 2;
+      origin = time_jump_cycle;
+      wait_cycles(4);
+      time_clamp = 0;
+      if (switch_origin.size() == 0 || switch_origin[$] != origin)
+        fail($sformatf("bench: the time bus reached the switch time in cycle %0d, planned %0d",
+                       switch_origin.size() ? switch_origin[$] : -1, origin));
+      late_reads = 0;
+      shown_new = 0;
+      while (lone.eop_cycle < 0) begin
+        read_status(status);
+        if (lone.eop_cycle >= 0) break;
+        if (status[ST_KEY_PHASE] == !lone.phase) shown_new = 1;
+        if (cycle >= origin + 30) late_reads++;
+        if (!status[ST_TX_OLD])
+          fail($sformatf("STATUS reads 0x%08x in cycle %0d of the switch, tx_old_phase clear while p%0d_txi frame %0d of phase %0d arrives",
+                         status, cycle - origin, p, lone.number, lone.phase));
+      end
+      if (late_reads < 10) fail($sformatf("bench: only %0d STATUS reads while p%0d_txi frame %0d arrived", late_reads, p, lone.number));
+      if (!shown_new) fail($sformatf("STATUS never showed the new key phase while p%0d_txi frame %0d arrived", p, lone.number));
+      wait_cycles(DISPATCH_LIMIT + 16);
+      check_status(ST_TX_OLD, 0, $sformatf("tx_old_phase once the old-phase frame of port %0d was dispatched", p));
+      beat_gap_max[2 * p] = 0;
+      drain();
+      if (lone.phase == model_phase || lone.code != PASS)
+        fail($sformatf("p%0d_txo frame %0d: phase %0d, outcome %s, the phase before the switch and PASS expected", p,
+                       lone.number, lone.phase, code_name(lone.code)));
+    end
 
     // after a core reset in phase 1 nothing is taken before START, and START sets the phase
     queue_traffic(8);
