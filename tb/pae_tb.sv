@@ -1876,6 +1876,30 @@ module pae_tb;
                          p, direction[m % 2], beats[p][m], latency[p][m], latency[p][m - 4]));
       end
 
+    // The uncontended frames above all take the first hash core. Here a receive frame follows a
+    // transmit frame of its port by ten cycles and takes the second core, and nothing it asks
+    // for is busy then, so it must give the same figure.
+    for (int p = 0; p < port_count; p++) begin
+      f[p] = tx_frame(p, SA_TX, 0, 71);
+      queue_item(f[p]);
+    end
+    for (int p = 0; p < port_count; p++) wait_taken(f[p], 1);
+    wait_cycles(10);
+    for (int p = 0; p < port_count; p++) begin
+      rx_number[p]++;
+      f[p] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 71);
+      f[p].dispatch_by = 0;
+      queue_item(f[p]);
+    end
+    drain();
+    for (int p = 0; p < port_count; p++) begin
+      base = int'(f[p].out_eop_cycle - f[p].eop_cycle);
+      if (base != LATENCY_CYCLES[1])
+        fail($sformatf("latency: port %0d receive frame on the second core took %0d cycles, exactly %0d expected", p,
+                       base, LATENCY_CYCLES[1]));
+    end
+    note($sformatf("receive frames on the second core: latency %0d", f[0].out_eop_cycle - f[0].eop_cycle));
+
     if (worst3 > 230) note($sformatf("three-block messages take up to %0d cycles and miss the 230-cycle requirement", worst3));
     if (worst2 > 216) note($sformatf("two-block messages take up to %0d cycles, over the 216 of the latency table", worst2));
     check_counters(8'hFF);
