@@ -1777,12 +1777,18 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
+  // ten-beat frames of the latency table, then the longest headers with two and three blocks
+  localparam int LATENCY_MESSAGE [4] = '{0, 1, 9, 11};
+  localparam int LATENCY_BEATS [4] = '{10, 10, 15, 19};
+  localparam int LATENCY_CYCLES [4] = '{221, 223, 228, 297};
+
   task automatic run_latency();
     int latency [PORTS][14];
     int beats [PORTS][14];
     int worst2;
     int worst3;
     int worst_trailing;
+    int best_trailing;
     int base;
     int unsigned seed;
     string direction [2] = '{"transmit", "receive"};
@@ -1791,6 +1797,7 @@ module pae_tb;
     worst2 = 0;
     worst3 = 0;
     worst_trailing = 0;
+    best_trailing = 1000;
     for (int m = 0; m < 14; m++) begin
       for (int p = 0; p < port_count; p++) begin
         rx_number[p]++;
@@ -1826,6 +1833,7 @@ module pae_tb;
         beats[p][m] = f[p].beat_data.size();
         if (m >= 12) begin
           if (latency[p][m] > worst_trailing) worst_trailing = latency[p][m];
+          if (latency[p][m] < best_trailing) best_trailing = latency[p][m];
         end else if (m == 6 || m == 7 || m == 10 || m == 11) begin
           if (latency[p][m] > worst3) worst3 = latency[p][m];
         end else if (latency[p][m] > worst2) begin
@@ -1841,19 +1849,56 @@ module pae_tb;
     $display("FIGURE tag_latency_trailing_cycles %0d", worst_trailing);
     if (worst2 > 230) fail($sformatf("latency: two-block messages take up to %0d cycles, limit 230", worst2));
 
+    // the as-built figures of the specification, exactly, in both directions
+    for (int p = 0; p < port_count; p++)
+      for (int k = 0; k < 4; k++) begin
+        int m;
+        m = LATENCY_MESSAGE[k];
+        if (beats[p][m] != LATENCY_BEATS[k] || latency[p][m] != LATENCY_CYCLES[k])
+          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, %0d beats and exactly %0d cycles expected",
+                         p, direction[m % 2], beats[p][m], latency[p][m], LATENCY_BEATS[k], LATENCY_CYCLES[k]));
+      end
+    if (best_trailing != 233 || worst_trailing != 238)
+      fail($sformatf("latency: frames with 116 to 172 bytes after the message took %0d to %0d cycles, 233 to 238 expected",
+                     best_trailing, worst_trailing));
+
     // 65 cycles a further block and one a further beat, against the two-block frame of the same headers
     for (int p = 0; p < port_count; p++)
       for (int m = 6; m < 14; m++) begin
         if (m == 6 || m == 7 || m == 10 || m == 11) begin
           base = m < 8 ? m - 6 : m - 2;
-          if (latency[p][m] > latency[p][base] + 65 + beats[p][m] - beats[p][base])
-            fail($sformatf("latency: port %0d three-block %s message took %0d cycles, more than the two-block one (%0d), 65 and %0d beats",
+          if (latency[p][m] != latency[p][base] + 65 + beats[p][m] - beats[p][base])
+            fail($sformatf("latency: port %0d three-block %s message took %0d cycles, not the two-block one's %0d, 65 and %0d beats",
                            p, direction[m % 2], latency[p][m], latency[p][base], beats[p][m] - beats[p][base]));
         end
-        if (m >= 12 && latency[p][m] > latency[p][m - 4] + beats[p][m] - beats[p][m - 4])
-          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, more than %0d and one a further beat",
+        if (m >= 12 && latency[p][m] != latency[p][m - 4] + beats[p][m] - beats[p][m - 4])
+          fail($sformatf("latency: port %0d %s frame of %0d beats took %0d cycles, not %0d and one a further beat",
                          p, direction[m % 2], beats[p][m], latency[p][m], latency[p][m - 4]));
       end
+
+    // The uncontended frames above all take the first hash core. Here a receive frame follows a
+    // transmit frame of its port by ten cycles and takes the second core, and nothing it asks
+    // for is busy then, so it must give the same figure.
+    for (int p = 0; p < port_count; p++) begin
+      f[p] = tx_frame(p, SA_TX, 0, 71);
+      queue_item(f[p]);
+    end
+    for (int p = 0; p < port_count; p++) wait_taken(f[p], 1);
+    wait_cycles(10);
+    for (int p = 0; p < port_count; p++) begin
+      rx_number[p]++;
+      f[p] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 71);
+      f[p].dispatch_by = 0;
+      queue_item(f[p]);
+    end
+    drain();
+    for (int p = 0; p < port_count; p++) begin
+      base = int'(f[p].out_eop_cycle - f[p].eop_cycle);
+      if (base != LATENCY_CYCLES[1])
+        fail($sformatf("latency: port %0d receive frame on the second core took %0d cycles, exactly %0d expected", p,
+                       base, LATENCY_CYCLES[1]));
+    end
+    note($sformatf("receive frames on the second core: latency %0d", f[0].out_eop_cycle - f[0].eop_cycle));
 
     if (worst3 > 230) note($sformatf("three-block messages take up to %0d cycles and miss the 230-cycle requirement", worst3));
     if (worst2 > 216) note($sformatf("two-block messages take up to %0d cycles, over the 216 of the latency table", worst2));
@@ -2711,6 +2756,9 @@ module pae_tb;
     int old_count;
     int new_count;
     longint origin;
+    frame_item lone;
+    int late_reads;
+    bit shown_new;
     rx_number = '{default: 0};
 
     // tagged transmit frames of the even ports looped back into the odd ports' receivers
@@ -2799,6 +2847,44 @@ module pae_tb;
     new_count = 0;
     foreach (held[i]) if (held[i].phase) new_count++;
     note($sformatf("held messages: %0d under phase 0, %0d under phase 1", held.size() - new_count, new_count));
+
+    // one port at a time with an old-phase frame still arriving across a switch
+    for (int p = 0; p < port_count; p++) begin
+      beat_gap_min[2 * p] = 30;
+      beat_gap_max[2 * p] = 30;
+      lone = tx_frame(p, SA_TX, 0, 71);
+      arm(time_advance(time_now, 100000));
+      queue_item(lone);
+      wait_taken(lone, 0);
+      time_jump_value = time_limit;
+      time_jump_cycle = cycle + 2;
+      origin = time_jump_cycle;
+      wait_cycles(4);
+      time_clamp = 0;
+      if (switch_origin.size() == 0 || switch_origin[$] != origin)
+        fail($sformatf("bench: the time bus reached the switch time in cycle %0d, planned %0d",
+                       switch_origin.size() ? switch_origin[$] : -1, origin));
+      late_reads = 0;
+      shown_new = 0;
+      while (lone.eop_cycle < 0) begin
+        read_status(status);
+        if (lone.eop_cycle >= 0) break;
+        if (status[ST_KEY_PHASE] == !lone.phase) shown_new = 1;
+        if (cycle >= origin + 30) late_reads++;
+        if (!status[ST_TX_OLD])
+          fail($sformatf("STATUS reads 0x%08x in cycle %0d of the switch, tx_old_phase clear while p%0d_txi frame %0d of phase %0d arrives",
+                         status, cycle - origin, p, lone.number, lone.phase));
+      end
+      if (late_reads < 10) fail($sformatf("bench: only %0d STATUS reads while p%0d_txi frame %0d arrived", late_reads, p, lone.number));
+      if (!shown_new) fail($sformatf("STATUS never showed the new key phase while p%0d_txi frame %0d arrived", p, lone.number));
+      wait_cycles(DISPATCH_LIMIT + 16);
+      check_status(ST_TX_OLD, 0, $sformatf("tx_old_phase once the old-phase frame of port %0d was dispatched", p));
+      beat_gap_max[2 * p] = 0;
+      drain();
+      if (lone.phase == model_phase || lone.code != PASS)
+        fail($sformatf("p%0d_txo frame %0d: phase %0d, outcome %s, the phase before the switch and PASS expected", p,
+                       lone.number, lone.phase, code_name(lone.code)));
+    end
 
     // after a core reset in phase 1 nothing is taken before START, and START sets the phase
     queue_traffic(8);
@@ -3266,16 +3352,12 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
-  // configuration pins of the partitions, watched only to place a START against a switch
-  bit pins_watch;
-  longint pins_start;
-  longint pins_switch;
+  // first cycle in which port 0 takes beats again after a START
+  bit ready_watch;
+  longint ready_rise;
 
   always @(posedge core_clk)
-    if (pins_watch) begin
-      if (pins_start < 0 && dut.cfg_valid != 8'd0 && dut.cfg_cmd == 4'(OP_START)) pins_start = cycle;
-      if (pins_switch < 0 && dut.cfg_switch === 1'b1) pins_switch = cycle;
-    end
+    if (ready_watch && ready_rise < 0 && in_ready[0] === 1'b1) ready_rise = cycle;
 
   // STATUS.key_phase against status word 9 of every partition and the reference of transmit frames
   task automatic check_phase_pair(input string when);
@@ -3296,40 +3378,50 @@ module pae_tb;
 
   // START of phase value placed so that cfg_switch comes order cycles after the START beat
   // reaches the partitions' pins, and the order as it came
+  localparam int START_TO_READY = 3;
+
   task automatic start_against_switch(input bit value, input int order, input int adjust, output int seen_order);
     logic [77:0] when;
     logic [31:0] status;
     logic [31:0] rdata;
     bit error;
     bit expected;
+    longint pins_start;
+    longint pins_switch;
     when = time_advance(time_now, 200000);
     arm(when);
+    stop();
     wait_idle(status);
     reg_write(REG_DATA0_LO, {31'd0, value});
-    pins_start = -1;
-    pins_switch = -1;
-    pins_watch = 1;
-    wait (dut.u_handshake.request === 1'b0);
-    fork
-      ahb_access(1, REG_CMD, {24'h0000FF, 4'h0, 4'(OP_START)}, 3'd2, rdata, error);
-      begin
-        // The request reaches the partitions' pins six core cycles after the cycle in which it
-        // rises, and cfg_switch follows cycle 0 of the switch by three.
-        wait (dut.u_handshake.request === 1'b1);
-        time_jump_value = when;
-        time_jump_cycle = cycle + 3 + order + adjust;
-      end
-    join
+    repeat (10) @(posedge fabric_clk);
+    for (int p = 0; p < port_count; p++)
+      if (in_ready[2 * p] !== 1'b0) fail($sformatf("bench: %s ready after STOP, so START cannot be placed by it",
+                                                  stream_name(2 * p, 0)));
+    ready_rise = -1;
+    ready_watch = 1;
+
+    // The stopped partitions raise txi_ready three cycles after the START beat on their pins,
+    // which the bench cannot see. The request rises one fabric_clk cycle after the CMD write,
+    // and its synchronizer makes the START beat a fixed number of core cycles after the first
+    // core_clk edge that follows.
+    ahb_access(1, REG_CMD, {24'h0000FF, 4'h0, 4'(OP_START)}, 3'd2, rdata, error);
+    @(posedge fabric_clk);
+    @(posedge core_clk);
+    time_jump_value = when;
+    time_jump_cycle = cycle + 3 + order + adjust;
     wait_cycles(20);
-    pins_watch = 0;
+    ready_watch = 0;
     time_clamp = 0;
     if (error) fail("START answered ERROR");
     wait_idle(status);
-    if (pins_start < 0 || pins_switch < 0) begin
-      fail($sformatf("bench: START on the pins in cycle %0d, cfg_switch in cycle %0d", pins_start, pins_switch));
+    if (ready_rise < 0 || switch_origin.size() == 0 || switch_origin[$] != time_jump_cycle) begin
+      fail($sformatf("bench: txi_ready rose in cycle %0d, the switch time reached in cycle %0d, planned %0d",
+                     ready_rise, switch_origin.size() ? switch_origin[$] : -1, time_jump_cycle));
       seen_order = 99;
       return;
     end
+    pins_start = ready_rise - START_TO_READY;
+    pins_switch = switch_origin[$] + 3;
     seen_order = int'(pins_switch - pins_start);
 
     // a START acts one cycle after it reaches the pins and wins over a switch in that cycle
@@ -3356,7 +3448,7 @@ module pae_tb;
     for (int order = -1; order <= 2; order++)
       for (int value = 0; value < 2; value++) begin
         covered = 0;
-        for (int attempt = 0; attempt < 4 && !covered; attempt++) begin
+        for (int attempt = 0; attempt < 6 && !covered; attempt++) begin
           start_against_switch(value[0], order, adjust, seen_order);
           note($sformatf("START of phase %0d: cfg_switch %0d cycles after the START beat, %0d planned", value,
                          seen_order, order));
