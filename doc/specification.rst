@@ -269,9 +269,13 @@ cores complete a message every 97.5 cycles at full load. That leaves 2.5
 cycles a message for arbitration waits against the target of 100. The overlap
 holds with one stream loaded alone as with both, because a core takes the next
 message of a stream while its slot still holds the previous result, which
-then moves to the stream's parking register. With every port loaded with
-two-block messages on the top's testbench, a port completes one every 97.5
-cycles with transmit alone, 97.3 with receive alone and 97.5 with both.
+then moves to the stream's parking register. The ``workload`` run of the
+top's testbench loads every port with two-block messages on both streams, then
+on the transmit stream alone and then on the receive stream alone. The worst
+port completes one every 97.5 cycles with both (figure
+``message_interval_cycles``), 97.7 with transmit alone
+(``message_interval_transmit_cycles``) and 98.0 with receive alone
+(``message_interval_receive_cycles``).
 
 The uncontended latency of a message is counted from its last input beat to
 its last output beat. A two-block message hashes up to 119 bytes, which covers

@@ -1645,6 +1645,93 @@ module pae_tb;
     note($sformatf("case %s done", name));
   endtask
 
+  // The two cores of a port may finish close together, so a window that starts
+  // on one core and ends on the other falls short by up to a message. An even
+  // number of intervals is timed, which covers whole rounds of both cores.
+  function automatic real window_interval(int p, longint from, longint to, output int count);
+    longint first;
+    longint last;
+    longint previous;
+    count = 0;
+    first = 0;
+    last = 0;
+    previous = 0;
+    foreach (completions[p][i])
+      if (completions[p][i] >= from && completions[p][i] <= to) begin
+        if (count == 0) first = completions[p][i];
+        previous = last;
+        last = completions[p][i];
+        count++;
+      end
+    if (count % 2 == 0 && count > 0) begin
+      last = previous;
+      count--;
+    end
+    if (count < 3) return 0.0;
+    return real'(last - first) / real'(count - 1);
+  endfunction
+
+  // message interval with one stream of every port loaded and the other idle
+  localparam int SINGLE_MESSAGES = 32;
+
+  task automatic single_stream_interval(input bit rx, input string label);
+    real worst;
+    int base [PORTS];
+    longint window_start;
+    longint window_end;
+    real interval;
+    int count;
+    bit exhausted;
+    bit steady;
+
+    for (int p = 0; p < port_count; p++) begin
+      base[p] = completions[p].size();
+      for (int i = 0; i < SINGLE_MESSAGES; i++)
+        if (rx) begin
+          rx_number[p]++;
+          queue_item(rx_frame(p, SA_RX, (i % 2) ? ID_B : ID_A, rx_number[p], (i % 2) ? key_b : key_a, (p + i) % 8,
+                              30 + (i % 4) * 8));
+        end else begin
+          queue_item(tx_frame(p, SA_TX, (p + i) % 8, 30 + (i % 4) * 8));
+        end
+    end
+
+    steady = 0;
+    exhausted = 0;
+    window_start = 0;
+    while (!exhausted) begin
+      @(posedge core_clk);
+      if (!steady) begin
+        steady = 1;
+        for (int p = 0; p < port_count; p++) if (completions[p].size() - base[p] < 4) steady = 0;
+        if (steady) window_start = cycle;
+      end
+      for (int p = 0; p < port_count; p++)
+        if (send_queue[2 * p + rx].size() == 0 && current[2 * p + rx] == null) exhausted = 1;
+    end
+    window_end = cycle;
+    drain();
+
+    worst = 0.0;
+    if (!steady || window_end - window_start < 400) begin
+      fail($sformatf("workload: no steady window with %s alone (start %0d, end %0d)", label, window_start, window_end));
+      return;
+    end
+    for (int p = 0; p < port_count; p++) begin
+      interval = window_interval(p, window_start, window_end, count);
+      if (count < 3) begin
+        fail($sformatf("workload: port %0d completed %0d messages in the window with %s alone", p, count, label));
+        continue;
+      end
+      note($sformatf("port %0d, %s alone: %0d messages in the window, one every %0.2f cycles", p, label, count,
+                     interval));
+      if (interval > worst) worst = interval;
+    end
+    $display("FIGURE message_interval_%s_cycles %0.2f", label, worst);
+    if (worst > 100.0)
+      fail($sformatf("workload: a message every %0.2f cycles at the worst port with %s alone, limit 100", worst, label));
+  endtask
+
   // runs
   task automatic run_workload();
     int offset [PORTS];
@@ -1659,8 +1746,6 @@ module pae_tb;
     real interval;
     real worst;
     int count;
-    longint first;
-    longint last;
     bit exhausted;
     bit steady;
     bit old_phase;
@@ -1730,20 +1815,11 @@ module pae_tb;
     end else begin
       worst = 0.0;
       for (int p = 0; p < port_count; p++) begin
-        count = 0;
-        first = 0;
-        last = 0;
-        foreach (completions[p][i])
-          if (completions[p][i] >= window_start && completions[p][i] <= window_end) begin
-            if (count == 0) first = completions[p][i];
-            last = completions[p][i];
-            count++;
-          end
+        interval = window_interval(p, window_start, window_end, count);
         if (count < 3) begin
           fail($sformatf("workload: port %0d completed %0d messages in the window", p, count));
           continue;
         end
-        interval = real'(last - first) / real'(count - 1);
         note($sformatf("port %0d: %0d messages in the window, one every %0.2f cycles", p, count, interval));
         if (interval > worst) worst = interval;
       end
@@ -1774,6 +1850,11 @@ module pae_tb;
       fail($sformatf("workload: first beats at offsets 3 and 4 did not bracket the switch (%0d, %0d)", switch_old_last,
                      switch_new_first));
     $display("FIGURE key_switch_cycles %0d", switch_new_first);
+    check_counters(8'hFF);
+
+    // transmit alone, then receive alone
+    single_stream_interval(0, "transmit");
+    single_stream_interval(1, "receive");
     check_counters(8'hFF);
   endtask
 

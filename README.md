@@ -34,7 +34,7 @@ delay and skew at SS (open items below, and `signoff/pending`).
 |---|---|---|---|
 | core clock, setup slack | 850 MHz | `pae_port` +40.6 ps at SS; `pae_top` +14.8 ps at SS (run 29: +34.4 ps); over the hierarchy -0.9 ps at SS on `p0_txo_ready` into `u_port0` (runs 28 and 29: +28.1 ps), where the top's sign-off on the partition's view reads +14.8 ps | sign-off of runs 28 and 33, `make check-flat-timing` (`runs/flat_timing_3.rst`) |
 | hold slack | not negative | `pae_port` +3.1 ps at FF; `pae_top` +1.95 ps at FF (run 29: -8.0 ps on 20 endpoints); over the hierarchy +23.8 ps at SS, +2.0 ps at FF (runs 28 and 29: -6.6 ps) | sign-off of runs 28 and 33, `make check-flat-timing` |
-| message interval at full load | at most 100 cycles | 95.41 cycles | bench `workload` |
+| message interval at full load | at most 100 cycles | 97.50 cycles with both streams, 97.67 with transmit alone, 98.00 with receive alone | bench `workload` |
 | tag latency, two-block message | at most 230 cycles | 228 cycles (worst framing, frame ending with the message); 233 to 238 cycles, over the limit, with 116 to 172 bytes after the message | bench `latency` |
 | tag latency, three-block message | at most 230 cycles | 297 cycles (worst framing), missed | bench `latency` |
 | key switch to new key | at most 5 cycles | 4 cycles, same cycle at all eight ports | bench `workload`, `keys` |
