@@ -73,11 +73,7 @@
    "+test=reset_fabric +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
    "+test=reset_both +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
    "+test=stream_hold",
-   "+test=status_pair +seed=4",
-   "+test=status_pair +seed=9",
-   "+test=start_switch +seed=5",
-   "+test=reset_entry +seed=6 +verilator+rand+reset+2 +verilator+seed+16",
-   "+test=reset_entry +seed=7 +verilator+rand+reset+2 +verilator+seed+17"
+   "+test=key_status +seed=4"
   ],
   "timescale": "1ns/1ps"
  },

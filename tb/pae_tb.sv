@@ -24,6 +24,7 @@ module pae_tb;
   real fabric_period;
   real fabric_offset;
   int fabric_drift_ps;
+  real fabric_step;
   longint cycle;
 
   // clocks and resets
@@ -172,17 +173,22 @@ module pae_tb;
     if (!$value$plusargs("fabric_ns=%f", fabric_period)) fabric_period = 2.352;
     fabric_offset = fabric_period * ((0.6180339887 * (seed + 1)) - $floor(0.6180339887 * (seed + 1)));
     fabric_drift_ps = 1;
+    fabric_step = 0.0;
     void'($urandom(seed));
     note($sformatf("test %s seed %0d core %0.3f ns fabric %0.3f ns offset %0.3f ns", test_name, seed, core_period,
                    fabric_period, fabric_offset));
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
+        real stretch;
         #(fabric_offset);
         // The fabric clock runs 1 ps a cycle slow, so that its phase against
-        // core_clk sweeps through every value within a run.
+        // core_clk sweeps through every value within a run. A run can also move
+        // the phase at once, by fabric_step added to the next low phase.
         forever begin
-          #(fabric_period / 2.0) fabric_clk = 1'b1;
+          stretch = fabric_step;
+          fabric_step = 0.0;
+          #(fabric_period / 2.0 + stretch) fabric_clk = 1'b1;
           #(fabric_period / 2.0 + fabric_drift_ps * 0.001) fabric_clk = 1'b0;
         end
       end
@@ -1233,11 +1239,48 @@ module pae_tb;
     model_phase = 0;
   endtask
 
+  // reset entry: core_clk edges counted from the fall of core_rst_n
+  localparam int ENTRY_EDGES = 8;
+  bit entry_presented;
+  int entry_edge = -1;
+
+  // The partitions are in reset from edge 3, so from edge 4 on no input may take
+  // a beat and no output may show valid. Checked in every core reset after power-up.
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1) begin
+      entry_edge = 0;
+    end else if (entry_edge >= 0) begin
+      entry_edge++;
+      if (entry_edge >= 4)
+        for (int s = 0; s < stream_count; s++) begin
+          if (in_valid[s] === 1'b1 && in_ready[s] === 1'b1)
+            fail($sformatf("%s took a beat at edge %0d after core_rst_n fell, in reset from edge 3", stream_name(s, 0),
+                           entry_edge));
+          if (out_valid[s] === 1'b1)
+            fail($sformatf("%s: valid high at edge %0d after core_rst_n fell, in reset from edge 3", stream_name(s, 1),
+                           entry_edge));
+        end
+    end
+
+  // With entry_presented set, the inputs keep their beats presented through reset entry
+  // as a MAC would, and the bench withdraws them only after edge 8. Returns the edges taken.
+  task automatic core_reset_fall(output int edges);
+    edges = 0;
+    if (entry_presented) begin
+      core_rst_n = 1'b0;
+      repeat (ENTRY_EDGES) @(posedge core_clk);
+      #(core_period * 0.1);
+      edges = ENTRY_EDGES;
+    end
+    core_reset_assert();
+  endtask
+
   // holds for exactly the given number of rising edges, from a random point in the cycle
   task automatic core_reset_pulse(input int edges);
+    int entered;
     #(core_period * $urandom_range(999) / 1000.0);
-    core_reset_assert();
-    repeat (edges) @(posedge core_clk);
+    core_reset_fall(entered);
+    repeat (edges - entered) @(posedge core_clk);
     #(core_period * (0.05 + 0.9 * $urandom_range(999) / 1000.0));
     core_reset_release();
   endtask
@@ -2594,10 +2637,30 @@ module pae_tb;
     end
   endtask
 
+  // core resets in mid-traffic at random points, each followed by START
+  localparam int ENTRY_RESETS = 12;
+
+  task automatic entry_rounds(input int count);
+    for (int round = 0; round < count; round++) begin
+      queue_traffic(10);
+      wait_cycles(20 + $urandom_range(300));
+      core_reset_pulse(16);
+      wait_cycles(40);
+      wait_core_ready();
+      start(round % 2);
+      recover_sequences(8'hFF);
+    end
+    queue_traffic(3);
+    drain();
+    check_counters(8'hFF);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] status;
     int polls;
+    int entered;
     rx_number = '{default: 0};
+    entry_presented = 1;
     arm(time_advance(time_now, 900000000));
     check_status(ST_ARMED, 1, "armed");
     queue_traffic(10);
@@ -2605,7 +2668,7 @@ module pae_tb;
 
     // held while the register block is probed
     #(core_period * $urandom_range(999) / 1000.0);
-    core_reset_assert();
+    core_reset_fall(entered);
     polls = 0;
     do begin
       read_status(status);
@@ -2648,6 +2711,8 @@ module pae_tb;
     queue_traffic(2);
     drain();
     check_counters(8'hFF);
+
+    entry_rounds(ENTRY_RESETS);
   endtask
 
   task automatic run_reset_fabric();
@@ -2706,7 +2771,9 @@ module pae_tb;
 
   task automatic run_reset_both();
     logic [31:0] value;
+    int entered;
     rx_number = '{default: 0};
+    entry_presented = 1;
     arm(time_advance(time_now, 900000000));
     queue_traffic(10);
     wait_cycles(300 + $urandom_range(300));
@@ -2721,8 +2788,8 @@ module pae_tb;
       end
       begin
         #(core_period * (3.0 + $urandom_range(999) / 200.0));
-        core_reset_assert();
-        repeat (16) @(posedge core_clk);
+        core_reset_fall(entered);
+        repeat (16 - entered) @(posedge core_clk);
         #(core_period * 0.4);
         time_clamp = 0;
         release_and_start(1);
@@ -2742,6 +2809,8 @@ module pae_tb;
     queue_traffic(3);
     drain();
     check_counters(8'hFF);
+
+    entry_rounds(ENTRY_RESETS);
   endtask
 
   localparam int RX_BACKLOG = 40;
@@ -3261,7 +3330,7 @@ module pae_tb;
   // an association of its own whose retired reference moves on to a fresh key ID and slot
   localparam int SA_ROLL = 66;
   localparam int SLOT_ROLL = 50;
-  localparam int ROLL_ROUNDS = 6;
+  localparam int ROLL_ROUNDS = 12;
 
   task automatic run_status_pair();
     logic [15:0] ref_id [2];
@@ -3296,6 +3365,8 @@ module pae_tb;
     end
 
     for (int round = 0; round < ROLL_ROUNDS; round++) begin
+      // fabric_clk stepped by seven twelfths of its period, so the switches meet twelve phases
+      fabric_step = fabric_period * 7.0 / 12.0;
       old = model_phase;
       watched.delete();
       keep_done = 1;
@@ -3460,58 +3531,6 @@ module pae_tb;
     check_counters(8'hFF);
   endtask
 
-  // reset entry: edges of core_clk counted from the fall of core_rst_n
-  bit entry_watch;
-  int entry_edge;
-
-  always @(posedge core_clk)
-    if (entry_watch) begin
-      entry_edge++;
-      // the partitions are in reset from edge 3, so nothing may pass at edge 4 or later
-      if (entry_edge >= 4)
-        for (int s = 0; s < stream_count; s++) begin
-          if (in_valid[s] === 1'b1 && in_ready[s] === 1'b1)
-            fail($sformatf("%s took a beat at edge %0d after core_rst_n fell, in reset from edge 3", stream_name(s, 0),
-                           entry_edge));
-          if (out_valid[s] === 1'b1)
-            fail($sformatf("%s: valid high at edge %0d after core_rst_n fell, in reset from edge 3", stream_name(s, 1),
-                           entry_edge));
-        end
-    end
-
-  localparam int ENTRY_RESETS = 12;
-
-  task automatic run_reset_entry();
-    rx_number = '{default: 0};
-    for (int round = 0; round < ENTRY_RESETS; round++) begin
-      queue_traffic(10);
-      wait_cycles(20 + $urandom_range(300));
-
-      // The inputs keep their beats presented as a MAC would, so the bench's own reset
-      // handling, which withdraws them, starts only after edge 8.
-      #(core_period * (0.05 + 0.9 * $urandom_range(999) / 1000.0));
-      core_rst_n = 1'b0;
-      entry_edge = 0;
-      entry_watch = 1;
-      repeat (8) @(posedge core_clk);
-      #(core_period * 0.1);
-      core_reset_assert();
-      repeat (8) @(posedge core_clk);
-      #(core_period * (0.05 + 0.9 * $urandom_range(999) / 1000.0));
-      core_reset_release();
-      repeat (4) @(posedge core_clk);
-      entry_watch = 0;
-
-      wait_cycles(40);
-      wait_core_ready();
-      start(round % 2);
-      recover_sequences(8'hFF);
-    end
-    queue_traffic(3);
-    drain();
-    check_counters(8'hFF);
-  endtask
-
   // test selection
   initial begin
     core_rst_n = 1'b0;
@@ -3551,9 +3570,10 @@ module pae_tb;
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
       "stream_hold": run_stream_hold();
-      "status_pair": run_status_pair();
-      "start_switch": run_start_switch();
-      "reset_entry": run_reset_entry();
+      "key_status": begin
+        run_status_pair();
+        run_start_switch();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(50);
