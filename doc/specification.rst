@@ -220,7 +220,11 @@ then older than the one in the slot, and otherwise from the core's slot. A
 slot or parking register is released when the formatter or the verdict takes
 the result, and a slot also at resolution if its message dies. Results held by
 a stalled output occupy at most that stream's slots and its parking register,
-so the other stream keeps every core.
+so the other stream keeps every core. With its output held, a stream therefore
+keeps three finished results, and once ready rises they leave back to back.
+In the testbench's ``latency`` run each of them starts at most 32 cycles after
+the last beat of the frame before (3 cycles on transmit and 5 on receive as
+built).
 
 The block assembler reads the message from the buffer, aligns it to the PTP
 header, takes ``correctionField`` as zero, substitutes the key ID and sequence

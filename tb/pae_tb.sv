@@ -1906,6 +1906,46 @@ module pae_tb;
   localparam int LATENCY_BEATS [4] = '{10, 10, 15, 19};
   localparam int LATENCY_CYCLES [4] = '{221, 223, 228, 297};
 
+  // Each stream holds a finished result in each core's slot and one in its parking register
+  // while its output is held, so three frames leave back to back once ready rises. The first is
+  // hashed before the others arrive, so the second must take the core with the empty slot. The
+  // fourth waits for a slot and is not judged.
+  localparam int HELD_FIRST = 400;
+  localparam int HELD_WAIT = 1500;
+  localparam int HELD_GAP = 32;
+
+  task automatic held_results(input bit rx);
+    frame_item held [PORTS][4];
+    longint gap;
+    for (int p = 0; p < port_count; p++) ready_low[2 * p + rx] = 1;
+    for (int i = 0; i < 4; i++) begin
+      if (i == 1) wait_cycles(HELD_FIRST);
+      for (int p = 0; p < port_count; p++) begin
+        if (rx) begin
+          rx_number[p]++;
+          held[p][i] = rx_frame(p, SA_RX, (i % 2) ? ID_B : ID_A, rx_number[p], (i % 2) ? key_b : key_a, (p + i) % 8, 71);
+        end else begin
+          held[p][i] = tx_frame(p, SA_TX, (p + i) % 8, 71);
+        end
+        held[p][i].dispatch_by = 0;
+        queue_item(held[p][i]);
+      end
+    end
+    wait_cycles(HELD_WAIT);
+    for (int p = 0; p < port_count; p++) ready_low[2 * p + rx] = 0;
+    drain();
+
+    for (int p = 0; p < port_count; p++)
+      for (int i = 1; i < 3; i++) begin
+        gap = held[p][i].out_sop_cycle - held[p][i - 1].out_eop_cycle;
+        if (p == 0) note($sformatf("%s held results: frame %0d starts %0d cycles after frame %0d ends", stream_name(rx, 1),
+                                   i, gap, i - 1));
+        if (held[p][i].out_sop_cycle < 0 || gap > HELD_GAP)
+          fail($sformatf("latency: %s frame %0d of three held results started %0d cycles after the one before, at most %0d expected",
+                         stream_name(2 * p + rx, 1), i, gap, HELD_GAP));
+      end
+  endtask
+
   task automatic run_latency();
     int latency [PORTS][14];
     int beats [PORTS][14];
@@ -2023,6 +2063,9 @@ module pae_tb;
                        base, LATENCY_CYCLES[1]));
     end
     note($sformatf("receive frames on the second core: latency %0d", f[0].out_eop_cycle - f[0].eop_cycle));
+
+    held_results(0);
+    held_results(1);
 
     if (worst3 > 230) note($sformatf("three-block messages take up to %0d cycles and miss the 230-cycle requirement", worst3));
     if (worst2 > 216) note($sformatf("two-block messages take up to %0d cycles, over the 216 of the latency table", worst2));
