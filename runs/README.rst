@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does. Runs 31, 33 and 34 used 6 threads, and runs 30 to 34 restarted from saved stages of runs 28 and 29.
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does. Runs 31, 33 and 34 used 6 threads, and runs 30 to 34 restarted from saved stages of runs 28 and 29. Run 35 was built whole by the make targets from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +360,16 @@ without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the
      - 0
      - -
      - pae_port, a designed clock tree
+   * - 35
+     - ``pae_port``
+     - synthesis to sign-off, mended RTL with parking registers
+     - 0 (+10.9 sign-off)
+     - 0
+     - +5.8 (sign-off, FF)
+     - none
+     - 0
+     - 10,100
+     - pae_port on the mended RTL (run 35)
 
 Pictures
 --------
@@ -405,6 +415,14 @@ driver to load, and the legend counts them.
 .. image:: pae_top_29_strip.png
    :width: 300
    :alt: the west strip and the spine's west end of pae_top in the twenty-ninth run, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_port_35_cells.png
+   :width: 400
+   :alt: pae_port after the thirty-fifth run, on the mended RTL, its cells by unit and its SRAMs, drawn by make -f flow/flow.mk port-pictures
+
+.. image:: pae_port_35_clock.png
+   :width: 400
+   :alt: the clock tree of pae_port after the thirty-fifth run, drawn by make -f flow/flow.mk port-pictures
 
 .. image:: pae_port_28_cells.png
    :width: 400

@@ -1,22 +1,25 @@
 name,figure,value
 pae_port,bench_key_switch_cycles,4
-pae_port,bench_message_interval_cycles,95.41
+pae_port,bench_message_interval_cycles,97.5
+pae_port,bench_message_interval_receive_cycles,98
+pae_port,bench_message_interval_transmit_cycles,97.67
 pae_port,bench_peak_end_ns,5873.53
 pae_port,bench_peak_start_ns,1394.15
-pae_port,bench_tag_latency_3block_cycles,288
-pae_port,bench_tag_latency_cycles,225
-pae_port,cell_area_um2,9778.18
+pae_port,bench_tag_latency_3block_cycles,297
+pae_port,bench_tag_latency_cycles,228
+pae_port,bench_tag_latency_trailing_cycles,238
+pae_port,cell_area_um2,10100.1
 pae_port,core_area_um2,29561.2
 pae_port,die_area_um2,30308.7
 pae_port,excepted_endpoints,0
 pae_port,exceptions,4
-pae_port,hold_slack_ns,0.003134
+pae_port,hold_slack_ns,0.005792
 pae_port,period_ns,1.176
-pae_port,power_mw,47.3613
-pae_port,setup_slack_ns,0.040617
-pae_port,synth_cells,70140
-pae_port,timed_endpoints,45202
-pae_port,wire_length_um,473473
+pae_port,power_mw,47.8627
+pae_port,setup_slack_ns,0.010883
+pae_port,synth_cells,71946
+pae_port,timed_endpoints,46940
+pae_port,wire_length_um,501248
 pae_top,bench_key_switch_cycles,4
 pae_top,bench_message_interval_cycles,95.41
 pae_top,bench_peak_end_ns,5873.53
