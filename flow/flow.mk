@@ -86,10 +86,18 @@ $(PORT_RESULTS)/5_drv.done: $(PORT_RESULTS)/5_hold.done $(PAE_ROOT)/flow/tcl/drv
 	$(PORT_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_drv_eco_apply run
 	touch $@
 
+# the same stage on txo_ready's window as the top delivers it (see the SDC)
+$(PORT_RESULTS)/5_ready.done: $(PORT_RESULTS)/5_drv.done $(PAE_ROOT)/flow/tcl/drv_eco.tcl $(PAE_ROOT)/flow/pae_port/ready_eco.sdc
+	$(PORT_ORFS) PAE_ECO_SDC=$(PAE_ROOT)/flow/pae_port/ready_eco.sdc PAE_ECO_SETUP=10 PAE_ECO_HOLD_MARGIN=5 PAE_ECO_SETUP_TARGET=5 PAE_ECO_SLEW_LIMIT=300 \
+	  PAE_ECO_VIA_RESISTANCE=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_ready_eco run
+	$(PORT_ORFS) PAE_ECO_APPLY=1 RUN_SCRIPT=$(PAE_ROOT)/flow/tcl/drv_eco.tcl RUN_LOG_NAME_STEM=5_ready_eco_apply run
+	touch $@
+
 port-eco: port-route
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_eco.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_hold.done
 	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_drv.done
+	$(MAKE) -f $(PAE_ROOT)/flow/flow.mk $(PORT_RESULTS)/5_ready.done
 
 port-final: port-eco
 	$(PORT_ORFS) finish
