@@ -15,27 +15,30 @@ pae_port,excepted_endpoints,0
 pae_port,exceptions,4
 pae_port,hold_slack_ns,0.005792
 pae_port,period_ns,1.176
-pae_port,power_mw,47.8627
+pae_port,power_mw,47.863
 pae_port,setup_slack_ns,0.010883
 pae_port,synth_cells,71946
 pae_port,timed_endpoints,46940
 pae_port,wire_length_um,501248
 pae_top,bench_key_switch_cycles,4
-pae_top,bench_message_interval_cycles,95.41
+pae_top,bench_message_interval_cycles,97.5
+pae_top,bench_message_interval_receive_cycles,98
+pae_top,bench_message_interval_transmit_cycles,97.67
 pae_top,bench_peak_end_ns,5873.53
 pae_top,bench_peak_start_ns,1394.15
-pae_top,bench_tag_latency_3block_cycles,288
-pae_top,bench_tag_latency_cycles,225
-pae_top,cell_area_um2,5523.53
+pae_top,bench_tag_latency_3block_cycles,297
+pae_top,bench_tag_latency_cycles,228
+pae_top,bench_tag_latency_trailing_cycles,238
+pae_top,cell_area_um2,5557.06
 pae_top,core_area_um2,278487
 pae_top,die_area_um2,280902
-pae_top,excepted_endpoints,5114
+pae_top,excepted_endpoints,5132
 pae_top,exceptions,22
-pae_top,hold_slack_ns,0.001951
+pae_top,hold_slack_ns,0.002032
 pae_top,max_delays_ns,1.176
 pae_top,period_ns,1.176
-pae_top,power_mw,385.323
-pae_top,setup_slack_ns,0.014821
-pae_top,synth_cells,26867
-pae_top,timed_endpoints,26640
-pae_top,wire_length_um,513569
+pae_top,power_mw,389.535
+pae_top,setup_slack_ns,0.013734
+pae_top,synth_cells,27027
+pae_top,timed_endpoints,26680
+pae_top,wire_length_um,514460
