@@ -1946,6 +1946,100 @@ module pae_tb;
       end
   endtask
 
+  task automatic check_back_to_back(input frame_item held [PORTS][4], input bit rx, input string what);
+    longint gap;
+    for (int p = 0; p < port_count; p++)
+      for (int i = 1; i < 4; i++) begin
+        gap = held[p][i].out_sop_cycle - held[p][i - 1].out_eop_cycle;
+        if (p == 0) note($sformatf("%s: frame %0d starts %0d cycles after frame %0d ends", what, i, gap, i - 1));
+        if (held[p][i].out_sop_cycle < 0 || gap > HELD_GAP)
+          fail($sformatf("latency: %s frame %0d of four held results (%s) started %0d cycles after the one before, at most %0d expected",
+                         stream_name(2 * p + rx, 1), i, what, gap, HELD_GAP));
+      end
+  endtask
+
+  // Receive frames with rxo_ready held, each sent once the one before has been hashed, which takes
+  // at most its uncontended latency. The first waits at the output, the next two fill both slots,
+  // and the fourth takes the first core and parks the finished result of its slot. That result
+  // fails its ICV on the even ports and passes on the odd ones, and must keep its outcome through
+  // the parking register.
+  task automatic held_results_parked_done();
+    frame_item held [PORTS][4];
+    parse_t parsed;
+    for (int p = 0; p < port_count; p++) ready_low[2 * p + 1] = 1;
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < port_count; p++) begin
+        rx_number[p]++;
+        held[p][i] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 71);
+        if (i == 1 && p % 2 == 0) begin
+          parsed = parse_frame(held[p][i].bytes);
+          held[p][i].bytes[parsed.tlv + 29] ^= 8'h01;
+          held[p][i].set_bytes(held[p][i].bytes);
+        end
+        held[p][i].dispatch_by = 0;
+        queue_item(held[p][i]);
+      end
+      for (int p = 0; p < port_count; p++) wait_taken(held[p][i], 1);
+      wait_cycles(LATENCY_CYCLES[1]);
+    end
+    for (int p = 0; p < port_count; p++) ready_low[2 * p + 1] = 0;
+    drain();
+
+    for (int p = 0; p < port_count; p++)
+      if (held[p][1].code != (p % 2 == 0 ? ICV_FAIL : PASS))
+        fail($sformatf("latency: %s parked finished result left with %s, %s expected", stream_name(2 * p + 1, 1),
+                       code_name(held[p][1].code), code_name(p % 2 == 0 ? ICV_FAIL : PASS)));
+    check_back_to_back(held, 1, "receive results parked when finished");
+  endtask
+
+  // With txo_ready held, two transmit results fill both slots. A receive frame then takes the
+  // first core, and a transmit frame of a receive association takes the second, parks its result
+  // and frees the slot at resolution. The last frame must take that slot while the parking
+  // register is full, so it is hashed while the output is held and leaves within HELD_GAP of the
+  // frame before. A dispatcher that left it waiting for a slot would start its three blocks
+  // (195 cycles) only when the first frame leaves, about 170 cycles too late.
+  task automatic held_results_slot_freed();
+    frame_item held [PORTS][4];
+    frame_item receive [PORTS];
+    for (int p = 0; p < port_count; p++) ready_low[2 * p] = 1;
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 0; p < port_count; p++) begin
+        held[p][i] = tx_frame(p, SA_TX, 0, 71);
+        held[p][i].dispatch_by = 0;
+        queue_item(held[p][i]);
+      end
+      for (int p = 0; p < port_count; p++) wait_taken(held[p][i], 1);
+      wait_cycles(LATENCY_CYCLES[0]);
+    end
+
+    for (int p = 0; p < port_count; p++) begin
+      rx_number[p]++;
+      receive[p] = rx_frame(p, SA_RX, ID_A, rx_number[p], key_a, 0, 71);
+      receive[p].dispatch_by = 0;
+      queue_item(receive[p]);
+    end
+    // the receive descriptor is granted before the next transmit one arrives
+    for (int p = 0; p < port_count; p++) wait_taken(receive[p], 1);
+    wait_cycles(10);
+    for (int p = 0; p < port_count; p++) begin
+      held[p][2] = tx_frame(p, SA_RX, 0, 71);
+      held[p][3] = tx_frame(p, SA_TX, 0, 71);
+      held[p][3].dispatch_by = 0;
+      queue_item(held[p][2]);
+      queue_item(held[p][3]);
+    end
+    for (int p = 0; p < port_count; p++) wait_taken(held[p][3], 1);
+    wait_cycles(LATENCY_CYCLES[0]);
+    for (int p = 0; p < port_count; p++) ready_low[2 * p] = 0;
+    drain();
+
+    for (int p = 0; p < port_count; p++)
+      if (held[p][2].code != UNKNOWN_SA)
+        fail($sformatf("latency: %s frame of a receive association left with %s, UNKNOWN_SA expected",
+                       stream_name(2 * p, 1), code_name(held[p][2].code)));
+    check_back_to_back(held, 0, "transmit results beside a slot freed at resolution");
+  endtask
+
   task automatic run_latency();
     int latency [PORTS][14];
     int beats [PORTS][14];
@@ -2066,6 +2160,8 @@ module pae_tb;
 
     held_results(0);
     held_results(1);
+    held_results_parked_done();
+    held_results_slot_freed();
 
     if (worst3 > 230) note($sformatf("three-block messages take up to %0d cycles and miss the 230-cycle requirement", worst3));
     if (worst2 > 216) note($sformatf("two-block messages take up to %0d cycles, over the 216 of the latency table", worst2));
