@@ -117,3 +117,8 @@ flushed 8 and 67 chains, ``make bist-netlist`` passed every SRAM from both
 starts (``runs/bist_netlist_37.txt``), and the flat timing over both levels
 is in ``runs/flat_timing_4.rst``: setup and hold are met there, and the
 core clock's insertion delay and skew are missed.
+
+``make handoff`` then wrote the hand-off views of run 37 into
+``build/handoff``, and each of its twelve standalone SDCs passed the
+hand-off's own check against its netlist and extraction. ``make
+reset-sim`` on the same RTL knew all 98 control outputs.

@@ -156,9 +156,9 @@ chains stitched, holds the placed partition to the floorplan and scan targets
 (and shows that check failing on a turned macro, a cut chain and an SDC with
 an unmatched port), and runs `signoff run --early` on both levels. Each
 level's sign-off run gets 12 cores (`CI_SIGNOFF_CORES`), so that its bench,
-coverage and mutant builds run side by side. It passed in 18 minutes on a
-clean clone of commit fe8d8fb with an empty HOME, at the lowest priority
-while the machine routed the top and signed off the partition.
+coverage and mutant builds run side by side. It passed in 23 minutes on a
+clean clone of commit 14ac819 with an empty HOME, at the lowest priority,
+beside the hand-off of run 37.
 
 | target | what it does |
 |---|---|
