@@ -762,7 +762,22 @@ closes against (run 29: setup 34 to 62 ps at SS on the flow-control
 inputs). The data inputs are registered at the
 partition edge. The flow-control inputs ``txo_ready`` and ``rxo_ready`` steer
 the output skid buffer in the cycle they arrive, through about 440 ps of logic
-at SS, and they are the inputs that this budget binds. The stream outputs get
+at SS, and they are the inputs that this budget binds.
+
+``txo_ready`` binds hardest. In run 36 the top delivered it about 82 ps
+later at SS and 23 ps earlier at FF than the 500 ps budget assumes, since
+the top's mean clock arrival was about 66 ps later than the partitions' and
+the west partitions' pins carry the hold feedback's delay cell. The window
+is 105 ps wider than the partition's margin at that input, so no delay at
+the top fits it. The routed partition therefore has a threshold-voltage
+stage of its own for this input (``5_ready`` in ``flow/flow.mk``), timed
+with ``flow/pae_port/ready_eco.sdc``, which sets ``txo_ready`` to an input
+delay of 600 ps (``-max``) and -28 ps (``-min``). In run 37 it swapped 31
+cells to SLVT on the paths to the ``skid`` registers and one to LVT on the
+path to ``frame_sent``, and the top's sign-off then reads +13.7 ps of setup
+at SS and +2.0 ps of hold at FF at that input. A change to the top's clock
+tree or to the hold feedback moves the window, and the stage's SDC must
+then be set again from the top's sign-off. The stream outputs get
 500 ps of output delay, since the top's later clock adds to an output's time
 instead of taking from it. The output budget of 500 ps holds with a port buffer of
 ``BUFx3`` or larger at the top, since a ``BUFx2`` into the 5 fF board load
