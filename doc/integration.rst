@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``pae_top`` is delivered as a hard block of 750.708 x 382.860 um in ASAP7, and
+``pae_top`` is delivered as a hard block of 742.068 x 378.540 um in ASAP7, and
 the switch carries four of them. The block holds eight ``pae_port``
 partitions in a 2 x 4 array, a 24 um strip of the top's own logic along the
 west edge, and a 16.2 um spine between the two rows that carries the clock
@@ -9,10 +9,9 @@ trunk, the configuration bus and the reset pipeline. The top routes signals
 on M2 to M7 and the partitions on M2 to M6. M8 and M9 carry only the VDD and
 VSS grid that meets the bumps.
 
-Unless a figure names another run, it comes from the partition of run 21 and
-the top of run 25 in the run table, and from the views that ``make handoff``
-built from them. The partition of run 21 is signed off. The top of run 25 is
-not (`Open items`_). The final run will replace every figure given here.
+Unless a figure names another run, it comes from run 37 in the run table, on
+which both levels passed sign-off, and from the views that ``make handoff``
+built from it.
 
 Pins
 ----
@@ -32,8 +31,8 @@ corner. The power pins are the M9 straps (`Power`_).
    * - ``p0_*`` to ``p3_*`` (streams of ``u_port0`` to ``u_port3``)
      - north
      - M5
-     - x = 26.076 to 197.292 (``p0``), 209.484 to 380.700 (``p1``),
-       392.892 to 564.108 (``p2``), 576.300 to 747.516 (``p3``)
+     - x = 26.076 to 195.132 (``p0``), 207.324 to 376.380 (``p1``),
+       388.572 to 557.628 (``p2``), 569.820 to 738.876 (``p3``)
    * - ``p4_*`` to ``p7_*`` (streams of ``u_port4`` to ``u_port7``)
      - south
      - M5
@@ -45,19 +44,19 @@ corner. The power pins are the M9 straps (`Power`_).
    * - ``ptp_time_nsec[29:0]``, ``ptp_time_sec[47:0]``
      - west
      - M4
-     - y = 9.996 to 61.404, 63.132 to 146.412
+     - y = 9.996 to 60.588, 62.316 to 144.252
    * - ``ahb_*``
      - west
      - M4
-     - y = 151.452 to 231.420
+     - y = 149.292 to 229.260
    * - ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``
      - west
      - M4
-     - y = 235.452, 237.420, 239.436
+     - y = 233.292, 235.260, 237.276
    * - ``scan_en``, ``test_mode``, ``scan_in[66:0]``, ``scan_out[66:0]``
      - west
      - M4
-     - y = 245.436 to 374.844, ``scan_in`` and ``scan_out`` interleaved
+     - y = 243.276 to 370.524, ``scan_in`` and ``scan_out`` interleaved
 
 Each port's 552 stream pins lie directly over its partition, in the
 partition's own pin order: ``txi`` and ``txo`` over the west half, ``rxi`` and
@@ -67,9 +66,9 @@ AHB-Lite group runs from the control signals (``ahb_hsel`` at the bottom)
 through ``ahb_htrans``, ``ahb_hsize`` and ``ahb_haddr`` to the write and read
 data, which are interleaved bit by bit.
 
-The partition is 175.392 x 177.120 um. Its stream pins are on its north edge
+The partition is 173.232 x 174.960 um. Its stream pins are on its north edge
 and its configuration, status, scan, clock and reset pins on its south edge,
-all on M5, with ``core_clk`` at the centre of the south edge (x = 87.71). Its
+all on M5, with ``core_clk`` at the centre of the south edge (x = 86.604). Its
 power pins are its M6 straps, 0.288 um wide at a 5.4 um pitch.
 
 Clocks
@@ -92,7 +91,7 @@ Clocks
      - 2.352 ns (425 MHz)
      - 10 ns
      - 70 ps and 8 ps
-     - west edge, y = 239.436
+     - west edge, y = 237.276
 
 The clocks are asynchronous to each other. ``core_clk`` drives a fixed trunk
 of 17 SLVT ``BUFx16f`` buffers: north on M7 along the west strip to the spine,
