@@ -94,16 +94,21 @@ Clocks
      - west edge, y = 237.276
 
 The clocks are asynchronous to each other. ``core_clk`` drives a fixed trunk
-of 17 SLVT ``BUFx16f`` buffers: north on M7 along the west strip to the spine,
-east on M6 to the spine's centre, and through an H-tree to the clock pin at
-the centre of each partition's inner edge. Every partition clock pin is about
-847 um of wire from the port. The top's own registers hang on delay chains
-from the trunk's middle stage, so that they track the partitions from SS to
-FF.
+of 17 SLVT ``BUFx16f`` buffers: north on M5 and M7 along the west strip to the
+spine, east on M6 to the spine's centre, and through an H-tree on M6 to a
+buffer beside the clock pin at the centre of each partition's inner edge.
+Each partition clock pin is 861 to 883 um of routed wire from the port.
+
+The top's own registers hang on nine SLVT ``BUFx8`` taps on the output of the
+trunk's middle stage, the last trunk net that every partition's clock passes,
+so that their delay scales from SS to FF as the partitions' does. The four
+taps in the west strip and the westmost spine tap are driven through 10 more
+``BUFx16f`` repeaters from that net, and each tap feeds its branch through a
+chain of 8 to 23 SLVT ``BUFx4f`` delay buffers, 152 in all. ``fabric_clk``
+reaches only the top's register block, through a ``BUFx16f`` at its port.
 
 The insertion delay and skew of ``core_clk`` below are measured over both
-levels by ``make check-flat-timing`` on sign-off's extraction, on the
-partition of run 21 and the top of run 25.
+levels by ``make check-flat-timing`` on sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +118,26 @@ partition of run 21 and the top of run 25.
      - skew
      - limit
    * - SS
-     - 649.5 ps
-     - 101.9 ps
+     - 689.9 ps
+     - 130.8 ps
      - 595 ps, 100 ps
    * - FF
-     - 476.0 ps
-     - 82.8 ps
+     - 495.9 ps
+     - 103.8 ps
      - 595 ps, 100 ps
 
-At SS the partitions' registers see the clock 547.6 to 623.3 ps after the pin
-and the top's registers 574.4 to 649.5 ps after it. The insertion delay at SS
+At SS the partitions' registers see the clock 559.1 to 642.5 ps after the pin
+and the top's registers 568.1 to 689.9 ps after it, the latest being
+``u_handshake/core_data1[2]`` in the west strip. The insertion delay at SS
 misses its limit, and with the clock entering at the southwest corner it
-cannot be met (specification, Clock plan). Neighbours balanced to the block
-must take the measured figures, not the limit. The ``fabric_clk`` tree was not
-measured over the hierarchy.
+cannot be met (specification, Clock plan). At FF the skew is set by the top's
+registers alone, from the key derivation core's ``digest`` registers at
+392.1 ps to the scheduler's time registers at 495.9 ps, and the partitions'
+registers lie between them (417.5 to 484.0 ps). Both skews miss the limit.
+Neighbours balanced to the block must take the measured figures, not the
+limits. The ``fabric_clk`` tree was not measured over the hierarchy. The
+top's sign-off puts its mean register arrival at 157.9 ps at SS and 116.5 ps
+at FF.
 
 Port budgets
 ------------
