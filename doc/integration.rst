@@ -142,11 +142,13 @@ at FF.
 Port budgets
 ------------
 
-Every port delay counts from the mean clock arrival at the block's
+Every port delay counts from the mean clock arrival at the top's own
 registers, not from the clock pin. An input budget of 470 ps means that data
 reaches the pin 470 ps after the clock edge reaches the register of mean
 clock arrival, so the budgets hold for a neighbour whose own clock tree is
-balanced to the block's. In the hand-off SDC each delay names that register
+balanced to the block's. For ``core_clk`` that mean is 588.9 ps after the pin
+at SS and 413.7 ps at FF, where the mean over all the block's registers is
+556.7 ps and 416.4 ps. In the hand-off SDC each delay names that register
 with ``-reference_pin``. Each input is driven by a ``BUFx2_ASAP7_75t_L`` in
 both modes, and every pin, ports included, is held to 320 ps of slew.
 
