@@ -236,7 +236,7 @@ Power
 -----
 
 The block is fed from a bump array at a 50 um pitch over its whole area:
-15 columns at x = 25.354 + 50i (i = 0 to 14) and 8 rows at y = 16.43 + 50j
+15 columns at x = 21.034 + 50i (i = 0 to 14) and 8 rows at y = 14.27 + 50j
 (j = 0 to 7), 120 bumps in all. VDD and VSS alternate as a checkerboard, VDD
 where i + j is even (the southwest bump is VDD), so each rail has 60 bumps
 at 100 um along a row or column. Each bump lands on a 16 um pad over the M9
@@ -281,29 +281,31 @@ apart over the pad's whole height, and
      - VSS drop
      - run
    * - ``pae_top`` grid, partitions' current included
-     - 410.9 mW for the block, 6.5 mW of it in the top's own cells
+     - 389.5 mW for the block, 6.6 mW of it in the top's own cells
      - 2.0%
-     - 1.596%
-     - 1.443%
-     - 25
+     - 1.433%
+     - 1.618%
+     - 37
    * - ``pae_port``
-     - 50.5 mW
+     - 47.9 mW
      - 0.4%
-     - 0.343%
-     - 0.333%
-     - 21
-   * - both levels, under ``u_port5``
+     - 0.335%
+     - 0.317%
+     - 37
+   * - both levels, worst partition
      -
      - 2.4% (3% at 1.25 times)
-     - 1.938% (2.423% at 1.25 times)
-     -
-     - 21 and 25
+     - 1.769% under ``u_port4`` (2.211% at 1.25 times)
+     - 1.935% under ``u_port5`` (2.418% at 1.25 times)
+     - 37
 
 Peak-load power is sign-off's figure with the testbench's workload activity,
-with the SRAM access power of the specification (Power plan) added. The
+with the SRAM access power of the specification (Power plan) added, and the
+block's figure counts each partition at the partition's own 47.9 mW. The
 drops are static, as shares of the 0.7 V supply. The two levels' drops add,
 so the limit of 3% at 1.25 times peak load is shared out as 2.0% and 0.4% at
-peak load.
+peak load, and ``make ir-table`` adds each partition's worst drop to the top's
+drop at its instance for the figures over both levels.
 
 Test
 ----
