@@ -331,11 +331,12 @@ for each flip-flop it passes.
      - the register block's
      - ``fabric_clk``
 
-A partition chain holds 1,338 or 1,339 flip-flops (run 21). The 67 chains of
-run 25 hold 818 to 1,625 flip-flops each, 89,748 in all, and were flushed in
-1,753 shift cycles on the final netlists by ``make scan-sim-top``. The SRAMs are
-not scanned. In ``test_mode`` each partition hands its SRAMs to the BIST port
-with chip enable low, so that scan capture never writes them.
+A partition chain holds 1,392 or 1,393 flip-flops, the top's chains 64 and 65
+hold 1,630 each and chain 66 holds 818, 93,214 flip-flops in all. ``make
+scan-sim-top`` flushed all 67 chains in 1,758 shift cycles on the final
+netlists. The SRAMs are not scanned. In ``test_mode`` each partition hands
+its SRAMs to the BIST port with chip enable low, so that scan capture never
+writes them.
 
 The memories are tested by the memory BIST, which runs March C- over all five
 SRAMs of each selected partition in parallel. The commands and status words
@@ -364,8 +365,12 @@ are those of the interface manual (Commands, Status words).
      - failed: inner midstate, outer midstate, association table, replay
        window, message buffer
 
-The testbench's ``bist`` run passed on the final netlist of run 25 in
-sign-off's gate-level simulation, four times from different start states.
+The testbench's ``bist`` run passed in sign-off's gate-level simulation of the
+final netlist at both levels, from four start states each. On the routed
+netlists of the top and the eight partitions together, ``make bist-netlist``
+read status word 8 as done with every SRAM passing in all eight partitions,
+from a start with every register and SRAM at zero and from a random one. Its
+log is ``bist_netlist.log`` in the hand-off.
 
 Hand-off views
 --------------
