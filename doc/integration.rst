@@ -392,8 +392,11 @@ and can be set to any run.
    * - ``HANDOFF_PORT_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``
      - ``build/signoff/pae_port``, ``build/signoff/pae_top``
    * - ``HANDOFF_RUN``
-     - the runs for the manifest, such as ``"pae_port run 21, pae_top run
-       25"``, else "as last built in ``build/flow``"
+     - the runs for the manifest, such as ``"pae_port run 37, pae_top run
+       37"``, else "pae_port and pae_top as last built in ``build/flow``"
+
+The views of run 37 were built at commit 14ac819 without ``HANDOFF_RUN``, so
+their manifest names the build folder, not the run.
 
 .. list-table::
    :header-rows: 1
@@ -449,11 +452,10 @@ delay and exception written out, so it needs no helper. Because the register
 picked at SS is not the one picked at FF, each corner has its own SDC. Each
 SDC is read back in a fresh ``sta`` session without the helper, on the
 netlist and parasitics of the hand-off, and its worst slack must equal that
-of the project SDC in a session of its own. On the partition of run 21 and
-the top of run 25 all 24 figures (setup and hold of each level, mode and
-corner) are equal to the 0.001 ps printed, and the manifest lists them. The
-hand-off SDCs read as follows, beside sign-off's figures for the same
-databases:
+of the project SDC in a session of its own. On run 37 all 24 figures (setup
+and hold of each level, mode and corner) are equal to the 0.001 ps printed,
+and the manifest lists them. The hand-off SDCs read as follows, beside
+sign-off's figures for the same databases:
 
 .. list-table::
    :header-rows: 1
@@ -464,42 +466,45 @@ databases:
      - hold at FF
      - sign-off, where it differs
    * - ``pae_port``, ``func``
-     - 57.652 ps
-     - 5.956 ps
-     - 0.498 ps
+     - 10.883 ps
+     - 10.899 ps
+     - 5.792 ps
      - the same
    * - ``pae_port``, ``shift``
-     - 6,369.854 ps
-     - 24.387 ps
-     - 5.374 ps
-     - 6,378.905, 5.956 and 0.498 ps
+     - 3,655.658 ps
+     - 23.104 ps
+     - 5.792 ps
+     - hold at SS 10.899 ps
    * - ``pae_top``, ``func``
-     - 10.537 ps
-     - 34.680 ps
-     - 1.085 ps
+     - 13.734 ps
+     - 34.479 ps
+     - 2.032 ps
      - the same
    * - ``pae_top``, ``shift``
-     - 485.859 ps
-     - 34.680 ps
-     - 14.202 ps
-     - hold at FF 1.085 ps
+     - 372.904 ps
+     - 34.479 ps
+     - 11.738 ps
+     - hold at FF 2.032 ps
 
 In ``shift`` the hand-off SDCs take another reference register than sign-off,
-which takes the same one in both modes, and their port hold reads up to 18.4
-ps better. With the kit's SEQ Liberty the mean clock arrival of the partition
-of run 21 at SS is 258.9 ps in ``shift`` and 250.9 ps in ``func``. The
-difference comes from the condition ``(ENA) + (!ENA * SE)`` on the clock
-gates' ``GCLK`` arcs, which ``scan_en`` decides: with the condition taken off
-those arcs in a copy of the Liberty, ``shift`` also reads 250.9 ps. The
-hand-off is written with the kit's files as they are, so for port hold in
-``shift`` the sign-off figures above are the ones to use.
+which takes the same one in both modes, and their port hold reads up to
+12.2 ps better. With the kit's SEQ Liberty the mean clock arrival of the
+partition at SS is 266.6 ps in ``shift``, taken over 5,141 of its 11,142
+registers, and 255.4 ps in ``func``. The difference comes from the condition
+``(ENA) + (!ENA * SE)`` on the clock gates' ``GCLK`` arcs, which ``scan_en``
+decides: with the condition taken off those arcs, as in sign-off's copies of
+the Liberty, ``shift`` also reads 255.4 ps over all 11,142 registers and
+picks sign-off's reference register. The hand-off is written with the kit's
+files as they are, so for port hold in ``shift`` the sign-off figures above
+are the ones to use.
 
 The kit gives the SRAM macros LEF and Liberty but no layout, so they
-stay empty named cells in both GDS files. The netlists are written again from
-the final database because the top's nets that share a name with an instance
-are renamed after its ``6_final.v`` is written, and sign-off's parasitics use
-the new names. Sign-off extracts each corner with one rule set, and its three
-files are identical, so each level has one SPEF. ``make handoff-fails``
+stay empty named cells in both GDS files. The netlists are written from the
+final database, so that their net names are those of sign-off's parasitics.
+The flow renames the top's nets that share a name with an instance before it
+writes its own ``6_final.v``, and on run 37 both hand-off netlists are
+identical to the flow's. Sign-off extracts each corner with one rule set,
+and its three files are identical, so each level has one SPEF. ``make handoff-fails``
 shows the SDC check failing on an SDC without its derates and the GDS
 comparison failing on a partition with one shape taken out, and merges the
 partition into a top whose GDS lacks it.
