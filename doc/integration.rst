@@ -512,8 +512,9 @@ partition into a top whose GDS lacks it.
 Open items
 ----------
 
-The top's sign-off of run 25 ends open on its electrical check alone, for the
-first two rows below.
+Both levels of run 37 passed sign-off. The items below are open at that run.
+The first is the miss that stands in ``signoff/pending``, since sign-off does
+not measure the clock over both levels.
 
 .. list-table::
    :header-rows: 1
@@ -521,56 +522,66 @@ first two rows below.
    * - item
      - figure
      - run
-   * - Slew at the top: the inputs of the four strip taps on the long net of
-       ``clock_trunk_middle``, a scan-input net that crosses ``u_port0`` on
-       M7, and ``clkbuf_0_fabric_clk/A``
-     - 6 pins over 0.32 ns at SS, up to 0.413 ns
-     - 25
-   * - Capacitance at the top: ``u_ahb_regs/_5389_/Y``, already SLVT
-     - 26.1 fF against 23.04 fF
-     - 25
-   * - Setup over both levels: the core reset into a clock gate's enable in
-       ``u_port7``
-     - -6.2 ps at SS
-     - 21 and 25
-   * - Hold over both levels: ``scan_in[65]`` into the top's first chain
-       flip-flop
-     - -3.4 ps at FF (+13.8 ps in sign-off of the top alone)
-     - 21 and 25
-   * - Skew and insertion delay over both levels
-     - 101.9 ps and 649.5 ps at SS
-     - 21 and 25
-   * - Thin margins: the top's flow-control inputs, the partition's hold
-     - top +10.5 ps setup at SS and +1.1 ps hold at FF, partition +0.50 ps
-       hold at FF
-     - 21 and 25
-   * - Runs 23 to 25 restarted from saved stages, and a clean ``make
-       signoff`` has not rebuilt the top with these flow changes
+   * - Insertion delay and skew of ``core_clk`` over both levels (`Clocks`_)
+     - 689.9 ps and 130.8 ps at SS against 595 and 100 ps, 103.8 ps of skew
+       at FF
+     - 37
+   * - Tag latency of two-block messages in frames with bytes after the
+       message, and of three-block messages, over the requirement of 230
+       cycles (bench ``latency``)
+     - 233 to 238 cycles with 116 to 172 bytes after the message, 297
+       cycles for three blocks
+     - 37
+   * - Three framings that no run sends, for which the bench's frame model
+       and the reference model give other outcomes than the RTL. The
+       interface manual states the RTL's behaviour for each
+     - a frame that ends in bytes 4 to 7 of the UDP header, an IPv6 header
+       whose version is not 6, the short form with bit 1 of
+       ``secParamIndicator`` set
      -
-     - 25
-   * - The route ECO of the top stays outside the default flow, because its
-       detailed route did not converge
-     - 20 M2 spacing violations after two iterations
-     - copy of 23
-   * - Constant logic across the key derivation core's boundary, which the
-       flow sizes up after global routing
-     - 0.414 ns of slew on an OR3 with 18 loads before that
-     - 19
-   * - Two mutants of the partition survive, neither reachable after reset
-     - mutants 19 and 104
-     -
-   * - ``make scan-sim-top`` now and then fails to build, and passes when
-       run again
-     -
-     - 19, 20, 22
-   * - The top's sign-off counts the partitions' power only when the
-       partition's sign-off has ended before it starts
-     - 6.64 mW instead of the block's power
-     - 22
-   * - CI on a clean clone runs longer than aimed at
-     - 27 minutes against 20
-     - commit d757124
+   * - ``txo_ready`` is the narrowest input of the partition. The top
+       delivers it later at SS and earlier at FF than the partition's stream
+       budget, so the partition's last threshold-voltage stage times it in
+       that wider window (600 ps, -28 ps). A change to the top's clock tree
+       or hold feedback moves the window and needs the stage set again
+     - 82 ps later at SS and 23 ps earlier at FF (run 36). Top's sign-off
+       +13.7 ps setup at SS and +2.0 ps hold at FF, over both levels +21.5 ps
+       and +2.7 ps
+     - 36 and 37
+   * - The partition's views take their inputs with a sharp edge at the pin
+       and give each output one clock-to-output table, from the slowest
+       path, so the top's sign-off can read a partition input better or
+       worse than the flat timing
+     - ``txo_ready`` 7.8 ps worse for setup and 0.7 ps worse for hold
+     - 37
    * - The hand-off SDCs of ``shift`` read port hold better than sign-off
        (`Hand-off views`_)
-     - up to 18.4 ps
-     - 21 and 25
+     - up to 12.2 ps
+     - 37
+   * - Two mutants of the partition survive, neither reachable at the
+       ports: the transmit parser's idle term for its descriptor queue and
+       the receive parking register's ``CLAIMED`` state (``pae_dispatch``
+       line 677)
+     - 29 of 30, 19 of 20 in control logic. Sign-off of run 37, on the
+       testbench before the ``latency`` run's held-result sequences, caught
+       28 of 30
+     - commit a4bb466, 37
+   * - The top's sign-off counts the partitions' power only when the
+       partition's sign-off has ended before it starts, which ``make
+       signoff`` does
+     - 6.64 mW instead of the block's power
+     - 22
+   * - ``make signoff`` has not been run whole from one clean checkout. The
+       partition was built from an empty build folder, the top by ``make -f
+       flow/flow.mk top-final``, and both were finished again from their
+       routed stages
+     -
+     - 35 to 37
+   * - The top's hold feedback list is written from a routed top and read by
+       the next build's global route, so a build whose routing differs may
+       need it written again
+     - 32 delay cells placed from the list of run 30
+     - 30 and 36
+   * - CI on a clean clone runs longer than aimed at
+     - 23 minutes against 20
+     - commit 14ac819
