@@ -504,10 +504,10 @@ final database, so that their net names are those of sign-off's parasitics.
 The flow renames the top's nets that share a name with an instance before it
 writes its own ``6_final.v``, and on run 37 both hand-off netlists are
 identical to the flow's. Sign-off extracts each corner with one rule set,
-and its three files are identical, so each level has one SPEF. ``make handoff-fails``
-shows the SDC check failing on an SDC without its derates and the GDS
-comparison failing on a partition with one shape taken out, and merges the
-partition into a top whose GDS lacks it.
+and its three files are identical, so each level has one SPEF. ``make
+handoff-fails`` shows the SDC check failing on an SDC without its derates and
+the GDS comparison failing on a partition with one shape taken out, and
+merges the partition into a top whose GDS lacks it.
 
 Open items
 ----------
