@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``pae_top`` is delivered as a hard block of 750.708 x 382.860 um in ASAP7, and
+``pae_top`` is delivered as a hard block of 742.068 x 378.540 um in ASAP7, and
 the switch carries four of them. The block holds eight ``pae_port``
 partitions in a 2 x 4 array, a 24 um strip of the top's own logic along the
 west edge, and a 16.2 um spine between the two rows that carries the clock
@@ -9,10 +9,9 @@ trunk, the configuration bus and the reset pipeline. The top routes signals
 on M2 to M7 and the partitions on M2 to M6. M8 and M9 carry only the VDD and
 VSS grid that meets the bumps.
 
-Unless a figure names another run, it comes from the partition of run 21 and
-the top of run 25 in the run table, and from the views that ``make handoff``
-built from them. The partition of run 21 is signed off. The top of run 25 is
-not (`Open items`_). The final run will replace every figure given here.
+Unless a figure names another run, it comes from run 37 in the run table, on
+which both levels passed sign-off, and from the views that ``make handoff``
+built from it.
 
 Pins
 ----
@@ -32,8 +31,8 @@ corner. The power pins are the M9 straps (`Power`_).
    * - ``p0_*`` to ``p3_*`` (streams of ``u_port0`` to ``u_port3``)
      - north
      - M5
-     - x = 26.076 to 197.292 (``p0``), 209.484 to 380.700 (``p1``),
-       392.892 to 564.108 (``p2``), 576.300 to 747.516 (``p3``)
+     - x = 26.076 to 195.132 (``p0``), 207.324 to 376.380 (``p1``),
+       388.572 to 557.628 (``p2``), 569.820 to 738.876 (``p3``)
    * - ``p4_*`` to ``p7_*`` (streams of ``u_port4`` to ``u_port7``)
      - south
      - M5
@@ -45,19 +44,19 @@ corner. The power pins are the M9 straps (`Power`_).
    * - ``ptp_time_nsec[29:0]``, ``ptp_time_sec[47:0]``
      - west
      - M4
-     - y = 9.996 to 61.404, 63.132 to 146.412
+     - y = 9.996 to 60.588, 62.316 to 144.252
    * - ``ahb_*``
      - west
      - M4
-     - y = 151.452 to 231.420
+     - y = 149.292 to 229.260
    * - ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``
      - west
      - M4
-     - y = 235.452, 237.420, 239.436
+     - y = 233.292, 235.260, 237.276
    * - ``scan_en``, ``test_mode``, ``scan_in[66:0]``, ``scan_out[66:0]``
      - west
      - M4
-     - y = 245.436 to 374.844, ``scan_in`` and ``scan_out`` interleaved
+     - y = 243.276 to 370.524, ``scan_in`` and ``scan_out`` interleaved
 
 Each port's 552 stream pins lie directly over its partition, in the
 partition's own pin order: ``txi`` and ``txo`` over the west half, ``rxi`` and
@@ -67,9 +66,9 @@ AHB-Lite group runs from the control signals (``ahb_hsel`` at the bottom)
 through ``ahb_htrans``, ``ahb_hsize`` and ``ahb_haddr`` to the write and read
 data, which are interleaved bit by bit.
 
-The partition is 175.392 x 177.120 um. Its stream pins are on its north edge
+The partition is 173.232 x 174.960 um. Its stream pins are on its north edge
 and its configuration, status, scan, clock and reset pins on its south edge,
-all on M5, with ``core_clk`` at the centre of the south edge (x = 87.71). Its
+all on M5, with ``core_clk`` at the centre of the south edge (x = 86.604). Its
 power pins are its M6 straps, 0.288 um wide at a 5.4 um pitch.
 
 Clocks
@@ -92,19 +91,24 @@ Clocks
      - 2.352 ns (425 MHz)
      - 10 ns
      - 70 ps and 8 ps
-     - west edge, y = 239.436
+     - west edge, y = 237.276
 
 The clocks are asynchronous to each other. ``core_clk`` drives a fixed trunk
-of 17 SLVT ``BUFx16f`` buffers: north on M7 along the west strip to the spine,
-east on M6 to the spine's centre, and through an H-tree to the clock pin at
-the centre of each partition's inner edge. Every partition clock pin is about
-847 um of wire from the port. The top's own registers hang on delay chains
-from the trunk's middle stage, so that they track the partitions from SS to
-FF.
+of 17 SLVT ``BUFx16f`` buffers: north on M5 and M7 along the west strip to the
+spine, east on M6 to the spine's centre, and through an H-tree on M6 to a
+buffer beside the clock pin at the centre of each partition's inner edge.
+Each partition clock pin is 861 to 883 um of routed wire from the port.
+
+The top's own registers hang on nine SLVT ``BUFx8`` taps on the output of the
+trunk's middle stage, the last trunk net that every partition's clock passes,
+so that their delay scales from SS to FF as the partitions' does. The four
+taps in the west strip and the westmost spine tap are driven through 10 more
+``BUFx16f`` repeaters from that net, and each tap feeds its branch through a
+chain of 8 to 23 SLVT ``BUFx4f`` delay buffers, 152 in all. ``fabric_clk``
+reaches only the top's register block, through a ``BUFx16f`` at its port.
 
 The insertion delay and skew of ``core_clk`` below are measured over both
-levels by ``make check-flat-timing`` on sign-off's extraction, on the
-partition of run 21 and the top of run 25.
+levels by ``make check-flat-timing`` on sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -114,29 +118,37 @@ partition of run 21 and the top of run 25.
      - skew
      - limit
    * - SS
-     - 649.5 ps
-     - 101.9 ps
+     - 689.9 ps
+     - 130.8 ps
      - 595 ps, 100 ps
    * - FF
-     - 476.0 ps
-     - 82.8 ps
+     - 495.9 ps
+     - 103.8 ps
      - 595 ps, 100 ps
 
-At SS the partitions' registers see the clock 547.6 to 623.3 ps after the pin
-and the top's registers 574.4 to 649.5 ps after it. The insertion delay at SS
+At SS the partitions' registers see the clock 559.1 to 642.5 ps after the pin
+and the top's registers 568.1 to 689.9 ps after it, the latest being
+``u_handshake/core_data1[2]`` in the west strip. The insertion delay at SS
 misses its limit, and with the clock entering at the southwest corner it
-cannot be met (specification, Clock plan). Neighbours balanced to the block
-must take the measured figures, not the limit. The ``fabric_clk`` tree was not
-measured over the hierarchy.
+cannot be met (specification, Clock plan). At FF the skew is set by the top's
+registers alone, from the key derivation core's ``digest`` registers at
+392.1 ps to the scheduler's time registers at 495.9 ps, and the partitions'
+registers lie between them (417.5 to 484.0 ps). Both skews miss the limit.
+Neighbours balanced to the block must take the measured figures, not the
+limits. The ``fabric_clk`` tree was not measured over the hierarchy. The
+top's sign-off puts its mean register arrival at 157.9 ps at SS and 116.5 ps
+at FF.
 
 Port budgets
 ------------
 
-Every port delay counts from the mean clock arrival at the block's
+Every port delay counts from the mean clock arrival at the top's own
 registers, not from the clock pin. An input budget of 470 ps means that data
 reaches the pin 470 ps after the clock edge reaches the register of mean
 clock arrival, so the budgets hold for a neighbour whose own clock tree is
-balanced to the block's. In the hand-off SDC each delay names that register
+balanced to the block's. For ``core_clk`` that mean is 588.9 ps after the pin
+at SS and 413.7 ps at FF, where the mean over all the block's registers is
+556.7 ps and 416.4 ps. In the hand-off SDC each delay names that register
 with ``-reference_pin``. Each input is driven by a ``BUFx2_ASAP7_75t_L`` in
 both modes, and every pin, ports included, is held to 320 ps of slew.
 
@@ -224,7 +236,7 @@ Power
 -----
 
 The block is fed from a bump array at a 50 um pitch over its whole area:
-15 columns at x = 25.354 + 50i (i = 0 to 14) and 8 rows at y = 16.43 + 50j
+15 columns at x = 21.034 + 50i (i = 0 to 14) and 8 rows at y = 14.27 + 50j
 (j = 0 to 7), 120 bumps in all. VDD and VSS alternate as a checkerboard, VDD
 where i + j is even (the southwest bump is VDD), so each rail has 60 bumps
 at 100 um along a row or column. Each bump lands on a 16 um pad over the M9
@@ -269,29 +281,31 @@ apart over the pad's whole height, and
      - VSS drop
      - run
    * - ``pae_top`` grid, partitions' current included
-     - 410.9 mW for the block, 6.5 mW of it in the top's own cells
+     - 389.5 mW for the block, 6.6 mW of it in the top's own cells
      - 2.0%
-     - 1.596%
-     - 1.443%
-     - 25
+     - 1.433%
+     - 1.618%
+     - 37
    * - ``pae_port``
-     - 50.5 mW
+     - 47.9 mW
      - 0.4%
-     - 0.343%
-     - 0.333%
-     - 21
-   * - both levels, under ``u_port5``
+     - 0.335%
+     - 0.317%
+     - 37
+   * - both levels, worst partition
      -
      - 2.4% (3% at 1.25 times)
-     - 1.938% (2.423% at 1.25 times)
-     -
-     - 21 and 25
+     - 1.769% under ``u_port4`` (2.211% at 1.25 times)
+     - 1.935% under ``u_port5`` (2.418% at 1.25 times)
+     - 37
 
 Peak-load power is sign-off's figure with the testbench's workload activity,
-with the SRAM access power of the specification (Power plan) added. The
+with the SRAM access power of the specification (Power plan) added, and the
+block's figure counts each partition at the partition's own 47.9 mW. The
 drops are static, as shares of the 0.7 V supply. The two levels' drops add,
 so the limit of 3% at 1.25 times peak load is shared out as 2.0% and 0.4% at
-peak load.
+peak load, and ``make ir-table`` adds each partition's worst drop to the top's
+drop at its instance for the figures over both levels.
 
 Test
 ----
@@ -317,11 +331,12 @@ for each flip-flop it passes.
      - the register block's
      - ``fabric_clk``
 
-A partition chain holds 1,338 or 1,339 flip-flops (run 21). The 67 chains of
-run 25 hold 818 to 1,625 flip-flops each, 89,748 in all, and were flushed in
-1,753 shift cycles on the final netlists by ``make scan-sim-top``. The SRAMs are
-not scanned. In ``test_mode`` each partition hands its SRAMs to the BIST port
-with chip enable low, so that scan capture never writes them.
+A partition chain holds 1,392 or 1,393 flip-flops, the top's chains 64 and 65
+hold 1,630 each and chain 66 holds 818, 93,214 flip-flops in all. ``make
+scan-sim-top`` flushed all 67 chains in 1,758 shift cycles on the final
+netlists. The SRAMs are not scanned. In ``test_mode`` each partition hands
+its SRAMs to the BIST port with chip enable low, so that scan capture never
+writes them.
 
 The memories are tested by the memory BIST, which runs March C- over all five
 SRAMs of each selected partition in parallel. The commands and status words
@@ -350,8 +365,12 @@ are those of the interface manual (Commands, Status words).
      - failed: inner midstate, outer midstate, association table, replay
        window, message buffer
 
-The testbench's ``bist`` run passed on the final netlist of run 25 in
-sign-off's gate-level simulation, four times from different start states.
+The testbench's ``bist`` run passed in sign-off's gate-level simulation of the
+final netlist at both levels, from four start states each. On the routed
+netlists of the top and the eight partitions together, ``make bist-netlist``
+read status word 8 as done with every SRAM passing in all eight partitions,
+from a start with every register and SRAM at zero and from a random one. Its
+log is ``bist_netlist.log`` in the hand-off.
 
 Hand-off views
 --------------
@@ -373,8 +392,11 @@ and can be set to any run.
    * - ``HANDOFF_PORT_SIGNOFF``, ``HANDOFF_TOP_SIGNOFF``
      - ``build/signoff/pae_port``, ``build/signoff/pae_top``
    * - ``HANDOFF_RUN``
-     - the runs for the manifest, such as ``"pae_port run 21, pae_top run
-       25"``, else "as last built in ``build/flow``"
+     - the runs for the manifest, such as ``"pae_port run 37, pae_top run
+       37"``, else "pae_port and pae_top as last built in ``build/flow``"
+
+The views of run 37 were built at commit 14ac819 without ``HANDOFF_RUN``, so
+their manifest names the build folder, not the run.
 
 .. list-table::
    :header-rows: 1
@@ -430,11 +452,10 @@ delay and exception written out, so it needs no helper. Because the register
 picked at SS is not the one picked at FF, each corner has its own SDC. Each
 SDC is read back in a fresh ``sta`` session without the helper, on the
 netlist and parasitics of the hand-off, and its worst slack must equal that
-of the project SDC in a session of its own. On the partition of run 21 and
-the top of run 25 all 24 figures (setup and hold of each level, mode and
-corner) are equal to the 0.001 ps printed, and the manifest lists them. The
-hand-off SDCs read as follows, beside sign-off's figures for the same
-databases:
+of the project SDC in a session of its own. On run 37 all 24 figures (setup
+and hold of each level, mode and corner) are equal to the 0.001 ps printed,
+and the manifest lists them. The hand-off SDCs read as follows, beside
+sign-off's figures for the same databases:
 
 .. list-table::
    :header-rows: 1
@@ -445,51 +466,55 @@ databases:
      - hold at FF
      - sign-off, where it differs
    * - ``pae_port``, ``func``
-     - 57.652 ps
-     - 5.956 ps
-     - 0.498 ps
+     - 10.883 ps
+     - 10.899 ps
+     - 5.792 ps
      - the same
    * - ``pae_port``, ``shift``
-     - 6,369.854 ps
-     - 24.387 ps
-     - 5.374 ps
-     - 6,378.905, 5.956 and 0.498 ps
+     - 3,655.658 ps
+     - 23.104 ps
+     - 5.792 ps
+     - hold at SS 10.899 ps
    * - ``pae_top``, ``func``
-     - 10.537 ps
-     - 34.680 ps
-     - 1.085 ps
+     - 13.734 ps
+     - 34.479 ps
+     - 2.032 ps
      - the same
    * - ``pae_top``, ``shift``
-     - 485.859 ps
-     - 34.680 ps
-     - 14.202 ps
-     - hold at FF 1.085 ps
+     - 372.904 ps
+     - 34.479 ps
+     - 11.738 ps
+     - hold at FF 2.032 ps
 
 In ``shift`` the hand-off SDCs take another reference register than sign-off,
-which takes the same one in both modes, and their port hold reads up to 18.4
-ps better. With the kit's SEQ Liberty the mean clock arrival of the partition
-of run 21 at SS is 258.9 ps in ``shift`` and 250.9 ps in ``func``. The
-difference comes from the condition ``(ENA) + (!ENA * SE)`` on the clock
-gates' ``GCLK`` arcs, which ``scan_en`` decides: with the condition taken off
-those arcs in a copy of the Liberty, ``shift`` also reads 250.9 ps. The
-hand-off is written with the kit's files as they are, so for port hold in
-``shift`` the sign-off figures above are the ones to use.
+which takes the same one in both modes, and their port hold reads up to
+12.2 ps better. With the kit's SEQ Liberty the mean clock arrival of the
+partition at SS is 266.6 ps in ``shift``, taken over 5,141 of its 11,142
+registers, and 255.4 ps in ``func``. The difference comes from the condition
+``(ENA) + (!ENA * SE)`` on the clock gates' ``GCLK`` arcs, which ``scan_en``
+decides: with the condition taken off those arcs, as in sign-off's copies of
+the Liberty, ``shift`` also reads 255.4 ps over all 11,142 registers and
+picks sign-off's reference register. The hand-off is written with the kit's
+files as they are, so for port hold in ``shift`` the sign-off figures above
+are the ones to use.
 
 The kit gives the SRAM macros LEF and Liberty but no layout, so they
-stay empty named cells in both GDS files. The netlists are written again from
-the final database because the top's nets that share a name with an instance
-are renamed after its ``6_final.v`` is written, and sign-off's parasitics use
-the new names. Sign-off extracts each corner with one rule set, and its three
-files are identical, so each level has one SPEF. ``make handoff-fails``
-shows the SDC check failing on an SDC without its derates and the GDS
-comparison failing on a partition with one shape taken out, and merges the
-partition into a top whose GDS lacks it.
+stay empty named cells in both GDS files. The netlists are written from the
+final database, so that their net names are those of sign-off's parasitics.
+The flow renames the top's nets that share a name with an instance before it
+writes its own ``6_final.v``, and on run 37 both hand-off netlists are
+identical to the flow's. Sign-off extracts each corner with one rule set,
+and its three files are identical, so each level has one SPEF. ``make
+handoff-fails`` shows the SDC check failing on an SDC without its derates and
+the GDS comparison failing on a partition with one shape taken out, and
+merges the partition into a top whose GDS lacks it.
 
 Open items
 ----------
 
-The top's sign-off of run 25 ends open on its electrical check alone, for the
-first two rows below.
+Both levels of run 37 passed sign-off. The items below are open at that run.
+The first is the miss that stands in ``signoff/pending``, since sign-off does
+not measure the clock over both levels.
 
 .. list-table::
    :header-rows: 1
@@ -497,56 +522,66 @@ first two rows below.
    * - item
      - figure
      - run
-   * - Slew at the top: the inputs of the four strip taps on the long net of
-       ``clock_trunk_middle``, a scan-input net that crosses ``u_port0`` on
-       M7, and ``clkbuf_0_fabric_clk/A``
-     - 6 pins over 0.32 ns at SS, up to 0.413 ns
-     - 25
-   * - Capacitance at the top: ``u_ahb_regs/_5389_/Y``, already SLVT
-     - 26.1 fF against 23.04 fF
-     - 25
-   * - Setup over both levels: the core reset into a clock gate's enable in
-       ``u_port7``
-     - -6.2 ps at SS
-     - 21 and 25
-   * - Hold over both levels: ``scan_in[65]`` into the top's first chain
-       flip-flop
-     - -3.4 ps at FF (+13.8 ps in sign-off of the top alone)
-     - 21 and 25
-   * - Skew and insertion delay over both levels
-     - 101.9 ps and 649.5 ps at SS
-     - 21 and 25
-   * - Thin margins: the top's flow-control inputs, the partition's hold
-     - top +10.5 ps setup at SS and +1.1 ps hold at FF, partition +0.50 ps
-       hold at FF
-     - 21 and 25
-   * - Runs 23 to 25 restarted from saved stages, and a clean ``make
-       signoff`` has not rebuilt the top with these flow changes
+   * - Insertion delay and skew of ``core_clk`` over both levels (`Clocks`_)
+     - 689.9 ps and 130.8 ps at SS against 595 and 100 ps, 103.8 ps of skew
+       at FF
+     - 37
+   * - Tag latency of two-block messages in frames with bytes after the
+       message, and of three-block messages, over the requirement of 230
+       cycles (bench ``latency``)
+     - 233 to 238 cycles with 116 to 172 bytes after the message, 297
+       cycles for three blocks
+     - 37
+   * - Three framings that no run sends, for which the bench's frame model
+       and the reference model give other outcomes than the RTL. The
+       interface manual states the RTL's behaviour for each
+     - a frame that ends in bytes 4 to 7 of the UDP header, an IPv6 header
+       whose version is not 6, the short form with bit 1 of
+       ``secParamIndicator`` set
      -
-     - 25
-   * - The route ECO of the top stays outside the default flow, because its
-       detailed route did not converge
-     - 20 M2 spacing violations after two iterations
-     - copy of 23
-   * - Constant logic across the key derivation core's boundary, which the
-       flow sizes up after global routing
-     - 0.414 ns of slew on an OR3 with 18 loads before that
-     - 19
-   * - Two mutants of the partition survive, neither reachable after reset
-     - mutants 19 and 104
-     -
-   * - ``make scan-sim-top`` now and then fails to build, and passes when
-       run again
-     -
-     - 19, 20, 22
-   * - The top's sign-off counts the partitions' power only when the
-       partition's sign-off has ended before it starts
-     - 6.64 mW instead of the block's power
-     - 22
-   * - CI on a clean clone runs longer than aimed at
-     - 27 minutes against 20
-     - commit d757124
+   * - ``txo_ready`` is the narrowest input of the partition. The top
+       delivers it later at SS and earlier at FF than the partition's stream
+       budget, so the partition's last threshold-voltage stage times it in
+       that wider window (600 ps, -28 ps). A change to the top's clock tree
+       or hold feedback moves the window and needs the stage set again
+     - 82 ps later at SS and 23 ps earlier at FF (run 36). Top's sign-off
+       +13.7 ps setup at SS and +2.0 ps hold at FF, over both levels +21.5 ps
+       and +2.7 ps
+     - 36 and 37
+   * - The partition's views take their inputs with a sharp edge at the pin
+       and give each output one clock-to-output table, from the slowest
+       path, so the top's sign-off can read a partition input better or
+       worse than the flat timing
+     - ``txo_ready`` 7.8 ps worse for setup and 0.7 ps worse for hold
+     - 37
    * - The hand-off SDCs of ``shift`` read port hold better than sign-off
        (`Hand-off views`_)
-     - up to 18.4 ps
-     - 21 and 25
+     - up to 12.2 ps
+     - 37
+   * - Two mutants of the partition survive, neither reachable at the
+       ports: the transmit parser's idle term for its descriptor queue and
+       the receive parking register's ``CLAIMED`` state (``pae_dispatch``
+       line 677)
+     - 29 of 30, 19 of 20 in control logic. Sign-off of run 37, on the
+       testbench before the ``latency`` run's held-result sequences, caught
+       28 of 30
+     - commit a4bb466, 37
+   * - The top's sign-off counts the partitions' power only when the
+       partition's sign-off has ended before it starts, which ``make
+       signoff`` does
+     - 6.64 mW instead of the block's power
+     - 22
+   * - ``make signoff`` has not been run whole from one clean checkout. The
+       partition was built from an empty build folder, the top by ``make -f
+       flow/flow.mk top-final``, and both were finished again from their
+       routed stages
+     -
+     - 35 to 37
+   * - The top's hold feedback list is written from a routed top and read by
+       the next build's global route, so a build whose routing differs may
+       need it written again
+     - 32 delay cells placed from the list of run 30
+     - 30 and 36
+   * - CI on a clean clone runs longer than aimed at
+     - 23 minutes against 20
+     - commit 14ac819
