@@ -831,10 +831,12 @@ Clock plan
 ----------
 
 ``core_clk`` enters at the southwest corner. A designed trunk with
-triple-width, double-spaced wires runs north on M7 along the west strip to
-the spine, then east on M6 to the spine centre, where an H-tree splits to the
-quarter points and to the eight partition clock pins at the centre of each
-inner edge. Every partition then sees the same trunk length, about 650 um. The
+triple-width, double-spaced wires runs north on M5 and M7 along the west
+strip to the spine, then east on M6 to the spine centre, where an H-tree
+splits to the quarter points and to the eight partition clock pins at the
+centre of each inner edge. Every partition then sees about the same trunk
+length, 861 to 883 um of routed wire in run 37 (the plan's 650 um does not
+hold in this floorplan, as shown below). The
 top's own registers are balanced to the partitions' registers by delay on
 their branches. Inside a partition the SRAM clock pins are tapped about 50 ps
 ahead of the registers that feed them, because the kit's SRAMs need about
@@ -913,7 +915,7 @@ register came 19 ps earlier at SS and the spread fell from 46 to 37 ps. At
 up to 68.4 ps of clock slew at TT on 39 register clock pins, against the
 limit of 60 ps, which the builder's own leaves met.
 
-The trunk length of about 650 um given above does not hold in this
+The plan's trunk length of about 650 um does not hold in this
 floorplan. Run 20's trunk runs from the ``core_clk`` port at (2.16, 4.05) um
 north to the spine at (11.99, 191.43), east to the spine's middle at x =
 199.4 and its centre at x = 386.8, out to the quarter points at x = 203.4 and
@@ -1018,7 +1020,7 @@ flip-flops, took 6,812 hold buffers at the partition's clock tree in run 21,
 against 3,265 grouped (run 26). The first flip-flop of a chain takes
 ``scan_in[i]`` behind its port buffer, every next one the QN of the one
 before, and the last QN drives ``scan_out[i]`` in place of the RTL's constant.
-A partition has 10,710 scan flip-flops in chains of 1,338 and 1,339, and the
+A partition has 11,142 scan flip-flops in chains of 1,392 and 1,393 (run 37), and the
 flow writes the order of every chain to ``scan_chains.txt`` in its build
 folder. The synchronizers' flip-flops are not scan flip-flops, so no chain
 ends on a synchronizer's first stage. The flow times ``scan_en`` and

@@ -24,9 +24,10 @@ window in which the top delivers `txo_ready`, and its top is run 36, built
 on run 35's views and finished again on run 37's (`runs/pae_top_route_11.rst`).
 Both levels passed their sign-off on the files of commit 70eef2a
 (`SIGNOFF PASS pae_port`, `SIGNOFF PASS pae_top`), and `runs/signoff.csv`
-holds the recorded figures of both runs. Over the hierarchy the core
-clock's insertion delay and skew are missed (open items below, and
-`signoff/pending`).
+holds the recorded figures of both runs. The design is not signed off as a
+whole: over the hierarchy the core clock's insertion delay and skew are
+missed (open items below, and `signoff/pending`), and run 37 was not made
+by one `make signoff` from a clean checkout.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -116,6 +117,9 @@ Open items, at the commit of this table:
   The receive parking register's `CLAIMED` state is never reached, so its
   mutant (`pae_dispatch` line 677) cannot be caught at the ports, and the
   transmit parser's idle term changes nothing reachable (`tb/README.rst`).
+- CI on a clean clone took 23 minutes at commit 14ac819, over the 20
+  minutes it aims at. The bench, coverage and mutant builds of both levels
+  take most of it.
 - The top's sign-off counts the partitions' power only when the
   partition's sign-off has ended before it starts. `make signoff` runs them
   in that order.
