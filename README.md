@@ -107,7 +107,7 @@ Open items, at the commit of this table:
   setup at that slew (`make view-input-slew`); the flow still writes its
   views with a sharp edge.
 - In `shift` mode the hand-off's standalone SDCs read port hold up to
-  18.4 ps better than sign-off, since the kit's Liberty conditions the clock
+  12.2 ps better than sign-off (run 37), since the kit's Liberty conditions the clock
   gates' GCLK arc on `SE`, which moves the reference register's mean
   arrival; the integration notes tell the chip team to use sign-off's shift
   figures.
