@@ -144,6 +144,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/pae_top/post_global_route.tcl
 
+# delay buffers taken from or added to the top's register branches before
+# global routing, from sign-off's extraction of a routed top (see the file)
+export PAE_CLOCK_BALANCE = $(FLOW_ROOT)/pae_top/clock_balance.txt
+
 # hold buffers after the design repairs at global routing (see the script):
 # at most this many rounds, endpoints with less setup slack (ps) left alone
 export PAE_GRT_HOLD_CELL = BUFx2_ASAP7_75t_L

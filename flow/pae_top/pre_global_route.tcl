@@ -51,3 +51,85 @@ if {$channels != 6} {
   error "pre-global-route: $channels channels between partitions found, 6 expected"
 }
 utl::info FLW 948 "pre-global-route: M3 and M5 taken out of $channels channels between partitions"
+
+# The top's register branches are balanced at the tree by the estimate
+# (post_cts.tcl), which reads some of them apart from the partitions'
+# registers once sign-off extracts the routed top. Each branch named in
+# PAE_CLOCK_BALANCE gets delay buffers of the chain's own kind added at its
+# root, or the chain's buffers next to the tap taken out, before global
+# routing, so that the repairs after it see the clock as it will be routed.
+# Each line is a tap and the change in its chain's length
+# (flow/pae_top/clock_balance.txt, which gives the arrivals it was chosen from).
+proc pae_clock_balance {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PAE_CLOCK_DELAY_CELL)]
+  set stream [open $::env(PAE_CLOCK_BALANCE)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set taps 0
+  foreach line $lines {
+    # a '#' begins a comment
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is integer -strict [lindex $line 1]] || [lindex $line 1] == 0} {
+      error "clock balance: cannot read the line '$line'"
+    }
+    lassign $line name change
+    set tap [$block findInst $name]
+    if {$tap eq "NULL"} {
+      error "clock balance: no tap $name in the design"
+    }
+    set prefix clock_delay_[string range $name 6 end]
+    set count 0
+    while {[$block findInst ${prefix}_$count] ne "NULL"} {
+      incr count
+    }
+    if {$count + $change < 0} {
+      error "clock balance: $name has $count delay buffers, $change asked"
+    }
+    set root [[$tap findITerm Y] getNet]
+    set before $count
+    # the buffer next to the tap is the last one added (post_cts.tcl)
+    for {set k 0} {$k < -$change} {incr k} {
+      incr count -1
+      set delay [$block findInst ${prefix}_$count]
+      if {[[$delay findITerm A] getNet] ne $root} {
+        error "clock balance: ${prefix}_$count is not driven by $name"
+      }
+      set delayed [[$delay findITerm Y] getNet]
+      odb::dbInst_destroy $delay
+      foreach pin [$delayed getITerms] {
+        $pin disconnect
+        $pin connect $root
+      }
+      odb::dbNet_destroy $delayed
+    }
+    for {set k 0} {$k < $change} {incr k} {
+      set delay [odb::dbInst_create $block $master ${prefix}_$count]
+      set delayed [odb::dbNet_create $block ${prefix}_${count}_net]
+      $delayed setSigType CLOCK
+      foreach pin [$root getITerms] {
+        if {![$pin isOutputSignal]} {
+          $pin disconnect
+          $pin connect $delayed
+        }
+      }
+      [$delay findITerm A] connect $root
+      [$delay findITerm Y] connect $delayed
+      lassign [$tap getLocation] x y
+      $delay setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+      $delay setPlacementStatus PLACED
+      incr count
+    }
+    utl::info FLW 957 "clock balance: $name, $before delay buffers, now $count"
+    incr taps
+  }
+  utl::info FLW 958 "clock balance: $taps branches changed, from $::env(PAE_CLOCK_BALANCE)"
+}
+if {[info exists ::env(PAE_CLOCK_BALANCE)] && $::env(PAE_CLOCK_BALANCE) ne ""} {
+  pae_clock_balance
+  detailed_placement
+  global_connect
+}
