@@ -907,6 +907,14 @@ stubs, and ``fabric_clk`` is driven from its port by one too. Each branch's
 latest register, not its mean, is balanced to the partitions' latest, since
 with the mean there the top's registers came up to 26 ps after every
 partition's in run 25 and set the insertion delay over the hierarchy.
+The chains are set against the estimate, and sign-off's extraction of the
+routed top can read a branch apart from the partitions' registers. Before
+global routing the flow therefore lengthens or shortens the chains of the
+branches listed in ``flow/pae_top/clock_balance.txt`` by whole buffers
+(about 15 ps at SS and 10 ps at FF each), chosen from the branches' register
+arrivals that ``make clock-stages`` reads on a routed top; in run 38 the
+west strip's taps 0, 1 and 3 have 3, 2 and 1 buffers fewer and the key
+derivation core's gated branch 3 more than the tree builder gave them.
 Inside the partition the tree's leaves hold up to 40 registers within 80 um
 (the builder chose 20 to 30 within 50 um), which takes a level out of the
 tree and half its buffers: at the placed database of run 26 the latest

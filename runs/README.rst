@@ -5,7 +5,7 @@ Each row is a run of the flow that decided something. Slack is at SS with the
 5% derate and the setup uncertainty, in the functional mode, and before the
 clock tree it is taken with ideal clocks. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. Area is the standard-cell area in um2
-without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does. Runs 31, 33 and 34 used 6 threads, and runs 30 to 34 restarted from saved stages of runs 28 and 29. Run 35 was built whole by the make targets from an empty build folder. Run 36 built the top whole by the make targets on 8 threads, and run 37 restarted both levels from their routed stages by the redo targets on 8 threads.
+without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the others 8 (run 16 routed run 15's global route on 8, run 18 is run 16's routed database with one clock buffer swapped, and run 20's global route was resumed twice on 6 and 8 threads). Runs 21 and 22 are the first that the make targets built whole, from an empty build folder on a new machine. Runs 23 and 25 restarted from saved stages of runs 22 and 24 (``runs/pae_top_route_7.rst``); figures of a "routed stage" are those of the threshold-voltage stage on the routed database, whose extraction counts the vias as sign-off's does. Runs 31, 33 and 34 used 6 threads, and runs 30 to 34 restarted from saved stages of runs 28 and 29. Run 35 was built whole by the make targets from an empty build folder. Run 36 built the top whole by the make targets on 8 threads, and run 37 restarted both levels from their routed stages by the redo targets on 8 threads. Run 38 built both levels whole by the make targets from an empty build folder on another machine, on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +390,16 @@ without the 5,239 um2 of macros. Runs 7, 8, 11, 13 and 15 used 4 threads and the
      - 0
      - 10,100 and 5,557
      - pae_top on the mended RTL, and txo_ready's window in the partition (runs 36 and 37)
+   * - 38
+     - both
+     - synthesis to routing, the top's register branches balanced by the extracted arrivals; sign-off's timing checks of the top
+     - 0 (+10.9 ``pae_port``, sign-off; ``pae_top`` slack passed)
+     - 0
+     - +5.8 (``pae_port``, sign-off, FF)
+     - none
+     - 0
+     - 10,100 and not read
+     - pae_top with its register branches balanced on extracted arrivals (run 38)
 
 Pictures
 --------
@@ -408,9 +418,17 @@ registers. It then draws the west strip and the spine's west end enlarged.
 The targets read the final database of the build folder unless
 ``PORT_PICTURE_ODB`` or ``TOP_PICTURE_ODB`` names another, and they stop
 unless ``PORT_PICTURE_RUN`` or ``TOP_PICTURE_RUN`` gives the run's number.
-The pictures below were drawn from the final databases of runs 21, 25, 26, 28, 29, 33, 34, 35 and 37.
+The pictures below were drawn from the final databases of runs 21, 25, 26, 28, 29, 33, 34, 35, 37 and 38.
 A database without routing gives the clock nets as straight lines from
 driver to load, and the legend counts them.
+
+.. image:: pae_top_38_cells.png
+   :width: 600
+   :alt: pae_top after the thirty-eighth run, its cells by unit, the clock trunk and the spine's registers, drawn by make -f flow/flow.mk top-pictures
+
+.. image:: pae_top_38_strip.png
+   :width: 300
+   :alt: the west strip and the spine's west end of pae_top in the thirty-eighth run, drawn by make -f flow/flow.mk top-pictures
 
 .. image:: pae_top_37_cells.png
    :width: 600

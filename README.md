@@ -29,6 +29,14 @@ whole: over the hierarchy the core clock's insertion delay and skew are
 missed (open items below, and `signoff/pending`), and run 37 was not made
 by one `make signoff` from a clean checkout.
 
+The flow at this commit also changes the delay chains of four of the top's
+register branches before global routing (`flow/pae_top/clock_balance.txt`).
+Its build, run 38 (`runs/pae_top_route_12.rst`), gives the same partition,
+signed off again (`SIGNOFF PASS pae_port`), and a top whose core clock over
+the hierarchy reads 650.2 ps of insertion delay and 88.4 ps of skew at SS.
+That top is not signed off: one pin misses the slew limit, and its full
+`signoff run` had not ended. Rows below give run 37 unless they name run 38.
+
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, setup slack | 850 MHz | `pae_port` +10.9 ps at SS; `pae_top` +13.7 ps at SS (`p4_txo_ready` into `u_port4`); over the hierarchy +10.9 ps at SS, the partitions' own worst path, and +21.5 ps at `txo_ready` | sign-off of run 37 at both levels, `make check-flat-timing` (`runs/flat_timing_4.rst`) |
@@ -43,7 +51,7 @@ by one `make signoff` from a clean checkout.
 | SLVT share | at most 28% of cells | 10.13% in the partition (7,441 of 73,471), 11.19% of the top's own cells (4,955 of 44,274), 10.20% over the design | run 37, `make check-slvt` |
 | partition utilization | 53% (band 50% to 53%, specification: Floorplan) | 52.17%, routed | run 37, `make check-utilization` |
 | plain channels | at most 12 um | 8.016 um | run 37, `make check-channels` |
-| insertion delay, skew | 595 ps, 100 ps over the hierarchy | 689.9 ps and 130.8 ps at SS, missed; 495.9 ps and 103.8 ps at FF, the skew missed; the partitions' registers at 559.1 to 642.5 ps at SS, the top's at 568.1 to 689.9 ps (latest `u_handshake/core_data1[2]`) | run 37, `make check-flat-timing` |
+| insertion delay, skew | 595 ps, 100 ps over the hierarchy | run 37: 689.9 ps and 130.8 ps at SS, missed; 495.9 ps and 103.8 ps at FF, the skew missed; the partitions' registers at 559.1 to 642.5 ps at SS, the top's at 568.1 to 689.9 ps (latest `u_handshake/core_data1[2]`). Run 38: 650.2 ps at SS, missed, and 88.4 ps of skew; 485.8 ps and 76.4 ps at FF, met | runs 37 and 38, `make check-flat-timing` |
 | static IR drop | 3% at 1.25 times peak load over both levels (2% top, 0.4% partition at peak) | `pae_port` VDD 0.335%, VSS 0.317%; `pae_top` VDD 1.43%, VSS 1.62% at peak load; over both levels at 1.25 times peak load at most 2.21% (VDD, `u_port4`) and 2.42% (VSS, `u_port5`) | sign-off of run 37, `make check-ir-maps` |
 | routing | clean | no overflow and no violation after detailed routing at both levels | runs 35 and 36 |
 | equivalence, LVS, crossings | pass | pass at both levels, the top's crossing check on the declaration of the key phase status pair included | sign-off of run 37 |
@@ -56,15 +64,16 @@ by one `make signoff` from a clean checkout.
 
 Open items, at the commit of this table:
 
-- Over the hierarchy the insertion delay is 689.9 ps and the skew 130.8 ps
-  at SS, against 595 and 100, and at FF the skew is 103.8 ps, between the
-  key derivation core's `digest` registers (392.1 ps) and the scheduler's
-  time registers (495.9 ps). The latest register at SS is the top's
-  `u_handshake/core_data1[2]` in the west strip, 47.4 ps after the
-  partitions' latest. Runs 28 and 33 read 667.8 and 119.7 ps at SS and
-  passed at FF (479.3 and 81.5 ps); run 36's clock tree was built anew on
-  the mended RTL and came out later in the strip. The insertion delay is
-  the specification's known risk. Three designed attempts were built, each
+- Over the hierarchy the insertion delay of run 37, the signed-off
+  layout, is 689.9 ps and the skew 130.8 ps at SS, against 595 and 100, and
+  at FF the skew is 103.8 ps, between the key derivation core's `digest`
+  registers (392.1 ps) and the scheduler's time registers (495.9 ps). Run
+  38, with the top's branches balanced on run 37's extracted arrivals,
+  reads 650.2 ps and 88.4 ps at SS and 485.8 and 76.4 ps at FF, so only
+  its insertion delay at SS is missed; its latest
+  register at SS is the key derivation core's `window[8][12]`, on the
+  gated branch that the balance lengthened. The insertion delay is the
+  specification's known risk. Three designed attempts were built, each
   with its run and record: the top's registers balanced to the
   partitions' latest arrival (run 27, `runs/pae_top_route_8.rst`: 683.6 and
   128.1 ps with run 26); the tap repeaters on the trunk's rule (run 31,
@@ -79,6 +88,16 @@ Open items, at the commit of this table:
   (`runs/pae_top_clock_1.rst`). Sign-off's extraction does not model wire
   width, so the trunk's triple width is not credited there; the trunk keeps
   it.
+- Run 38's top misses the slew limit of 320 ps at one pin, the port buffer
+  of `scan_out[55]` at the west edge (382.5 ps at SS), which about 180 um of
+  wire in the west strip reaches from one `BUFx4f`; the routed ECO's
+  threshold-voltage swap does not mend it. Its full `signoff run` had not
+  ended, so its DRC, LVS, IR drop, power, SLVT share, scan and BIST runs and
+  hand-off views are not read; those of the table are run 37's.
+- `make clock-stages` stopped on run 38 in the partition's table
+  (`invalid command name "NULL"`, `scripts/clock_stages.tcl` line 358) after
+  writing the top's SS table; the top's FF table was written by the script
+  run alone, and the cause is not found.
 - Two-block messages in frames with bytes after the message take 233 to
   238 cycles (bench `latency`), over the requirement's 230, and
   three-block messages 297 cycles, also over it.
@@ -94,7 +113,8 @@ Open items, at the commit of this table:
   about 82 ps later at SS and 23 ps earlier at FF than the partition's
   stream budget, so the partition's stage `5_ready` times it in that wider
   window (`flow/pae_port/ready_eco.sdc`), and the top's sign-off keeps 13.7
-  ps of setup and 2.0 ps of hold there. A change to the top's clock tree or
+  ps of setup and 2.0 ps of hold there (run 37; run 38's top reads +24.1
+  and +1.5 ps in sign-off's timing checks). A change to the top's clock tree or
   to the hold feedback moves that window and needs the stage's window set
   again.
 - The partitions' views take their input constraints from the derated
@@ -123,11 +143,10 @@ Open items, at the commit of this table:
 - The top's sign-off counts the partitions' power only when the
   partition's sign-off has ended before it starts. `make signoff` runs them
   in that order.
-- `make signoff` has not been run whole from one clean checkout. Run 35
-  built the partition by `make -f flow/flow.mk port-final` from an empty
-  build folder, run 36 built the top by `make -f flow/flow.mk top-final`,
-  and run 37 added the partition's stage `5_ready` and finished both levels
-  again by the redo targets.
+- `make signoff` has not been run whole from one clean checkout. Run 38
+  built both levels from an empty build folder by the make targets that it
+  calls (`port-final`, `port-views`, `top-final`, `top-net-names`) and
+  signed off the partition, and the top's sign-off had not ended.
 - The top's hold feedback list (`flow/pae_top/hold_feedback.txt`) is
   written from a routed top (run 30) and read by the next build's global
   route, where run 36 placed its 32 delay cells. A build whose routing
