@@ -130,9 +130,13 @@ about 180 um of wire in the west strip with one ``BUFx4f``. The routed ECO
 (``flow/tcl/drv_eco.tcl``) saw it at its own limit of 300 ps and swapped
 the driver to SLVT, which was not enough. In run 37 no pin missed the
 limit; how this path was placed and routed there was not compared. The full ``signoff run signoff/pae_top.toml --record`` of run 38
-was started after the partition's and reports the same electrical miss;
-it had not ended when this record was written, so run 38's top has no
-sign-off verdict of its own, and its DRC, LVS, IR and power are not read.
+was started after the partition's (11 jobs, at 03:07 UTC) and reports the
+same electrical miss. 43 minutes in, its lock, design, placement, size,
+structure, grid, macros, equivalence, RTL, LVS, parasitics, corners,
+crossings and slack checks had passed, and it had not ended when this
+record was written, so run 38's top has no sign-off verdict of its own,
+and its DRC, IR drop, power, bench, coverage and mutant checks are not
+read.
 
 The partition's ``signoff run signoff/pae_port.toml --record`` (6 jobs,
 106 minutes, beside the top's flow) ended in ``SIGNOFF PASS pae_port`` with

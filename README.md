@@ -92,8 +92,9 @@ Open items, at the commit of this table:
   of `scan_out[55]` at the west edge (382.5 ps at SS), which about 180 um of
   wire in the west strip reaches from one `BUFx4f`; the routed ECO's
   threshold-voltage swap does not mend it. Its full `signoff run` had not
-  ended, so its DRC, LVS, IR drop, power, SLVT share, scan and BIST runs and
-  hand-off views are not read; those of the table are run 37's.
+  ended (its equivalence, LVS, crossing and slack checks had passed), so
+  its DRC, IR drop, power, SLVT share, scan and BIST runs and hand-off
+  views are not read; those of the table are run 37's.
 - `make clock-stages` stopped on run 38 in the partition's table
   (`invalid command name "NULL"`, `scripts/clock_stages.tcl` line 358) after
   writing the top's SS table; the top's FF table was written by the script
