@@ -164,6 +164,9 @@ export PAE_GRT_HOLD_FEEDBACK_CELL = HB1xp67_ASAP7_75t_L
 # output ports more than this far from their driver get a buffer at the port
 # at global routing (post_global_route.tcl)
 export PAE_PORT_END_DISTANCE = 100
+# and no wire of a port path runs longer than this from its driver: longer
+# ones get repeaters at global routing (port_wires.tcl)
+export PAE_PORT_REPEAT_DISTANCE = 100
 
 # The repair at global routing removed the hold buffers that the repair after
 # the clock tree had put on the partitions' flow-control inputs (RSZ-0059,

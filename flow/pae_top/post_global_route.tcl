@@ -123,12 +123,17 @@ proc pae_port_buffers {} {
 # repair and the size-up below take M7 at 0.25 fF/um.
 set_layer_rc -layer M7 -capacitance 0.25
 
+source [file join [file dirname [info script]] port_wires.tcl]
+
 pae_grt_state "the flow's repair, M7 at 0.25 fF/um"
 # The buffer's legalization needs the detailed placer set up first (without
 # it, insert_buffer stopped on a floating-point exception in run 20).
 global_route -start_incremental
 detailed_placement
 pae_port_buffers
+# repeaters on the port paths' long wires, the port buffers' inputs among
+# them (port_wires.tcl)
+pae_port_repeaters $::env(PAE_PORT_REPEAT_DISTANCE) $::env(PAE_FANOUT_CELL)
 repair_design -verbose -slew_margin $::env(PAE_GRT_SLEW_MARGIN) -cap_margin $::env(PAE_GRT_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
