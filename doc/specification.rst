@@ -114,7 +114,10 @@ about 600 um of unbuffered wire, and 61 scan outputs at up to 4.0 ns at their
 ports, and no check saw either. A net that reaches several partitions gets a
 buffer at each partition's pins, and an output port that lies far from its
 port buffer gets a second buffer at the port, since the flow's design repair
-leaves a net that ends on a port alone.
+leaves a net that ends on a port alone. No wire of a port's chain of buffers
+runs more than 100 um from its driver: longer ones get repeaters at global
+routing, where they do not cross a partition, since the estimate there reads
+such a wire's slew below sign-off's extraction.
 
 Flip-flops use synchronous resets, because ASAP7 scan flip-flops have no
 asynchronous reset. Datapath registers that are always written before they
