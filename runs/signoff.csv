@@ -29,16 +29,16 @@ pae_top,bench_peak_start_ns,1394.15
 pae_top,bench_tag_latency_3block_cycles,297
 pae_top,bench_tag_latency_cycles,228
 pae_top,bench_tag_latency_trailing_cycles,238
-pae_top,cell_area_um2,5557.06
+pae_top,cell_area_um2,5675.08
 pae_top,core_area_um2,278487
 pae_top,die_area_um2,280902
 pae_top,excepted_endpoints,5132
 pae_top,exceptions,22
-pae_top,hold_slack_ns,0.002032
+pae_top,hold_slack_ns,0.000799
 pae_top,max_delays_ns,1.176
 pae_top,period_ns,1.176
-pae_top,power_mw,389.535
-pae_top,setup_slack_ns,0.013734
+pae_top,power_mw,389.529
+pae_top,setup_slack_ns,0.012875
 pae_top,synth_cells,27027
 pae_top,timed_endpoints,26680
-pae_top,wire_length_um,514460
+pae_top,wire_length_um,524535
